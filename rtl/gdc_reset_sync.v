@@ -1,0 +1,28 @@
+// ============================================================================
+// gdc_reset_sync.v  Reset synchronizer, asynchronous assert
+// ============================================================================
+
+module gdc_reset_sync (
+    input  wire clk,
+    input  wire rst_n_in,
+    input  wire scan_mode,
+    output wire rst_n_out
+);
+
+    reg stage1;
+    reg stage2;
+
+    always @(posedge clk or negedge rst_n_in) begin
+        if (!rst_n_in) begin
+            stage1 <= 1'b0;
+            stage2 <= 1'b0;
+        end else begin
+            stage1 <= 1'b1;
+            stage2 <= stage1;
+        end
+    end
+
+    // Scan bypass so that the reset port controls every flop in shift
+    assign rst_n_out = scan_mode ? rst_n_in : stage2;
+
+endmodule
