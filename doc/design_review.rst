@@ -1,0 +1,92 @@
+========================
+Tarqeq-GDC Design Review
+========================
+
+.. sectnum::
+
+Review of the plan
+==================
+
+Before design work, the architecture was reviewed as a plan against the
+requirements. The review worked concrete cases through it: area and pin
+counts against the floorplan, timing budgets across boundaries and corners,
+the clock and power plans and the design's own hazards. Each finding was
+shown with a failing case and fixed in the plan, and the Tarqeq-GDC
+Specification states the fixed design.
+
+Severity High marks a case in which the design would lose data, hang or miss
+a limit in ordinary operation. Medium marks a narrower case or a smaller
+miss. The covering runs are the testbench's runs by name (workload, stalls,
+gapless, errors, edges, wide, rotate90, missheavy, registers and resets). The
+hit latency assertion (12 cycles) and the fill release assertion (5 cycles)
+run in every bench run. The Murphi models are the message model and the
+pipeline model that ``make model`` runs. A status stays open until a run
+shows the fix.
+
+The findings are listed below.
+
+====  ========================================  ======  ========================================  ================================  ======
+No.   Failing case                              Sev.    Fix                                       Covered by                        Status
+====  ========================================  ======  ========================================  ================================  ======
+R1    Tag banks, halo and mesh-row buffer       High    Mesh-row buffer moved to the north        Floorplan check in CI (macros     open
+      need 2,450.6 um of the 2,280 um row               band. The tag row holds only the tag      inside the core, channel clear),
+      with the channel open                             banks, and spine F grows to 188 um        first placement run
+R2    Lane 0 at (127.4, 40.6) needs xline 1     High    A tag word holds the tags of all eight    edges run (x = 127, 255, 511 and  open
+      and 2 in two words of one tag bank and            line columns of a row, and one tag is     1023), pipeline model
+      can hit falsely                                   written through the bit mask
+R3    A pair at x 63/64 stalls until the FIFO   High    One line-use entry per line with a live   workload run (1.4 samples per     open
+      drains (about 1.0 sample per cycle),              bit, cleared when the oldest live         cycle), missheavy run (full-FIFO
+      and a 3-bit epoch aliases                         sample leaves its epoch                   eviction), Murphi models
+R4    Release takes 6 cycles as laid out, and   High    Tracker completes on the last beat's      Fill release assertion            open
+      32 pairs on one line cannot all issue             handshake and signals spine F. The
+      within 5                                          bound applies to the oldest waiting
+                                                        pair while the output FIFO has room
+R5    With wready low for 270 cycles the        High    A registered output credit holds issue    stalls run, checked sample for    open
+      32-beat output FIFO overflows at about            at the FIFO heads                         sample
+      cycle 257
+R6    A core reset at 45 ns lets reg_ack rise   High    core_rst_n reaches the reg_clk side       resets run                        open
+      at 60 ns with cleared or metastable               through a synchronizer, and the reset
+      read data                                         lengths count it
+R7    22 back-to-back mesh beats of a           Medium  Burst kinds kept in request order, a      wide run                          open
+      1280-wide band overrun the single-port            mesh staging register, and a mesh
+      buffer and lose 66 vertices                       burst only with room for all of it
+R8    A pair in stage 1 compares against a      Medium  The written tag is forwarded into the     pipeline model, edges run (last   open
+      tag replaced one cycle earlier and hits           stage-1 tag data register                 pair of a row evicts a line that
+      the wrong line                                                                              the next row's first pair uses)
+R9    With 5-bit numbers and a half-range       Medium  Window compare, and one more bit than     missheavy run at MISS_DEPTH 24    open
+      compare, a sample waiting behind 200              ``MISS_DEPTH`` needs                      with a slow output side, Murphi
+      slots hangs the end of a plane                                                              models
+R10   Spine F at 133 um would be 75 to 85%      Medium  Spines sized from their own cell area     Per-region density of the first   open
+      full before the clock tree and repairs            at 60% or less, spine F about 188 um      placement run, hit latency
+                                                                                                  assertion
+====  ========================================  ======  ========================================  ================================  ======
+
+Further cases
+=============
+
+Four further cases were found by reading the fixed plan and are fixed in the
+specification. They are listed below.
+
+====  ========================================  ======  ========================================  ================================  ======
+No.   Failing case                              Sev.    Fix                                       Covered by                        Status
+====  ========================================  ======  ========================================  ================================  ======
+F1    Live bits never clear when the request    High    Every live bit is cleared whenever no     rotate90 run, pipeline model      open
+      FIFO drains inside an epoch, so a                 sample is live
+      90-degree rotation hangs
+F2    Fixed fill priority blocks a ready pair   Medium  A read that has lost one cycle has        gapless run, fill release         open
+      at x mod 16 = 15 for about 60 cycles of           priority in the next, and rready holds    assertion
+      gapless read data, against the 5 and              the later fill beats
+      12 cycle bounds
+F3    The reset synchronizer of the R6 fix      High    core_rst_n is synchronized into reg_clk   resets run                        open
+      drops reg_ack asynchronously into a               on both edges and used as a
+      running register master                           synchronous clear
+F4    The source base alignment is not given,   High    Source bases are 64-byte aligned, with    registers run, the testbench's    open
+      so a line fill can cross a 4 KB                   the low six bits read-only 0              4 KB check
+      boundary
+====  ========================================  ======  ========================================  ================================  ======
+
+The fix of F3 leaves a window of three reg_clk edges after core_rst_n falls
+in which an acknowledge already crossing from the core can still reach the
+master. The transfer is then complete, with the data read before the reset.
+The Tarqeq-GDC Interface Specification states the outcome in section Resets
+at the ports, and the resets run must check it.

@@ -1,0 +1,183 @@
+============================
+Tarqeq-GDC Integration Notes
+============================
+
+.. sectnum::
+
+Design
+======
+
+Tarqeq-GDC is delivered as one flat hard block, ``tarqeq_gdc``, in IHP
+SG13G2. It has an AXI4 read master and an AXI4 write master to the memory
+fabric on core_clk, a register port and a level interrupt on reg_clk, and
+full scan. The planned core is 2,280 um by 1,425 um, with a margin of 10.08 um
+on each side to the die edge. The outline is fixed at RTL freeze. The ports,
+registers and protocols are given in the Tarqeq-GDC Interface Specification,
+and the architecture in the Tarqeq-GDC Specification.
+
+Two revisions are delivered. The base revision fits today's top-level
+floorplan. The late revision moves the write channels' pins as described in
+section `Late revision`_ and is built by ECO from the signed-off base
+database.
+
+Clocks
+======
+
+The block takes the two clocks below at its pins. The 27 MHz video reference
+does not enter the block.
+
+==========  =========  ======================================  ==========================
+Clock       Frequency  Source and relation                     Pin
+==========  =========  ======================================  ==========================
+core_clk    135 MHz    Five times the 27 MHz video reference   South edge, centre
+reg_clk     50 MHz     Register bus clock, asynchronous to     West edge
+                       core_clk
+==========  =========  ======================================  ==========================
+
+Every crossing between the two clocks is synchronized inside the block, so
+the chip needs no phase relation between them. In the shift mode both clocks
+come from the tester at 50 MHz.
+
+The block's core_clk tree has an insertion delay of at most 3.0 ns, estimated
+at 2.5 to 2.8 ns to the north band, where the AXI port registers sit. The
+top-level tree must take this delay from the block's timing view when it
+balances the fabric port's registers against the block.
+
+Timing views assume that every input is driven by an ``sg13g2_buf_4`` cell
+and that every output drives 20 fF.
+
+Resets
+======
+
+The block has one reset per clock, listed below. Both are active low,
+asserted asynchronously and released through synchronizers inside the block,
+so the chip's reset controller can release them at any time.
+
+==========  ==========  ==============================================  ==========  ==================================
+Reset       Clock       Clears                                          Minimum     Must be asserted with
+==========  ==========  ==============================================  ==========  ==================================
+core_rst_n  core_clk    Engine, cache, registers, AXI masters           120 ns      The memory fabric port
+reg_rst_n   reg_clk     reg_clk side of the register port, irq          120 ns      The register master
+==========  ==========  ==============================================  ==========  ==================================
+
+The two resets can be asserted and released in any order. The memory fabric
+port must be reset with core_rst_n, because bursts in flight are abandoned.
+reg_clk must run while core_rst_n is low, or reg_rst_n must be asserted as
+well, because the register port sees the core reset through a reg_clk
+synchronizer. A low pulse shorter than the minimum length can leave the
+register port and the core disagreeing about a transfer, so the reset
+controller's outputs must be free of short pulses. The minimum lengths are
+derived in the Tarqeq-GDC Specification, section Minimum reset length.
+
+Scan
+====
+
+Every flop is a scan flop on one of nine chains. Chains 0 to 7 are on
+core_clk and chain 8 on reg_clk, so no chain mixes clocks. The chains are
+reached through ``scan_in[8:0]`` and ``scan_out[8:0]`` on the south edge.
+
+The tester uses the pins as follows:
+
+* In shift, ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 50 MHz.
+  The scan inputs and outputs have 8 ns of external delay against the shift
+  clock of their chain.
+* In capture, ``scan_en`` is 0 and ``scan_mode`` stays 1. Capture clocks must
+  not be faster than 50 MHz.
+* ``scan_mode`` bypasses the reset synchronizers, so the reset ports control
+  every flop. Both resets must be held high during shift and capture, except
+  where a pattern tests the resets.
+* Clock gates are open during shift because their test enable is tied to
+  ``scan_en``.
+* In the functional mode ``scan_en`` and ``scan_mode`` must be tied to 0.
+
+The SRAM macros are not on the chains, and their BIST ports are tied off
+inside the block, so the block provides no memory test. The registers that
+capture the macro outputs are scanned.
+
+Top-level floorplan
+===================
+
+The pin edges are fixed by the data flow inside the block, as below. The
+exact positions are given in the Tarqeq-GDC Specification, section Pins.
+
+* The north edge faces the memory fabric. The write master's pins lie west of
+  the read master's. Within each master the pins follow the fabric port's
+  order: the address channel, then data, then response, with bus bits in
+  ascending order from west to east.
+* The west edge carries the register port, its clock and reset, and
+  ``irq``.
+* The south edge carries core_clk and core_rst_n at the centre and the test
+  pins.
+
+The block uses Metal1 to Metal5 for signals and TopMetal1 and TopMetal2 for
+its power grid. Top-level signal wires must not cross the block.
+
+Late revision
+-------------
+
+The late revision moves the write master's pins to the west end of the north
+edge, with their order kept. The read master's pins and every other pin stay
+where they are. The longer wires of that top-level floorplan raise the
+budgets of both AXI masters, as listed below.
+
+===============================  ==============  ==============
+AXI budget (share of 7.407 ns)   Base revision   Late revision
+===============================  ==============  ==============
+Input delay                      45%, 3.333 ns   55%, 4.074 ns
+Output delay                     35%, 2.592 ns   45%, 3.333 ns
+===============================  ==============  ==============
+
+The register port and ``irq`` keep 8 ns of input and output delay against
+reg_clk in both revisions. The late revision keeps the base revision's clock
+tree, clock gates, macros and west-edge pins, changes at most 1,000
+instances, adds no flops and stays equivalent to the same RTL. Its hand-off
+comes with the count of instances that the ECO added, resized or moved.
+
+Power
+=====
+
+The block's supply pins are its TopMetal2 straps, VDD and VSS, which run
+horizontally across the core, and the top-level grid connects to these
+straps. The macros' ``VDD!`` and ``VDDARRAY!`` pins are joined to VDD
+inside the block, so the block has one supply and one ground.
+
+Static IR drop inside the block is held within 3% on each rail, measured from
+its supply pins. That 3% is the block's own share. The drop of the top-level
+grid down to the block's straps adds to it, so the chip's budget must leave
+its own share for the top level.
+
+Hand-off views
+==============
+
+The views below are delivered for each revision. The Makefile's ``handoff``
+target builds them from the signed-off routed database into
+``build/handoff/base/`` and ``build/handoff/eco/``.
+
+=========  ====================================================================
+View       Contents
+=========  ====================================================================
+GDS        Layout with the cells and macros merged
+LEF        Abstract with pins on their edges and layers, and obstructions
+Liberty    Timing views at the slow and fast corners
+Netlist    Routed Verilog netlist
+SPEF       Parasitics of the routed block at each extraction corner
+SDC        The block's constraints for the functional and shift modes
+=========  ====================================================================
+
+Status
+======
+
+The figures in these notes are plan estimates and kit data. The table below
+records the runs that measure them.
+
+============================  ==================  ==================
+Item                          Base revision       Late revision
+============================  ==================  ==================
+Synthesis, cell count         not run             not run
+Core outline at RTL freeze    not run             not run
+Clock insertion and skew      not run             not run
+Port budgets met              not run             not run
+IR drop                       not run             not run
+Sign-off                      not run             not run
+Hand-off views built          not run             not run
+============================  ==================  ==================
