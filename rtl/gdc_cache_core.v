@@ -1,0 +1,407 @@
+// ============================================================================
+// gdc_cache_core.v  Source cache core
+// ============================================================================
+
+module gdc_cache_core #(
+    parameter MISS_DEPTH = 16
+) (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+
+    input  wire         plane_start,
+    input  wire [31:0]  src_base,
+    input  wire [15:0]  src_stride,
+    output reg          cache_idle,
+    output wire         rd_error,
+    output wire         fill_count_pulse,
+
+    input  wire         coord_valid,
+    output wire         coord_ready,
+    input  wire [15:0]  coord_x0,
+    input  wire [15:0]  coord_y0,
+    input  wire [15:0]  coord_x1,
+    input  wire [15:0]  coord_y1,
+
+    output wire         pix_valid,
+    output wire [7:0]   pix_l0_p00,
+    output wire [7:0]   pix_l0_p10,
+    output wire [7:0]   pix_l0_p01,
+    output wire [7:0]   pix_l0_p11,
+    output wire [4:0]   pix_l0_ax,
+    output wire [4:0]   pix_l0_ay,
+    output wire [7:0]   pix_l1_p00,
+    output wire [7:0]   pix_l1_p10,
+    output wire [7:0]   pix_l1_p01,
+    output wire [7:0]   pix_l1_p11,
+    output wire [4:0]   pix_l1_ax,
+    output wire [4:0]   pix_l1_ay,
+
+    input  wire [9:0]   sink_room_pairs,
+
+    input  wire         mesh_req_valid,
+    output wire         mesh_req_ready,
+    input  wire [31:0]  mesh_req_addr,
+    input  wire [7:0]   mesh_req_len,
+    output wire         mesh_beat_valid,
+    input  wire         mesh_beat_ready,
+    output wire [127:0] mesh_beat_data,
+
+    output wire [31:0]  rd_axi_araddr,
+    output wire [7:0]   rd_axi_arlen,
+    output wire         rd_axi_arvalid,
+    input  wire         rd_axi_arready,
+    input  wire [127:0] rd_axi_rdata,
+    input  wire [1:0]   rd_axi_rresp,
+    input  wire         rd_axi_rlast,
+    input  wire         rd_axi_rvalid,
+    output wire         rd_axi_rready
+);
+
+    function integer ceil_log2;
+        input integer value;
+        integer rest;
+        begin
+            ceil_log2 = 0;
+            rest      = value - 1;
+            while (rest > 0) begin
+                ceil_log2 = ceil_log2 + 1;
+                rest      = rest >> 1;
+            end
+        end
+    endfunction
+
+    // The sequence number has one bit more than a count of MISS_DEPTH
+    // fills, so the window of outstanding fills covers at most half of it
+    localparam IDXW = ceil_log2(MISS_DEPTH);
+    localparam SEQW = ceil_log2(MISS_DEPTH + 1) + 1;
+
+    // ------------------------------------------------------------------------
+    // Interconnect
+    // ------------------------------------------------------------------------
+
+    wire            alloc;
+    wire [10:0]     alloc_row;
+    wire [4:0]      alloc_xline;
+    wire            tracker_full;
+    wire            tracker_busy;
+    wire [SEQW-1:0] next_seq;
+    wire [SEQW-1:0] last_seq;
+    wire [SEQW-1:0] oldest_seq;
+    wire [SEQW-1:0] outstanding;
+    wire            tracker_idle;
+
+    wire            push;
+    wire [31:0]     push_record0;
+    wire [31:0]     push_record1;
+    wire            push_ready;
+    wire            room0;
+    wire            room1;
+    wire            tag_idle;
+
+    wire            use_commit;
+    wire [3:0]      use_word0;
+    wire [3:0]      use_word1;
+    wire [7:0]      use_columns;
+    wire [3:0]      query_s1_word0;
+    wire [3:0]      query_s1_word1;
+    wire [3:0]      query_s2_word0;
+    wire [3:0]      query_s2_word1;
+    wire [7:0]      live_s1_0;
+    wire [7:0]      live_s1_1;
+    wire [7:0]      live_s2_0;
+    wire [7:0]      live_s2_1;
+
+    wire            head_valid0;
+    wire [24:0]     head_sample0;
+    wire [7:0]      head_need0;
+    wire            head_ready0;
+    wire            unused_head_valid1;
+    wire [24:0]     head_sample1;
+    wire [7:0]      head_need1;
+    wire            unused_head_ready1;
+    wire            fifo_empty0;
+    wire            unused_fifo_empty1;
+    wire            issue;
+
+    wire            fill_release;
+    wire [4:0]      fill_row;
+    wire [2:0]      fill_xline;
+    wire            fill_req_valid;
+    wire            fill_req_ready;
+    wire [31:0]     fill_req_addr;
+    wire            fill_beat_valid;
+    wire [127:0]    fill_beat_data;
+    wire [1:0]      fill_beat_count;
+    wire            fill_beat_take;
+    wire            fill_idle;
+    wire            arbiter_idle;
+
+    wire            write_valid;
+    wire [7:0]      write_banks;
+    wire [7:0]      write_address;
+    wire [127:0]    write_data;
+    wire            write_grant;
+
+    wire [511:0]    bank_data;
+    wire            slot_valid;
+    wire [1:0]      slot_present;
+    wire [15:0]     slot_lane0;
+    wire [15:0]     slot_lane1;
+    wire            bank_idle;
+
+    // ------------------------------------------------------------------------
+    // Lookup side
+    // ------------------------------------------------------------------------
+
+    gdc_tag_unit #(
+        .SEQW (SEQW)
+    ) u_tag_unit (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .scan_en        (scan_en),
+        .plane_start    (plane_start),
+        .coord_valid    (coord_valid),
+        .coord_ready    (coord_ready),
+        .coord_x0       (coord_x0),
+        .coord_y0       (coord_y0),
+        .coord_x1       (coord_x1),
+        .coord_y1       (coord_y1),
+        .alloc          (alloc),
+        .alloc_row      (alloc_row),
+        .alloc_xline    (alloc_xline),
+        .tracker_full   (tracker_full),
+        .tracker_busy   (tracker_busy),
+        .next_seq       (next_seq),
+        .last_seq       (last_seq),
+        .fifo_room      (room0 & room1),
+        .push           (push),
+        .push_record0   (push_record0),
+        .push_record1   (push_record1),
+        .push_ready     (push_ready),
+        .use_commit     (use_commit),
+        .use_word0      (use_word0),
+        .use_word1      (use_word1),
+        .use_columns    (use_columns),
+        .query_s1_word0 (query_s1_word0),
+        .query_s1_word1 (query_s1_word1),
+        .query_s2_word0 (query_s2_word0),
+        .query_s2_word1 (query_s2_word1),
+        .live_s1_0      (live_s1_0),
+        .live_s1_1      (live_s1_1),
+        .live_s2_0      (live_s2_0),
+        .live_s2_1      (live_s2_1),
+        .idle           (tag_idle)
+    );
+
+    gdc_line_use u_line_use (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .scan_en        (scan_en),
+        .commit         (use_commit),
+        .commit_word0   (use_word0),
+        .commit_word1   (use_word1),
+        .commit_columns (use_columns),
+        .issue          (issue),
+        .query_a_word0  (query_s1_word0),
+        .query_a_word1  (query_s1_word1),
+        .query_b_word0  (query_s2_word0),
+        .query_b_word1  (query_s2_word1),
+        .live_a0        (live_s1_0),
+        .live_a1        (live_s1_1),
+        .live_b0        (live_s2_0),
+        .live_b1        (live_s2_1)
+    );
+
+    gdc_miss_tracker #(
+        .MISS_DEPTH (MISS_DEPTH),
+        .IDXW       (IDXW),
+        .SEQW       (SEQW)
+    ) u_miss_tracker (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .plane_start    (plane_start),
+        .src_base       (src_base),
+        .src_stride     (src_stride),
+        .alloc          (alloc),
+        .alloc_row      (alloc_row),
+        .alloc_xline    (alloc_xline),
+        .full           (tracker_full),
+        .busy           (tracker_busy),
+        .next_seq       (next_seq),
+        .last_seq       (last_seq),
+        .oldest_seq     (oldest_seq),
+        .outstanding    (outstanding),
+        .fill_release   (fill_release),
+        .fill_row       (fill_row),
+        .fill_xline     (fill_xline),
+        .fill_req_valid (fill_req_valid),
+        .fill_req_ready (fill_req_ready),
+        .fill_req_addr  (fill_req_addr),
+        .idle           (tracker_idle)
+    );
+
+    // ------------------------------------------------------------------------
+    // Request FIFOs, lane 0 gives the head state of both
+    // ------------------------------------------------------------------------
+
+    gdc_req_fifo #(
+        .SEQW (SEQW)
+    ) u_req_fifo0 (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .push         (push),
+        .push_record  (push_record0),
+        .push_ready   (push_ready),
+        .room         (room0),
+        .oldest_seq   (oldest_seq),
+        .outstanding  (outstanding),
+        .fill_release (fill_release),
+        .head_valid   (head_valid0),
+        .head_sample  (head_sample0),
+        .head_need    (head_need0),
+        .head_ready   (head_ready0),
+        .pop          (issue),
+        .empty        (fifo_empty0)
+    );
+
+    gdc_req_fifo #(
+        .SEQW (SEQW)
+    ) u_req_fifo1 (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .push         (push),
+        .push_record  (push_record1),
+        .push_ready   (push_ready),
+        .room         (room1),
+        .oldest_seq   (oldest_seq),
+        .outstanding  (outstanding),
+        .fill_release (fill_release),
+        .head_valid   (unused_head_valid1),
+        .head_sample  (head_sample1),
+        .head_need    (head_need1),
+        .head_ready   (unused_head_ready1),
+        .pop          (issue),
+        .empty        (unused_fifo_empty1)
+    );
+
+    // ------------------------------------------------------------------------
+    // Read channel and fills
+    // ------------------------------------------------------------------------
+
+    gdc_rd_arbiter u_rd_arbiter (
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .fill_req_valid   (fill_req_valid),
+        .fill_req_ready   (fill_req_ready),
+        .fill_req_addr    (fill_req_addr),
+        .fill_count_pulse (fill_count_pulse),
+        .mesh_req_valid   (mesh_req_valid),
+        .mesh_req_ready   (mesh_req_ready),
+        .mesh_req_addr    (mesh_req_addr),
+        .mesh_req_len     (mesh_req_len),
+        .mesh_beat_valid  (mesh_beat_valid),
+        .mesh_beat_ready  (mesh_beat_ready),
+        .mesh_beat_data   (mesh_beat_data),
+        .rd_axi_araddr    (rd_axi_araddr),
+        .rd_axi_arlen     (rd_axi_arlen),
+        .rd_axi_arvalid   (rd_axi_arvalid),
+        .rd_axi_arready   (rd_axi_arready),
+        .rd_axi_rdata     (rd_axi_rdata),
+        .rd_axi_rresp     (rd_axi_rresp),
+        .rd_axi_rlast     (rd_axi_rlast),
+        .rd_axi_rvalid    (rd_axi_rvalid),
+        .rd_axi_rready    (rd_axi_rready),
+        .fill_beat_valid  (fill_beat_valid),
+        .fill_beat_data   (fill_beat_data),
+        .fill_beat_count  (fill_beat_count),
+        .fill_beat_take   (fill_beat_take),
+        .rd_error         (rd_error),
+        .idle             (arbiter_idle)
+    );
+
+    gdc_fill_unit u_fill_unit (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .beat_valid    (fill_beat_valid),
+        .beat_data     (fill_beat_data),
+        .beat_count    (fill_beat_count),
+        .beat_take     (fill_beat_take),
+        .line_row      (fill_row),
+        .line_xline    (fill_xline),
+        .write_valid   (write_valid),
+        .write_banks   (write_banks),
+        .write_address (write_address),
+        .write_data    (write_data),
+        .write_grant   (write_grant),
+        .fill_release  (fill_release),
+        .idle          (fill_idle)
+    );
+
+    // ------------------------------------------------------------------------
+    // Data banks and crossbar
+    // ------------------------------------------------------------------------
+
+    gdc_bank_array u_bank_array (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .scan_en         (scan_en),
+        .head_valid      (head_valid0),
+        .head_ready      (head_ready0),
+        .head_sample0    (head_sample0),
+        .head_sample1    (head_sample1),
+        .head_need0      (head_need0),
+        .head_need1      (head_need1),
+        .issue           (issue),
+        .write_valid     (write_valid),
+        .write_banks     (write_banks),
+        .write_address   (write_address),
+        .write_data      (write_data),
+        .write_grant     (write_grant),
+        .sink_room_pairs (sink_room_pairs),
+        .pix_valid       (pix_valid),
+        .bank_data       (bank_data),
+        .slot_valid      (slot_valid),
+        .slot_present    (slot_present),
+        .slot_lane0      (slot_lane0),
+        .slot_lane1      (slot_lane1),
+        .idle            (bank_idle)
+    );
+
+    gdc_xbar u_xbar (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .scan_en      (scan_en),
+        .bank_data    (bank_data),
+        .slot_valid   (slot_valid),
+        .slot_present (slot_present),
+        .slot_lane0   (slot_lane0),
+        .slot_lane1   (slot_lane1),
+        .pix_valid    (pix_valid),
+        .pix_l0_p00   (pix_l0_p00),
+        .pix_l0_p10   (pix_l0_p10),
+        .pix_l0_p01   (pix_l0_p01),
+        .pix_l0_p11   (pix_l0_p11),
+        .pix_l0_ax    (pix_l0_ax),
+        .pix_l0_ay    (pix_l0_ay),
+        .pix_l1_p00   (pix_l1_p00),
+        .pix_l1_p10   (pix_l1_p10),
+        .pix_l1_p01   (pix_l1_p01),
+        .pix_l1_p11   (pix_l1_p11),
+        .pix_l1_ax    (pix_l1_ax),
+        .pix_l1_ay    (pix_l1_ay)
+    );
+
+    // ------------------------------------------------------------------------
+    // Idle status
+    // ------------------------------------------------------------------------
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            cache_idle <= 1'b1;
+        else
+            cache_idle <= tag_idle & fifo_empty0 & bank_idle & tracker_idle &
+                          fill_idle & arbiter_idle;
+    end
+
+endmodule
