@@ -1,0 +1,215 @@
+# =============================================================================
+# Makefile  Build, check and sign-off flow of tarqeq_gdc
+# =============================================================================
+
+TOP        := tarqeq_gdc
+BUILD      := build
+THREADS    ?= 4
+MISS_DEPTH ?= 8
+CI_MUTANTS ?= 0
+
+.DEFAULT_GOAL := synth
+
+# =============================================================================
+# Kit views
+# =============================================================================
+
+KIT          := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM     := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_MASTERS := RM_IHPSG13_1P_256x64_c2_bm_bist \
+                RM_IHPSG13_1P_64x64_c2_bm_bist \
+                RM_IHPSG13_1P_256x32_c2_bm_bist \
+                RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# The platform's copy of a view comes first, as in sign-off.
+# $(1): lib or lef, $(2): file name, $(3): kit library
+view = $(firstword $(wildcard $(PLATFORM)/$(1)/$(2)) $(KIT)/$(3)/$(1)/$(2))
+
+CELL_LIB_SLOW   := $(call view,lib,sg13g2_stdcell_slow_1p08V_125C.lib,sg13g2_stdcell)
+SRAM_LIBS_SLOW  := $(foreach master,$(SRAM_MASTERS),$(call view,lib,$(master)_slow_1p08V_125C.lib,sg13g2_sram))
+SYNTH_LIB_FILES := $(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)
+
+TECH_LEF  := $(call view,lef,sg13g2_tech.lef,sg13g2_stdcell)
+CELL_LEF  := $(call view,lef,sg13g2_stdcell.lef,sg13g2_stdcell)
+SRAM_LEFS := $(foreach master,$(SRAM_MASTERS),$(call view,lef,$(master).lef,sg13g2_sram))
+LEF_FILES := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
+
+# Scan flops come with the scan step, delay cells with hold repair, and the
+# design holds no latch, three-state driver or bus holder
+DONT_USE_CELLS := sg13g2_sdf* sg13g2_dlygate* sg13g2_dlh* sg13g2_dll* \
+                  sg13g2_ebufn* sg13g2_einvn* sg13g2_sighold sg13g2_lgcp_1 \
+                  sg13g2_dfrbp_2
+
+# =============================================================================
+# Design
+# =============================================================================
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+SDC_FUNC   := constraints/tarqeq_gdc_func.sdc
+SDC_SHIFT  := constraints/tarqeq_gdc_shift.sdc
+SDC_COMMON := constraints/tarqeq_gdc_common.sdc
+
+CLOCK_PORTS  := core_clk reg_clk
+SCAN_OUTPUTS := scan_out
+SCAN_HOLD    := scan_en=0
+
+SYNTH_DIR      := $(BUILD)/synth
+NETLIST        := $(SYNTH_DIR)/$(TOP).v
+PLACED_DEF     := $(BUILD)/place/$(TOP)_placed.def
+PLACED_NETLIST := $(BUILD)/place/$(TOP)_placed.v
+
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+export NETLIST SDC_FUNC SDC_SHIFT MISS_DEPTH THREADS BUILD
+
+include tools/tools.mk
+
+# =============================================================================
+# Content stamps
+# =============================================================================
+
+# A stage is redone when the content of its inputs changes, not their dates.
+# STAGE_FILES lists the files that a stage reads and STAGE_VALUES its
+# settings; $(BUILD)/STAGE.inputs is rewritten only when their sums change.
+$(BUILD)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum /dev/null $(sort $($*_FILES)) && echo '$($*_VALUES)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$*: inputs changed"; fi
+
+FORCE:
+
+.PHONY: FORCE
+
+# =============================================================================
+# Checks on the sources
+# =============================================================================
+
+LINT_DIR := $(BUILD)/lint
+
+lint:
+	$(if $(RTL_FILES),,$(error design.json lists no RTL files))
+	@mkdir -p $(LINT_DIR)
+	$(LINT_RUN)
+
+bench:
+	SIM='$(SIM)' bash scripts/run_bench.sh
+
+model:
+	bash model/murphi/run.sh
+
+cases-check:
+	python3 tests/cases/gen_cases.py --check
+
+.PHONY: lint bench model cases-check
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+synth_FILES  = design.json $(RTL_FILES) $(SDC_FUNC) $(SDC_COMMON) $(SYNTH_SCRIPT) \
+               tools/tools.mk $(SYNTH_LIB_FILES) $(LEF_FILES)
+synth_VALUES = MISS_DEPTH=$(MISS_DEPTH) THREADS=$(THREADS) DONT_USE=$(DONT_USE_CELLS) $(SYNTH_VERSION)
+
+# Sign-off reads the RTL at its parameter defaults, so a netlist at another
+# MISS_DEPTH serves only for trials
+RTL_MISS_DEPTH = $(shell sed -n 's/^ *parameter *MISS_DEPTH *= *\([0-9]*\).*/\1/p' rtl/$(TOP).v)
+
+$(NETLIST): $(BUILD)/synth.inputs
+	$(if $(RTL_FILES),,$(error design.json lists no RTL files))
+	$(if $(filter-out $(RTL_MISS_DEPTH),$(MISS_DEPTH)),@echo "Note: MISS_DEPTH=$(MISS_DEPTH) differs from the RTL default of $(RTL_MISS_DEPTH)")
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH_RUN)
+	@grep -h -e '^cells' -e '^registers' -e '^area' -e 'slack' $(SYNTH_DIR)/results.rpt
+
+synth: $(NETLIST)
+
+.PHONY: synth
+
+# =============================================================================
+# Layout
+# =============================================================================
+
+# floorplan, place and the later layout stages
+include flow/layout.mk
+
+fpcheck: place
+	$(if $(FPCHECK),,$(error flow/layout.mk gives no FPCHECK command))
+	$(FPCHECK)
+
+.PHONY: fpcheck
+
+# =============================================================================
+# Equivalence
+# =============================================================================
+
+EQUIV_REF_DIR := $(BUILD)/equiv/ref
+EQUIV_FILES    = $(EQUIV_REF_DIR)/ref.v tools/equiv/prepare.tcl tools/equiv/job.yaml tools/tools.mk
+
+equiv-ref_FILES  = design.json $(RTL_FILES) $(SYNTH_LIB_FILES) tools/tools.mk
+equiv-ref_VALUES = MISS_DEPTH=$(MISS_DEPTH) $(SYNTH_VERSION)
+
+$(EQUIV_REF_DIR)/ref.v: $(BUILD)/equiv-ref.inputs
+	$(if $(RTL_FILES),,$(error design.json lists no RTL files))
+	@mkdir -p $(EQUIV_REF_DIR)
+	$(EQUIV_REF_RUN)
+
+equiv-synth_FILES  = $(EQUIV_FILES) $(NETLIST)
+equiv-synth_VALUES = $(EQUIV_VERSION)
+
+$(BUILD)/equiv/synth/passed: $(EQUIV_REF_DIR)/ref.v $(NETLIST) $(BUILD)/equiv-synth.inputs
+	$(call EQUIV_RUN,$(realpath $(BUILD))/equiv/synth,$(abspath $(NETLIST)),$(abspath $(SYNTH_DIR)/stages))
+	@touch $@
+
+equiv-place_FILES  = $(EQUIV_FILES) $(PLACED_NETLIST)
+equiv-place_VALUES = $(EQUIV_VERSION)
+
+$(BUILD)/equiv/place/passed: $(EQUIV_REF_DIR)/ref.v $(BUILD)/equiv-place.inputs
+	$(call EQUIV_RUN,$(realpath $(BUILD))/equiv/place,$(abspath $(PLACED_NETLIST)),$(abspath $(SYNTH_DIR)/stages))
+	@touch $@
+
+equiv-synth: $(BUILD)/equiv/synth/passed
+
+# The placed netlist is hashed only once it has been built
+equiv-place: $(PLACED_NETLIST)
+	@$(MAKE) --no-print-directory $(BUILD)/equiv/place/passed
+
+equiv: equiv-synth equiv-place
+
+.PHONY: equiv equiv-synth equiv-place
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+comma := ,
+SIGNOFF_FAST_CHECKS := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+
+signoff-fast:
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FAST_CHECKS) --out $(BUILD)/signoff/fast
+
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+# The stages after placement (cts, route, gds) come from flow/layout.mk
+SIGNOFF_STAGES := synth floorplan place cts route gds
+
+signoff: $(SIGNOFF_STAGES)
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)
+
+.PHONY: signoff-fast early signoff
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+
+CI_STEPS := tools-check lint cases-check signoff-fast synth equiv-synth place equiv-place early fpcheck
+
+ci: $(CI_STEPS)
+
+.PHONY: ci
+
+clean:
+	rm -rf $(BUILD)/*
+
+.PHONY: clean
