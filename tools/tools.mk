@@ -8,6 +8,7 @@
 
 SYNTH := gatesyn
 PNR   := laypnr -no_init -no_splash -exit -threads $(THREADS)
+PNR_HOOKS := tools/pnr_hooks.tcl
 SIM   := poppy
 EQUIV := eqcheck
 
