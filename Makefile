@@ -132,6 +132,7 @@ synth: $(NETLIST)
 
 # floorplan, place and the later layout stages
 include flow/layout.mk
+include flow/backend.mk
 
 fpcheck: place
 	$(if $(FPCHECK),,$(error flow/layout.mk gives no FPCHECK command))
@@ -194,8 +195,11 @@ early: $(PLACED_DEF)
 # The stages after placement (cts, route, gds) come from flow/layout.mk
 SIGNOFF_STAGES := synth floorplan place cts route gds
 
+# The sign-off command first, then the project's own checks of what it does
+# not measure
 signoff: $(SIGNOFF_STAGES)
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)
+	$(MAKE) --no-print-directory backend-checks
 
 .PHONY: signoff-fast early signoff
 

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module gdc_cache_core #(
-    parameter MISS_DEPTH = 16
+    parameter MISS_DEPTH = 8
 ) (
     input  wire         clk,
     input  wire         rst_n,

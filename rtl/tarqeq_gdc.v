@@ -3,7 +3,7 @@
 // ============================================================================
 
 module tarqeq_gdc #(
-    parameter MISS_DEPTH = 16
+    parameter MISS_DEPTH = 8
 ) (
     input  wire         core_clk,
     input  wire         core_rst_n,

@@ -7,7 +7,7 @@ design  = "design.json"
 
 [files]
 synth = "build/synth/tarqeq_gdc.v"
-def   = "build/route/tarqeq_gdc.def"
+def   = "build/finish/tarqeq_gdc_final.def"
 gds   = "build/gds/tarqeq_gdc.gds"
 
 # =============================================================================

@@ -1,0 +1,194 @@
+# =============================================================================
+# backend.mk  Clock tree, routing, GDS, hand-off views and own checks
+# =============================================================================
+
+PLACED_ODB ?= $(BUILD)/place/$(TOP)_placed.odb
+
+CTS_DIR        := $(BUILD)/cts
+ROUTE_DIR      := $(BUILD)/route
+FINISH_DIR     := $(BUILD)/finish
+GDS_DIR        := $(BUILD)/gds
+VIEWS_DIR      := $(BUILD)/views
+OWN_CHECKS_DIR := $(BUILD)/own_checks
+
+CTS_ODB       := $(CTS_DIR)/$(TOP)_cts.odb
+ROUTE_ODB     := $(ROUTE_DIR)/$(TOP)_route.odb
+FINAL_ODB     := $(FINISH_DIR)/$(TOP)_final.odb
+FINAL_DEF     := $(FINISH_DIR)/$(TOP)_final.def
+FINAL_NETLIST := $(FINISH_DIR)/$(TOP)_final.v
+FINAL_SPEF    := $(FINISH_DIR)/$(TOP).spef
+FINAL_GDS     := $(GDS_DIR)/$(TOP).gds
+
+# =============================================================================
+# Corner views of the cells and macros
+# =============================================================================
+
+# The SRAMs have no fast view at -40 C, so their -55 C view stands in
+LIBS_SLOW := $(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)
+LIBS_TYP  := $(call view,lib,sg13g2_stdcell_typ_1p20V_25C.lib,sg13g2_stdcell) \
+             $(foreach master,$(SRAM_MASTERS),$(call view,lib,$(master)_typ_1p20V_25C.lib,sg13g2_sram))
+LIBS_FAST := $(call view,lib,sg13g2_stdcell_fast_1p32V_m40C.lib,sg13g2_stdcell) \
+             $(foreach master,$(SRAM_MASTERS),$(call view,lib,$(master)_fast_1p32V_m55C.lib,sg13g2_sram))
+
+CELL_GDS := $(call view,gds,sg13g2_stdcell.gds,sg13g2_stdcell)
+SRAM_GDS := $(foreach master,$(SRAM_MASTERS),$(call view,gds,$(master).gds,sg13g2_sram))
+
+CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+               $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+SRAM_MODELS := $(foreach master,$(SRAM_MASTERS),$(KIT)/sg13g2_sram/verilog/$(master).v) \
+               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# Cells of the SRAM layouts that are empty on purpose
+GDS_EMPTY_CELLS := RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+BACKEND_ENV = THREADS='$(THREADS)' SDC_FUNC='$(SDC_FUNC)' SDC_SHIFT='$(SDC_SHIFT)' \
+              LIBS_SLOW='$(LIBS_SLOW)' LIBS_TYP='$(LIBS_TYP)' LIBS_FAST='$(LIBS_FAST)' \
+              PLACED_ODB='$(PLACED_ODB)' CTS_DIR='$(CTS_DIR)' CTS_ODB='$(CTS_ODB)' \
+              ROUTE_DIR='$(ROUTE_DIR)' ROUTE_ODB='$(ROUTE_ODB)' FINISH_DIR='$(FINISH_DIR)' \
+              FINAL_ODB='$(FINAL_ODB)' FINAL_SPEF='$(FINAL_SPEF)' VIEWS_DIR='$(VIEWS_DIR)' \
+              PNR_HOOKS='$(PNR_HOOKS)'
+
+BACKEND_SCRIPTS := flow/config.tcl flow/checks.tcl tools/tools.mk $(PNR_HOOKS)
+
+# A failed stage removes its database, so that no later stage reads an old one.
+# $(1): stage, $(2): script, $(3): folder, $(4): more variables
+define BACKEND_RUN
+@mkdir -p $(3)
+@echo "$(1): log in $(3)/$(1).log"
+@$(BACKEND_ENV) $(4) $(PNR) $(2) > $(3)/$(1).log 2>&1 || { rm -f $@; tail -30 $(3)/$(1).log; exit 1; }
+endef
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+cts_FILES  = $(PLACED_ODB) flow/cts.tcl $(BACKEND_SCRIPTS) $(SDC_FUNC) $(SDC_COMMON) $(LIBS_SLOW) $(LIBS_FAST)
+cts_VALUES = THREADS=$(THREADS) $(PNR_VERSION)
+
+$(CTS_ODB): $(BUILD)/cts.inputs
+	$(call BACKEND_RUN,cts,flow/cts.tcl,$(CTS_DIR))
+	@cat $(CTS_DIR)/cts.rpt
+
+# The placed database is hashed only once the place target has run
+cts: place
+	@$(MAKE) --no-print-directory $(CTS_ODB)
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+route_FILES  = $(CTS_ODB) flow/route.tcl $(BACKEND_SCRIPTS) $(SDC_FUNC) $(SDC_COMMON) $(LIBS_SLOW) $(LIBS_FAST)
+route_VALUES = THREADS=$(THREADS) $(PNR_VERSION)
+
+$(ROUTE_ODB): $(BUILD)/route.inputs
+	$(call BACKEND_RUN,route,flow/route.tcl,$(ROUTE_DIR))
+	@cat $(ROUTE_DIR)/route.rpt
+
+route: cts
+	@$(MAKE) --no-print-directory $(ROUTE_ODB)
+
+# =============================================================================
+# Fill, final checks and files
+# =============================================================================
+
+finish_FILES  = $(ROUTE_ODB) flow/finish.tcl $(BACKEND_SCRIPTS) $(SDC_FUNC) $(SDC_COMMON) $(LIBS_SLOW) $(LIBS_FAST)
+finish_VALUES = THREADS=$(THREADS) $(PNR_VERSION)
+
+$(FINAL_ODB): $(BUILD)/finish.inputs
+	$(call BACKEND_RUN,finish,flow/finish.tcl,$(FINISH_DIR))
+	@cat $(FINISH_DIR)/finish.rpt
+
+finish: route
+	@$(MAKE) --no-print-directory $(FINAL_ODB)
+
+# =============================================================================
+# GDS
+# =============================================================================
+
+gds_FILES  = $(FINAL_DEF) scripts/gds_merge.py $(LEF_FILES) $(CELL_GDS) $(SRAM_GDS) \
+             $(PLATFORM)/sg13g2.lyt $(PLATFORM)/sg13g2.map
+gds_VALUES = $(shell $(KLAYOUT_PYTHON) -c 'import klayout; print(klayout.__version__)')
+
+$(FINAL_GDS): $(BUILD)/gds.inputs
+	@mkdir -p $(GDS_DIR)
+	$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(FINAL_DEF) \
+	    --tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map \
+	    --lef $(LEF_FILES) --gds $(CELL_GDS) $(SRAM_GDS) \
+	    --allow-empty '$(GDS_EMPTY_CELLS)' --output $@
+
+gds: finish
+	@$(MAKE) --no-print-directory $(FINAL_GDS)
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+
+# One session for each corner's timing model, one for the abstract with its
+# parasitics, netlists and functional constraints, one for the shift mode's
+VIEW_FILES := $(foreach corner,slow typ fast,$(VIEWS_DIR)/$(TOP)_$(corner).lib) \
+              $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_shift.sdc
+
+views_FILES  = $(FINAL_ODB) flow/views.tcl $(BACKEND_SCRIPTS) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON) \
+               $(LIBS_SLOW) $(LIBS_TYP) $(LIBS_FAST)
+views_VALUES = THREADS=$(THREADS) $(PNR_VERSION)
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(BUILD)/views.inputs
+	$(call BACKEND_RUN,views_$*,flow/views.tcl,$(VIEWS_DIR),VIEW=$*)
+
+$(VIEWS_DIR)/$(TOP).lef: $(BUILD)/views.inputs
+	$(call BACKEND_RUN,views_abstract,flow/views.tcl,$(VIEWS_DIR),VIEW=abstract)
+
+$(VIEWS_DIR)/$(TOP)_shift.sdc: $(BUILD)/views.inputs
+	$(call BACKEND_RUN,views_shift,flow/views.tcl,$(VIEWS_DIR),VIEW=shift)
+
+views: finish
+	@$(MAKE) --no-print-directory $(VIEW_FILES)
+	@ls -l $(VIEWS_DIR)
+
+.PHONY: cts route finish gds views
+
+# =============================================================================
+# Own checks
+# =============================================================================
+
+SCAN_CHAINS    := 9
+LAYOUT_PICTURE := doc/images/$(TOP)_layout.png
+
+# core_clk insertion delay and skew on the extracted final layout
+clock-report: finish
+	@mkdir -p $(OWN_CHECKS_DIR)
+	@$(BACKEND_ENV) LAYOUT_ODB='$(FINAL_ODB)' LAYOUT_SPEF='$(FINAL_SPEF)' \
+	    $(PNR) scripts/clock_tree_report.tcl > $(OWN_CHECKS_DIR)/clock_tree.log 2>&1; \
+	    status=$$?; grep -v -e '^read ' -e '^\[INFO' $(OWN_CHECKS_DIR)/clock_tree.log; exit $$status
+
+utilization: finish
+	@mkdir -p $(OWN_CHECKS_DIR)
+	@LAYOUT_ODB='$(FINAL_ODB)' $(PNR) scripts/utilization.tcl > $(OWN_CHECKS_DIR)/utilization.log 2>&1; \
+	    status=$$?; grep -e '^Standard' -e '^Macros' -e '^Core' -e '^FIGURE' $(OWN_CHECKS_DIR)/utilization.log; exit $$status
+
+scan-flush: finish
+	@mkdir -p $(OWN_CHECKS_DIR)
+	python3 tools/scan_flush.py --simulator '$(SIM)' --netlist $(FINAL_NETLIST) --top $(TOP) \
+	    --liberty $(CELL_LIB_SLOW) --macro-models $(SRAM_MODELS) --chains $(SCAN_CHAINS) \
+	    --out $(OWN_CHECKS_DIR)/scan_flush
+
+xcheck:
+	@mkdir -p $(OWN_CHECKS_DIR)
+	python3 tools/xcheck.py --simulator '$(SIM)' --design design.json \
+	    --models $(CELL_MODELS) $(SRAM_MODELS) --out $(OWN_CHECKS_DIR)/xcheck
+
+picture: gds
+	@mkdir -p $(dir $(LAYOUT_PICTURE))
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py --gds $(FINAL_GDS) --layers $(PLATFORM)/sg13g2.lyp \
+	    --output $(LAYOUT_PICTURE) --note 'Generated by scripts/layout_picture.py from $(FINAL_GDS)'
+
+# Setup, hold and electrical limits by the sign-off command, between layouts
+slack-check: finish
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out $(OWN_CHECKS_DIR)/so_slack
+
+backend-checks: clock-report utilization scan-flush xcheck
+
+.PHONY: clock-report utilization scan-flush xcheck picture slack-check backend-checks
