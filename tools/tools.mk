@@ -10,6 +10,7 @@ SYNTH := gatesyn
 PNR   := laypnr -no_init -no_splash -exit -threads $(THREADS)
 PNR_HOOKS := tools/pnr_hooks.tcl
 SIM   := poppy
+SIM_VERILATE := poppy verilate
 EQUIV := eqcheck
 
 SYNTH_VERSION = $(shell $(SYNTH) --version)
