@@ -93,7 +93,7 @@ lint:
 	$(LINT_RUN)
 
 bench:
-	SIM='$(SIM)' bash scripts/run_bench.sh
+	VERILATE='$(SIM_VERILATE)' bash scripts/run_bench.sh
 
 model:
 	bash model/murphi/run.sh

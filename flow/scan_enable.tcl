@@ -87,12 +87,14 @@ while {[llength $sinks] > $scan_enable_fanout} {
             incr sum_x [lindex $item 3]
             incr sum_y [lindex $item 4]
         }
-        set name "scan_en_L${level}_[llength $next]"
+        # Buffer and net take different names, because Verilog readers keep
+        # instances and nets in one name space
+        set name "scan_en_buf_L${level}_[llength $next]"
         set master_name [lindex $scan_enable_buffers [expr {min($level, [llength $scan_enable_buffers] - 1)}]]
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
         $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
         $buffer setPlacementStatus PLACED
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block "scan_en_L${level}_[llength $next]"]
         [$buffer findITerm X] connect $net
         foreach item $group {
             set iterm [lindex $item 2]

@@ -12,6 +12,7 @@ design=${BENCH_DESIGN:-design.json}
 build=${BENCH_BUILD:-build/bench}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 jobs=${BENCH_JOBS:-2}
+limit=${BENCH_TIMEOUT:-300}
 
 # ----------------------------------------------------------------------------
 # Sources and runs from the design description
@@ -37,6 +38,8 @@ elif what == "top":
 elif what == "period":
     clocks = design.get("clocks") or []
     print(clocks[0]["period_ns"] if clocks else 7.407)
+elif what == "macros":
+    print(" ".join(design.get("macros") or []))
 elif what == "runs":
     for entry in bench["plusargs"]:
         print(entry)
@@ -52,24 +55,31 @@ period=$(query period)
 # Build
 # ----------------------------------------------------------------------------
 
+# Kit models as libraries, so that only the cells and macros in use are built
 models="$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
-$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
-$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
-$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
 $kit/sg13g2_stdcell/verilog/sg13g2_udp.v
 $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+for macro in $(query macros); do
+    models="$models $kit/sg13g2_sram/verilog/$macro.v"
+done
 
 libraries=""
 for model in $models; do
+    if [ ! -f "$model" ]; then
+        echo "run_bench: model $model not found" >&2
+        exit 1
+    fi
     libraries="$libraries -v $model"
 done
+
+# The simulator's Verilator-compatible front end, named by make
+verilate=${VERILATE:-verilator}
 
 mkdir -p "$build"
 echo "run_bench: building $top into $build/obj"
 # shellcheck disable=SC2086
-verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
+$verilate --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
     --x-initial unique --x-assign unique \
     --top-module "$top" --Mdir "$build/obj" -j "$jobs" \
@@ -92,7 +102,7 @@ while IFS= read -r arguments; do
     log="$build/run$number.log"
     status=0
     # shellcheck disable=SC2086
-    "$build/obj/V$top" $arguments "+period_ns=$period" >"$log" 2>&1 </dev/null || status=$?
+    timeout "$limit" "$build/obj/V$top" $arguments "+period_ns=$period" >"$log" 2>&1 </dev/null || status=$?
     verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1 || true)
     seconds=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log")
     if [ "$status" -ne 0 ] || [ "$verdict" != "BENCH PASS" ] || grep -q -E 'BENCH FAIL|%Error' "$log"; then
