@@ -10,8 +10,10 @@ Design
 Tarqeq-GDC is delivered as one flat hard block, ``tarqeq_gdc``, in IHP
 SG13G2. It has an AXI4 read master and an AXI4 write master to the memory
 fabric on core_clk, a register port and a level interrupt on reg_clk, and
-full scan. The planned core is 2,280 um by 1,425 um, with a margin of 10.08 um
-on each side to the die edge. The outline is fixed at RTL freeze. The ports,
+full scan. The core of placement run place-09 is 2,320.80 um by 1,451.52 um
+and its die 2,340.96 um by 1,474.20 um, with margins of 10.08 um east and
+west and 11.34 um north and south. The outline follows the cell area and is
+fixed at RTL freeze. The ports,
 registers and protocols are given in the Tarqeq-GDC Interface Specification,
 and the architecture in the Tarqeq-GDC Specification.
 
@@ -38,13 +40,16 @@ Every crossing between the two clocks is synchronized inside the block, so
 the chip needs no phase relation between them. In the shift mode both clocks
 come from the tester at 50 MHz.
 
-The block's core_clk tree has an insertion delay of at most 3.0 ns, estimated
-at 2.5 to 2.8 ns to the north band, where the AXI port registers sit. The
-top-level tree must take this delay from the block's timing view when it
-balances the fabric port's registers against the block.
+The block's core_clk tree has an insertion delay of at most 3.0 ns. On the
+first routed layout, which is not yet the sign-off run of record, it was
+1.709 ns at the slow corner and 0.804 ns at the fast corner, with skews of
+0.420 ns and 0.226 ns. The top-level tree must take this delay from the
+block's timing view when it balances the fabric port's registers against the
+block.
 
 Timing views assume that every input is driven by an ``sg13g2_buf_4`` cell
-and that every output drives 20 fF.
+and that every output drives 20 fF. Inside the block every switching port
+meets an ``sg13g2_buf_4`` port buffer.
 
 Resets
 ======
@@ -73,7 +78,8 @@ Scan
 ====
 
 Every flop is a scan flop on one of nine chains. Chains 0 to 7 are on
-core_clk and chain 8 on reg_clk, so no chain mixes clocks. The chains are
+core_clk with 870 or 871 flops each, and chain 8 is on reg_clk with 54 flops,
+so no chain mixes clocks. The chains are
 reached through ``scan_in[8:0]`` and ``scan_out[8:0]`` on the south edge.
 
 The tester uses the pins as follows:
@@ -106,8 +112,11 @@ exact positions are given in the Tarqeq-GDC Specification, section Pins.
   ascending order from west to east.
 * The west edge carries the register port, its clock and reset, and
   ``irq``.
-* The south edge carries core_clk and core_rst_n at the centre and the test
-  pins.
+* The south edge carries core_clk, core_rst_n, ``scan_en`` and
+  ``scan_mode`` at the centre and the scan inputs and outputs in its west
+  part.
+
+North and south edge pins are on Metal4, west edge pins on Metal3.
 
 The block uses Metal1 to Metal5 for signals and TopMetal1 and TopMetal2 for
 its power grid. Top-level signal wires must not cross the block.
@@ -136,9 +145,9 @@ comes with the count of instances that the ECO added, resized or moved.
 Power
 =====
 
-The block's supply pins are its TopMetal2 straps, VDD and VSS, which run
-horizontally across the core, and the top-level grid connects to these
-straps. The macros' ``VDD!`` and ``VDDARRAY!`` pins are joined to VDD
+The block's supply pins are its TopMetal2 straps, VDD and VSS, 2.2 um wide
+at a pitch of 75.6 um, which run horizontally across the core. The top-level
+grid connects to these straps. The macros' ``VDD!`` and ``VDDARRAY!`` pins are joined to VDD
 inside the block, so the block has one supply and one ground.
 
 Static IR drop inside the block is held within 3% on each rail, measured from
@@ -167,17 +176,18 @@ SDC        The block's constraints for the functional and shift modes
 Status
 ======
 
-The figures in these notes are plan estimates and kit data. The table below
-records the runs that measure them.
+The table below records what has been run for each item.
 
-============================  ==================  ==================
-Item                          Base revision       Late revision
-============================  ==================  ==================
-Synthesis, cell count         not run             not run
-Core outline at RTL freeze    not run             not run
-Clock insertion and skew      not run             not run
-Port budgets met              not run             not run
-IR drop                       not run             not run
-Sign-off                      not run             not run
-Hand-off views built          not run             not run
-============================  ==================  ==================
+============================  ==================================  ==============
+Item                          Base revision                       Late revision
+============================  ==================================  ==============
+Synthesis, cell count         34,356 cells at ``MISS_DEPTH`` 8    not run
+Core outline at RTL freeze    not frozen                          not run
+Clock insertion and skew      measured on the first routed        not run
+                              layout (section `Clocks`_)
+Port budgets met              not shown by a sign-off run         not run
+IR drop                       not run                             not run
+Sign-off                      run on the first routed layout,     not run
+                              not passed
+Hand-off views built          not run                             not run
+============================  ==================================  ==============

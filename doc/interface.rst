@@ -150,7 +150,7 @@ Address  Name          Bits   Field       Access  Reset   Function
 0x001    STATUS        5:4    PLANE       RO      0       Plane in progress (0 Y, 1 Cb, 2 Cr), or the last
                                                           plane processed while BUSY is 0
 0x002    VERSION       15:0   VERSION     RO      0x0100  Version of the block
-0x003    CONFIG        7:0    MISS_DEPTH  RO      16      Outstanding line fills, as built
+0x003    CONFIG        7:0    MISS_DEPTH  RO      8       Outstanding line fills, as built
 0x004    CYCLES_LO     15:0   CYCLES      RO      0       Core cycles with BUSY at 1 in the last frame,
                                                           bits 15:0
 0x005    CYCLES_HI     15:0   CYCLES      RO      0       Bits 31:16 of the same count
@@ -159,7 +159,7 @@ Address  Name          Bits   Field       Access  Reset   Function
 =======  ============  =====  ==========  ======  ======  ==================================================
 
 The reset value of CTRL is therefore 0x001C. CONFIG reads the value of
-``MISS_DEPTH`` that the block was built with, 16 as planned.
+``MISS_DEPTH`` that the block was built with, which is 8.
 
 Plane descriptors
 -----------------
@@ -216,7 +216,7 @@ When DONE is set in the same cycle as a write of 1 to it, DONE is set. The
 same holds for RD_ERR and WR_ERR against an error response in that cycle.
 
 CYCLES counts every core cycle in which BUSY is 1 and FILLS counts every line
-fill request accepted on the AR channel. Both wrap at 2^32. While BUSY is 1
+fill request accepted on the AR channel while BUSY is 1. Both wrap at 2^32. While BUSY is 1
 the LO and HI halves are read by separate transfers and need not match. Once
 DONE is set they are stable.
 
@@ -254,14 +254,13 @@ Fills therefore read only bytes inside the rows of the source plane, each row
 taken as ``SRC_STRIDE`` bytes, and mesh reads only bytes inside the mesh rows,
 each taken as ``MESH_STRIDE`` bytes.
 
-At most ``MISS_DEPTH`` line fills are outstanding at once. Mesh bursts are
-outstanding only as far as the free words of the 256-word mesh-row buffer
-allow, so at most 64 mesh beats are outstanding. When a fill and a mesh burst
+At most ``MISS_DEPTH`` line fills are outstanding at once. At most two mesh
+rows are outstanding, so at most 34 mesh beats are outstanding. When a fill and a mesh burst
 wait for the AR channel at the same time, the arbiter alternates between the
 two kinds, so neither waits behind more than one burst of the other.
 
-Read data returns in request order, as one ID requires. ``rd_axi_rready`` can
-be low for a fill beat whose bank write slot is taken by a sample read, for
+Read data returns in request order, as one ID requires. ``rd_axi_rready`` is
+driven from a register and can be low for a fill beat whose bank write slot is taken by a sample read, for
 one cycle at a time, and for a mesh beat while the staging register is full,
 for at most three cycles. It is otherwise high while the core is out of reset.
 A burst whose ``rd_axi_rlast`` does not match its length breaks AXI, and the
@@ -281,7 +280,8 @@ burst.
 Write data beats may be offered before the address of their burst has been
 accepted. ``wr_axi_awvalid`` never waits for ``wr_axi_wready`` and
 ``wr_axi_wvalid`` never waits for ``wr_axi_awready``, so the fabric may accept
-the two channels in either order.
+the two channels in either order. A W beat is offered at most every second
+core cycle.
 
 At most 16 write bursts wait for a response at once. ``wr_axi_bready`` is high
 while the core is out of reset. The next plane starts, and DONE is set after
@@ -393,17 +393,22 @@ Register access during reg_rst_n          Not accepted, and the master is in res
 Fill write and sample read at one bank    The fill write wins. A sample read that has lost one
                                           cycle wins the next, and ``rd_axi_rready`` holds the
                                           fill beats behind it meanwhile
-Fill write and sample read on one line    Cannot occur. A sample is ready only after its
-                                          line's last beat is written, and no fill replaces a
-                                          line that a queued sample still reads
+Fill write and sample read on one line    Cannot occur. A sample is ready only after the
+                                          bank writes of its line's last beat are issued,
+                                          and no fill replaces a line that a queued sample
+                                          still reads
 Two lanes at one word of a bank           One read serves both lanes
 Two lanes at two words of one bank        The pair is split over two FIFO slots, lane 0 first
-Two lanes at two rows of one tag bank     The pair is split over two FIFO slots, lane 0 first
+Two lanes at different source rows        The pair is split over two FIFO slots, lane 0 first
+Two lanes at two tags of one line index   The pair is split over two FIFO slots, lane 0 first
 Both lanes miss on different lines        Lane 0's line is allocated first
-Lookup of a line already pending          Waits on the pending fill, and no burst is issued
+Lookup of a line already pending          Hits on the tag written at allocation, waits on the
+                                          newest fill allocated so far, and no burst is
+                                          issued
 Tag write and tag read of one word        The write takes the next cycle of the tag bank and
                                           holds the lookups for one cycle. A pair that read
-                                          the word in stage 1 gets the written tag forwarded
+                                          the word earlier gets the written tag forwarded
+                                          into an overlay of its tag data register
 Mesh beat and fill beats on R             Beats return in request order. A waiting mesh beat
                                           holds the fill beats behind it for at most three
                                           cycles

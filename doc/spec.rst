@@ -33,11 +33,12 @@ Item                           Value
 Core clock                     135 MHz (7.407 ns), five times the 27 MHz
                                video reference
 Register port clock            50 MHz (20 ns), asynchronous to the core clock
-Standard cells                 about 31,000 (estimated at 0.55 mm2)
+Standard cells                 34,356 after synthesis (about 31,000 planned)
 SRAM macros                    14, 1,138,933 um2
-Core                           2,280 um by 1,425 um (section `Core size`_)
-Sizing parameter               ``MISS_DEPTH``, outstanding line fills,
-                               8 to 24 (16 planned)
+Core                           2,320.80 um by 1,451.52 um (section
+                               `Core size`_)
+Sizing parameter               ``MISS_DEPTH``, outstanding line fills, 8 as
+                               built (8 to 24 accepted)
 =============================  ==============================================
 
 Function
@@ -137,7 +138,10 @@ planes (1.5 samples per luma pixel), need::
     4 * 1280 * 800 * 30 * 1.5 / 135e6 = 1.37 samples per core cycle
 
 The requirement of 1.4 samples per cycle on the 256x128 fisheye workload
-leaves 2.5% over this. The workload run of the testbench measures the rate.
+leaves 2.5% over this. The workload run of the testbench measures the rate
+over a frame of all three planes. At ``MISS_DEPTH`` 8 it gave 1.50 samples
+per cycle (49,152 samples in 32,715 core cycles) in the bench check of the
+sign-off run of the first routed layout.
 
 Units
 =====
@@ -158,17 +162,20 @@ gdc_mesh_fetch      Reads the mesh rows of each 32-row band      1P 256x32
                     into the mesh-row buffer
 gdc_coord_gen       Interpolates the mesh to one source          none
                     position per lane per cycle
-gdc_tag_unit        Tag lookup for both lanes, bank conflicts,   2 x 1P 64x64
-                    line-use table, hit, conflict and stall
-                    decision
-gdc_miss_tracker    ``MISS_DEPTH`` outstanding line fills,       none
-                    merge of later misses, AR requests
+gdc_cache_core      Joins the cache units below and their        none
+                    shared state
+gdc_tag_unit        Tag lookup for both lanes, pair split,       2 x 1P 64x64
+                    hit, miss and stall decision
+gdc_line_use        Line-use table that guards the victims of    none
+                    misses
+gdc_miss_tracker    ``MISS_DEPTH`` outstanding line fills, fill  none
+                    sequence numbers, AR requests
 gdc_req_fifo        One per lane, holds samples across misses,   2P 256x32 each
                     bypass when empty
-gdc_fill_unit       R channel skid buffer, beat to bank          none
-                    writes, line release
+gdc_fill_unit       Two-beat fill buffer, beat to bank writes,   none
+                    line release
 gdc_rd_arbiter      Shares the AR channel between fills and      none
-                    mesh reads
+                    mesh reads, R beat buffers, rready
 gdc_bank_array      Fill write or sample read at each of the     8 x 1P 256x64
                     eight data banks, bank output registers
 gdc_xbar            Selects each lane's 2x2 pixels from the      none
@@ -176,9 +183,9 @@ gdc_xbar            Selects each lane's 2x2 pixels from the      none
 gdc_filter          Bilinear filter, one per lane                none
 gdc_packer          Packs two samples per cycle into 128-bit     none
                     beats, row ends and write strobes
-gdc_out_fifo        Output FIFO of beats                         1P 64x64
-gdc_wr_master       AW, W and B channels, response counting,     none
-                    frame-done condition
+gdc_out_fifo        Output FIFO of 64-bit half beats             1P 64x64
+gdc_wr_master       Write bursts, AW, W and B channels,          none
+                    response counting, plane-end condition
 ==================  ===========================================  ==============
 
 Memory system
@@ -225,26 +232,32 @@ bit mask. Words 16 to 63 are not used.
 Pipeline and cycle budget
 -------------------------
 
-The hit path of a pair that meets empty request FIFOs is budgeted as follows.
+The hit path of a pair that meets empty request FIFOs runs through the stages
+below.
 
 =====  ==========================================================
 Cycle  Stage
 =====  ==========================================================
 0      Coordinate register
 1      Tag SRAM read, tag data register
-2      Hit, conflict and stall decision (one cycle)
+2      Hit, miss and stall decision (one cycle)
 3      FIFO write or bypass register
 4      Bank request register
-5      Data bank read, bank output register
-6, 7   Crossbar, local select then central select
-8, 9   Filter, horizontal then vertical interpolation
-10     Packer input register
+5      Data bank read
+6      Bank output register
+7      Crossbar local select
+8      Crossbar central select, ``pix_valid``
+9, 10  Filter, horizontal then vertical interpolation
+11     Packer input register
 =====  ==========================================================
 
-A hit reaches the packer input register within 12 cycles of its coordinate
-register. The stages above take 10 cycles, so two cycles are left for wire
-stages found at placement, and the second lane of a split pair uses one of
-them. The testbench asserts this bound in every run.
+A hit reaches ``pix_valid`` 8 cycles after its coordinate register, and the
+second slot of a split pair one cycle later. It therefore reaches the packer
+input register in cycle 11, or 12 for the second slot of a split pair, which
+meets the limit of 12 cycles with no cycle left for a wire stage. These
+latencies were measured in a simulation of the cache core alone, which is
+not kept in the repository. The testbench of the block observes only the
+ports and does not assert the bound.
 
 Every SRAM output is captured in a register placed beside the macro's pins,
 with no logic in between (section `SRAM outputs`_).
@@ -253,118 +266,227 @@ The decision of cycle 2 holds cycles 0 to 2 of both lanes. To keep its fanout
 small, it drives the enable of one clock gate per stage and lane rather than
 the enable of each flop, and its logic is placed between the two lanes.
 
+Pair split
+----------
+
+A pair enters the tag pipeline as one slot when both lanes can share it, and
+otherwise as two slots, lane 0 first. The pair is split when any of the
+following holds:
+
+* the lanes have different source rows ``iy``,
+* the lanes need two different words of one data bank column, or
+* the lanes need two lines that share a line index but have different tags.
+
+The third rule covers two lanes whose source rows are exactly 32 apart in
+the same line column, whose tag word and data word addresses are the same
+(section `Protocol models`_). Two lanes that need the same word of one bank
+share its read. The split decision is taken on the incoming pair, before the
+coordinate register, so each slot of a split pair passes the tag pipeline
+like any other slot.
+
+Tag lookup
+----------
+
+Each slot reads one word of each tag bank in stage 1. A slot whose word in a
+tag bank equals that of the slot before it skips the read of that bank and
+keeps the tag data register and its overlay, so a run of slots on one pair of
+source rows reads each word once.
+
+A miss allocates a tracker entry and writes the new tag in the next cycle of
+that tag bank, through the bit mask. The tag and the valid bit count as
+written at allocation. Every tag written after the tag data register was
+loaded is forwarded into an overlay beside that register, which holds one tag
+per line column and takes precedence over the register in the compare. A slot
+that reads a new word starts with an empty overlay. A slot can therefore
+never hit on a replaced tag, including a slot that skipped its read.
+
+The decision in stage 2 compares up to 16 lookups (two tag words of eight
+line columns). A slot allocates at most one miss per cycle and stays in
+stage 2 until all its misses are allocated, holding stages 0 and 1 behind it.
+Stage 2 also holds while the tracker is full, while either request FIFO has
+no room, and while the victim of the slot's next miss is live in the line-use
+table.
+
 Miss handling
 -------------
 
-A lookup that misses allocates a tracker entry, writes the new tag and clears
-nothing else. The tag write takes the next cycle of that tag bank and holds
-the lookups for one cycle. A pair whose tag word was read in stage 1 during a
-tag write to that word gets the written tag forwarded into its tag data
-register, so it cannot hit on the replaced tag. A lookup that finds its line
-pending in the tracker waits on that entry and issues nothing. When both lanes
-of a pair miss on different lines, lane 0's line is allocated first.
+A later lookup of a line whose fill is outstanding finds the new tag and the
+set valid bit, so it is a hit, and no lookup of pending lines is needed. The
+fill is merged because every slot waits on the newest fill allocated up to
+its own commit. Read data returns in request order, so fills complete in
+allocation order, and that fill completes no earlier than any fill that the
+slot needs. The rule can hold a slot behind fills that it does not need, but
+never longer than the slot ahead of it that allocated that fill, because
+slots issue in order.
 
-Read data returns in request order, so fills complete in allocation order and
-a queued sample carries only the sequence number of the newest fill that it
-waits on. The sequence number has one more bit than needed to count
-``MISS_DEPTH`` entries, and a sample is ready unless its number lies in the
-window of outstanding fills. The width is ``ceil(log2(MISS_DEPTH)) + 1``, as
-listed below.
+Request FIFOs
+-------------
 
-==========  ==============  =================  ==========================
-MISS_DEPTH  Number width    Numbers            Largest window
-==========  ==============  =================  ==========================
-8           4 bits          16                 8
-16          5 bits          32                 16
-24          6 bits          64                 24
-==========  ==============  =================  ==========================
+The two request FIFOs advance in lockstep. Both are written by every commit,
+lane 1 with its present bit clear when the slot holds lane 0 only and the
+reverse, and both heads leave together. Lane 0's copy of the head decides
+readiness for both. A FIFO record is 32 bits wide, as listed below.
+
+=======  ==========  =====================================================
+Bits     Field       Meaning
+=======  ==========  =====================================================
+31       present     The lane has a sample in this slot
+30:22    ix[8:0]     Source x, integer part, bits 8:0
+21:17    ax          Source x, fraction
+16:12    iy[4:0]     Source y, integer part, bits 4:0
+11:7     ay          Source y, fraction
+6        -           Not used, 0
+5:0      seq         Wait sequence number, low ``SEQW`` bits used
+=======  ==========  =====================================================
+
+The integer bits kept are those that the bank word address and the crossbar
+need. A record is ready unless its number lies in the window
+``[oldest, oldest + outstanding)`` of outstanding fills. When a FIFO is empty
+the record bypasses the macro through the bypass register.
+
+The sequence number is ``SEQW = ceil_log2(MISS_DEPTH + 1) + 1`` bits wide,
+as listed below.
+
+==========  ============  =======  ===============  =======================
+MISS_DEPTH  SEQW          Numbers  Largest window   Stale after allocations
+==========  ============  =======  ===============  =======================
+8           5 bits        32       8                more than 24
+16          6 bits        64       16               more than 48
+24          6 bits        64       24               more than 40
+==========  ============  =======  ===============  =======================
 
 The window holds at most ``MISS_DEPTH`` numbers, at most half of the number
-space, so an outstanding fill is always inside it and a sample is never ready
-before its fill. A completed number can fall inside the window again once the
-numbers wrap. Its sample then waits for fills that complete without it, which
-costs time but cannot hang the engine.
-
-A pair whose two lanes need different words of one data bank, or different
-rows of one tag bank, is split over two FIFO slots (lane 0 first). Two lanes
-that need the same word of one bank share its read.
-
-The tag unit stalls when the tracker is full, when either request FIFO is
-full, or when a miss would replace a line that a queued sample still has to
-read.
+space, so an outstanding fill is always inside it and a record is never ready
+before its fill. A record that waits behind more than ``2^SEQW - MISS_DEPTH``
+allocations after its fill has completed can find its number inside the
+window again. It is then held until the fill that reuses the number
+completes. That fill is outstanding, so the record is delayed but never
+corrupted and never deadlocks. The delay is a known weakness and is listed
+in the Tarqeq-GDC Design Review.
 
 Line-use table
 --------------
 
-A line-use table with one entry per line (a live bit and the FIFO epoch of its
-last lookup) decides the last stall case. A sample is live from its lookup
-until its bank read has been issued, including the stages between the FIFO
-head and the bank. When the oldest live sample leaves an epoch, the live bits
-of all lines last used in that epoch are cleared in one cycle. Whenever no
-sample is live at all, every live bit is cleared. A victim is safe when its
-live bit is clear, so epochs are compared only while they are live and cannot
-alias. Fills therefore never wait for the FIFO.
+A line-use table with one entry per line (a live bit and a 3-bit epoch)
+guards the victims of misses. Slot positions are counted by a 9-bit count of
+committed slots, bypassed slots included, and a second count of issued
+slots. An epoch is bits 8:6 of the commit count, so it spans 64 slot
+positions. A commit sets the live bits of the lines that the slot uses and
+writes the commit epoch into their entries.
+
+When the slot at position 63 of an epoch issues, the live bits of every line
+whose entry holds that epoch are cleared in one cycle. Whenever the commit
+count equals the issue count, no slot is live and every live bit is cleared.
+A live bit set in a cycle wins over a clear in that cycle, so nothing live is
+in effect judged after that cycle's FIFO write. A victim is safe when its
+live bit is clear. An entry is cleared at the latest when its own epoch
+leaves, and the live slots number little more than the 256 FIFO words, far
+fewer than the 512 positions of eight epochs, so an epoch cannot alias. Fills
+therefore never wait for the FIFO.
 
 Fills and bank access
 ---------------------
 
-A fill writes each beat to its two banks as it arrives. A fill write normally
-has priority over a sample read at the same bank, so no read overtakes the
-line's last write. A sample read that has lost one cycle to fill writes gets
-priority in the next cycle, and read data of later beats is held by
-``rd_axi_rready`` meanwhile. The read that wins is for a completed line, and
-the line-use table keeps every fill away from lines that queued samples still
+The read arbiter holds a two-beat buffer for fill beats and one for mesh
+beats, both written straight from the R channel. ``rd_axi_rready`` is a
+flop, high while each buffer would keep room for one more beat after the
+current cycle, so it can count a beat in every cycle in which it is high.
+
+A fill writes each beat to its two banks from the fill buffer. A fill write
+normally has priority over a sample read at the same bank, so no read
+overtakes the line's last write. A sample read that has lost one cycle to a
+fill write gets priority in the next cycle, and the buffer holds the fill
+beats meanwhile. The read that wins is for a completed line, and the
+line-use table keeps every fill away from lines that queued samples still
 read, so the two never meet on one line.
 
-A fill's tracker entry completes on the handshake of its last beat, and the
-release goes straight to the FIFO heads in spine F. The oldest waiting pair at
-a FIFO head has its bank reads issued within 5 cycles of that handshake while
-the output FIFO has room, and the pairs behind it follow at one pair per
-cycle. The budget of the release is shown below.
-
-=====  =================================================================
-Cycle  Step
-=====  =================================================================
-0      Handshake of the last beat at the R port register
-1      Tracker entry complete, release registered in spine F
-2      Ready decision at the FIFO head
-3      Bank request register
-4      Data bank read
-5      Left for one fill write that takes the bank in cycle 4
-=====  =================================================================
-
-A wire stage found at placement on this path must come out of cycle 5, so
-none is planned. The testbench asserts the 5-cycle bound in every run.
+A fill is released when the bank writes of its last beat are issued, not at
+the handshake of that beat, so a sample that waits on it reads the banks at
+least one cycle later. The release goes straight to the FIFO heads in
+spine F. The oldest waiting pair at a FIFO head must have its bank reads
+issued within 5 cycles of the last beat's handshake while the output FIFO has
+room, and the pairs behind it follow at one pair per cycle. The simulation
+of the cache core named in section `Pipeline and cycle budget`_ measured at
+most 3 cycles at ``MISS_DEPTH`` 8, 16 and 24.
 
 Output credit
 -------------
 
 Issue at the FIFO heads is held while the pairs in flight from bank request
-to packer could exceed the free space of the output FIFO. The output FIFO
-holds 32 beats of 16 samples, which is 256 pairs.
+to packer could exceed the free space of the output side. The free space
+arrives as ``sink_room_pairs`` from the packer (section
+`Output credit signal`_), with a lag of two cycles. Issue is held while the
+pairs between bank request and ``pix_valid`` plus four are more than
+``sink_room_pairs``. The test is registered against the room of the previous
+cycle, which adds one cycle, so the lag is three cycles. At most three pairs
+reach ``pix_valid`` during the lag, which the margin of four covers.
 
-The free space arrives as ``sink_room_pairs``, a registered count that may lag
-by two cycles (section `Output credit signal`_). Issue is held while the pairs
-between bank request and ``pix_valid`` plus four are more than
-``sink_room_pairs``. The margin of four covers two pairs that can reach
-``pix_valid`` during the two cycles of lag, and two wire stages that placement
-may add between the bank request and ``pix_valid``.
+Only the first slot of a pair takes credit. The second slot of a split pair
+is never held behind its own first slot and takes no credit.
+
+Coordinate generator
+--------------------
+
+For every output row, the coordinate generator forms one column value per
+vertex column i and component::
+
+    L(i) = Vt(i) * (32 - fy) + Vb(i) * fy
+
+where Vt and Vb are the vertices of mesh rows j and j + 1. With
+``d(i) = L(i + 1) - L(i)``, the sum of section `Coordinate interpolation`_ for
+lane 0 at ``fx`` is ``32 * L(i) + 512 + fx * d(i)``. The first column of a
+row gives the start value with the rounding constant folded in, and each
+further column gives the step d. The sum moves by ``2 * d(i)`` per pair and
+runs on into the next cell, because fx = 32 of cell i is fx = 0 of cell
+i + 1. The sums are kept modulo 2^26, which is exact because every sum used
+lies in 0 to 2^26 - 1. The border limits are taken modulo 2^16, which is
+exact for widths and heights up to 2048.
+
+``coord_ready`` reaches only the generator's output register and a one-pair
+skid register, and the stages behind them move on the registered skid state.
 
 Mesh fetch and read arbiter
 ---------------------------
 
-For each 32-row band of the destination, the mesh rows j and j + 1 are read
-into the mesh-row buffer before the band's coordinates are generated. A mesh
-row holds at most 65 vertices (a 2048-pixel row), so the two rows of a band
-take at most 130 of the buffer's 256 words. A mesh row is read in bursts that
-end at 256-byte address boundaries. A mesh burst is requested only when the
-buffer has room for all of it.
+Mesh row m is held in half ``m[0]`` of the mesh-row buffer. Row j + 1 of a
+band stays in the buffer for the next band, so each band fetches one new row,
+and the first band of a plane fetches two. Row m is requested only after the
+coordinate generator has left band m - 2, whose row it replaces, so the
+buffer always has room for its bursts, and at most two rows are outstanding.
+A mesh row holds at most 65 vertices (a 2048-pixel row) in 17 beats, read in
+bursts that end at 256-byte address boundaries. The coordinate generator reads
+a band only after both of its rows are written, so writes and vertex reads
+never meet.
 
-The read arbiter keeps the kind of each outstanding burst in request order, so
-``rd_axi_rready`` for a fill beat depends only on its bank write slot. A mesh
-beat waits for a 128-bit staging register, which is emptied into the
-single-port mesh-row buffer at one vertex per cycle in four cycles. A waiting
-mesh beat therefore holds the fill beats behind it for at most three cycles.
+The read arbiter alternates between fills and mesh bursts when both wait for
+the AR channel. It keeps the kind of every outstanding burst in a 32-entry
+FIFO in request order, and issues no burst while that FIFO is full. A mesh
+beat is taken from the mesh buffer into a 128-bit staging register, which is
+written into the single-port mesh-row buffer as four vertices in four
+cycles. The next beat is taken in the cycle of the fourth write.
+
+Output FIFO and write master
+----------------------------
+
+The output FIFO stores 64-bit half beats (eight samples) in the 64x64
+single-port macro, so it holds 32 beats of 16 samples. A write always wins
+the port. Reads use the free cycles to fill a queue of four half beats, from
+which the write master forms its beats. The packer writes at most one word in
+four cycles at the peak rate.
+
+The packer reports ``sink_room_pairs`` as the free FIFO words times p, less
+the pairs already delivered on ``pix_valid`` whose word is not yet written.
+Here p is the fewest pairs that one word of the plane holds, ``(W / 2) mod 4``
+for a destination width W, or 4 when that is 0.
+
+Write bursts are generated in ``gdc_wr_master``. The address and data
+channels walk the rows independently, so the data channel never waits for
+the address channel. A burst ends at the end of its row or at a 256-byte
+boundary, which also limits it to 16 beats. At most 16 bursts await a
+response. A W beat is loaded only while ``wr_axi_wvalid`` is low, so
+``wr_axi_wready`` reaches the valid flop alone, and a beat leaves at most
+every second cycle. A plane has been written when no response is outstanding
+after its last address.
 
 AXI behaviour
 -------------
@@ -380,20 +502,156 @@ at the ports is given in the Tarqeq-GDC Interface Specification, section AXI
 masters.
 
 Protocol models
----------------
+===============
 
-The miss protocol (tag unit, tracker, fill unit, FIFO heads and line-use
-table) is model-checked in Murphi at the smallest size at which requests
-collide, before its RTL is written. One model covers the messages between the
-units and one the pipeline cycle by cycle, with all its tables and only the
-stalls and bypasses stated here. ``make model`` runs them outside CI. Every
-counterexample becomes a testbench case.
+Models
+------
+
+The miss protocol (tag unit, miss tracker, fill unit, request FIFO heads and
+line-use table) is checked by two Murphi models in ``model/murphi``, which
+``make model`` compiles and runs outside CI. The run fails when a model
+reports an error, does not finish within 300 s, or gives no state count.
+Every counterexample became a directed case of the testbench, listed in the
+Tarqeq-GDC Design Review.
+
+The message model has one process per unit. Lookups are decided in order by
+the tag unit, and the units exchange allocate, AR request, beat, last beat,
+bank read issued and release events through channels of two entries with
+arbitrary delay. A message that the receiving state does not expect is an
+error. The model takes a beat's bank write as done when the fill unit accepts
+the beat, and applies live-bit clears in the line-use table at once.
+
+The pipeline model advances every register once per core clock cycle: the
+tag read in stage 1 with the stage-1 hold during a tag write, the decision in
+stage 2 with forwarding of a written tag, the FIFO write, head issue into the
+bank request register, bank arbitration between fill writes and sample reads,
+the fill write register and a registered ``rd_axi_rready``. The R channel
+offers a beat or not in each cycle, and the output credit allows issue or
+not.
+
+Both models are run at the smallest sizes at which requests collide, as
+listed below.
+
+=======================  ==========  ===========  ==============================
+Size                     Message     Pipeline     Design
+=======================  ==========  ===========  ==============================
+Cache lines              2           2            256
+Tag values               2           2            256
+Tracker entries          2           2            ``MISS_DEPTH``
+Sequence number bits     2           2            ``SEQW``
+Request FIFO slots       3           4            256
+Slots per epoch          2           2            64
+Beats per line           2           2            4
+Lines read by a slot     1           2            Up to 8
+=======================  ==========  ===========  ==============================
+
+Properties
+----------
+
+Every property below is checked in every reachable state unless the table
+says otherwise.
+
+====================  ==============================================================
+Property              Check
+====================  ==============================================================
+Ownership             Every line of a queued sample is valid, live and holds its tag
+Data                  A bank read returns words written by the fill of the sample's
+                      own line
+Order                 Samples are read in lookup order, fills complete in allocation
+                      order, AR requests leave in allocation order
+No early release      A sample never reads as ready while its fill is outstanding
+Number aliasing       A sample whose fill has completed never reads as waiting
+Tracker               A pending line is live and resident, one entry per line, the
+                      window counts exactly the valid entries
+Release bound         The oldest waiting pair at the FIFO head is read within 5
+                      cycles of its fill's last beat while the output has room
+                      (pipeline model)
+Deadlock              Message model: from every state all samples can leave.
+                      Pipeline model: with an R beat offered every cycle, output
+                      room and no new pairs, a sample is decided or read within
+                      16 cycles
+====================  ==============================================================
+
+Results
+-------
+
+Both models pass. The figures below are from ``make model`` on 4 threads.
+
+==============  ===========  ========  ==============
+Model           States       Time (s)  Result
+==============  ===========  ========  ==============
+Message model   2,339,885    46        No error found
+Pipeline model  1,042,745    92        No error found
+==============  ===========  ========  ==============
+
+The worst release time reached by the pipeline model is 3 cycles from the last
+beat's handshake to the bank read. A copy with the bound set to 2 fails, so the
+check is live.
+
+Each model was also run from temporary copies with one rule broken, and each
+copy failed as listed below. These copies are not kept.
+
+==================================================  ==========  ===============================
+Broken rule                                         Model       Failure
+==================================================  ==========  ===============================
+No forwarding of a written tag                      Pipeline    False hit after 4 cycles
+A pair needing two tags of one line is not split    Pipeline    Two tags in one slot, 3 cycles
+"Nothing live" taken before the cycle's FIFO write  Pipeline    Ownership after 3 cycles
+No clear when nothing is live                       Pipeline    Deadlock after 26 cycles
+No clear when nothing is live                       Message     Deadlock (liveness)
+No live check on the victim                         Message     Ownership
+Release bound of 2 cycles                           Pipeline    Release bound after 9 cycles
+==================================================  ==========  ===============================
+
+Models and RTL
+--------------
+
+The models fix rules that the design keeps: a split pair enters the tag pipeline as two slots, a tag write holds
+the stage-1 read of both tag banks and forwards into the pair in stage 1,
+AR requests leave in allocation order, the reads of a slot issue in one
+cycle, and ``rd_axi_rready`` is a register. The RTL differs from the models
+in the following points, each of which keeps their properties:
+
+* A sample that waits on no fill carries a flag in the models. In the RTL
+  every slot carries the number of the newest fill allocated up to its
+  commit (section `Miss handling`_).
+* The models stall a slot that has more misses than the tracker has free
+  entries. The RTL allocates one miss per cycle and holds the slot in
+  stage 2 until all are allocated.
+* The models share one pair of FIFO pointers. The RTL has two request FIFOs
+  that advance in lockstep, with lane 0's copy deciding readiness.
+* The models release a fill at the end of the cycle in which its last beat
+  is accepted. The RTL releases it when that beat's bank writes are issued,
+  which is no earlier.
+
+What the models leave out
+-------------------------
+
+The models are cut to finish in well under five minutes, and they do not
+check the following.
+
+* In the pipeline model every slot reads one column group of both lines with
+  one tag, so a miss waits for every queued sample of the other tag and fills
+  never overlap with queued samples of another line. The message model, with
+  one line per sample, covers overlapping fills, but not cycle timing.
+* Because of that cut, no fill is outstanding behind the fill that releases
+  the head pair, so the pipeline model never reaches a read that loses a
+  cycle to a fill write inside the release bound. A copy with fixed fill
+  priority also passes. At full size only the rule that a read which lost a
+  cycle wins the next one bounds the release.
+* A stale sequence number (section `Request FIFOs`_) cannot occur at the
+  model sizes.
+* Mesh bursts on the R channel, read error responses, the output FIFO and the
+  filters are not modelled. The output credit is a free input.
+* Plane start is modelled only while the cache is idle, which the RTL
+  enforces (section `Plane control`_).
 
 Internal interfaces
 ===================
 
-The interfaces below join the cache core (tag unit, tracker, request FIFOs,
-fill unit, read arbiter, bank array and crossbar) to the rest of the engine.
+The interfaces below join the cache core (tag unit, line-use table,
+tracker, request FIFOs, fill unit, read arbiter, bank array and crossbar) to
+the rest of the engine.
 All are on core_clk and active high, and every valid/ready pair transfers
 when both are 1.
 
@@ -407,7 +665,8 @@ these signals.
 Signal                 Bits   Meaning
 =====================  =====  ==================================================
 coord_valid            1      A pair of source positions is offered
-coord_ready            1      The tag unit takes it (low during a stall)
+coord_ready            1      The tag unit takes it, registered (low while
+                              its one-pair skid register is full)
 coord_x0, coord_y0     16     Lane 0 position, clamped, five fraction bits
 coord_x1, coord_y1     16     Lane 1 position, clamped, five fraction bits
 =====================  =====  ==================================================
@@ -432,9 +691,10 @@ Output credit signal
 
 ``sink_room_pairs`` (10 bits) is a registered count of the pairs that the
 filters, packer and output FIFO can still take, counting every pair already
-delivered on ``pix_valid``. It may lag by two cycles. The cache core holds
-issue while its pairs between bank request and ``pix_valid`` plus four are
-more than ``sink_room_pairs``.
+delivered on ``pix_valid``. It is the free words of the output FIFO times p,
+less the pairs delivered and not yet written, with p as given in section
+`Output FIFO and write master`_. It may lag by two cycles. The use of the
+count is given in section `Output credit`_.
 
 Mesh reads through the read arbiter
 -----------------------------------
@@ -463,13 +723,16 @@ The control unit drives and reads the cache core through these signals.
 Signal                 Bits   Meaning
 =====================  =====  ==================================================
 plane_start            1      One-cycle pulse before a plane's first pair,
-                              clears valid bits and sequence state
+                              only while cache_idle is 1, clears valid
+                              bits and sequence state
 src_base               32     Source base of the plane in progress
 src_stride             16     Source row pitch in bytes
-cache_idle             1      No sample, fill or mesh read in flight
+cache_idle             1      No sample, fill or mesh read in flight,
+                              registered
 rd_error               1      One-cycle pulse per beat with rresp not OKAY
-fill_count_pulse       1      One-cycle pulse per line fill issued
+fill_count_pulse       1      One-cycle pulse per line fill accepted on AR
 =====================  =====  ==================================================
+
 
 Clocks, resets and modes
 ========================
@@ -505,7 +768,12 @@ which returns through a two-stage synchronizer, so the held address, data and
 read data cross as qualified data. The core holds the read data of an access
 in a register without reset, so a core reset cannot change it while the
 reg_clk side samples it. A reg_clk reset cannot change the holding registers
-while the core samples them, for the same reason.
+while the core samples them, for the same reason. ``reg_ack`` is bit 1 of the
+handshake state register, so it changes only on reg_clk edges.
+
+The core's interrupt level crosses through a two-stage synchronizer whose
+output is the ``irq`` port itself, with no further register, so ``irq``
+follows the level within three reg_clk edges.
 
 Core reset
 ----------
@@ -521,16 +789,22 @@ response to a later one. While it is low, ``rd_axi_arvalid``,
 ``wr_axi_awvalid`` and ``wr_axi_wvalid`` are low and ``rd_axi_rready`` and
 ``wr_axi_bready`` are low.
 
-core_rst_n is also synchronized into reg_clk (both edges) and used as a
-synchronous clear of the register port logic, so the register port outputs
-change only on reg_clk edges. An acknowledge that the core raised before the
-reset can still reach the master during the first three reg_clk cycles of the
-reset, and such a transfer is complete. After that, while the core is in
-reset, no acknowledge is given. A request whose acknowledge has not reached
-the master by then is performed after the core leaves reset, so a write takes
-effect on the reset registers and a read returns their reset values. The
-exact edges are given in the Tarqeq-GDC Interface Specification, section
-Resets at the ports.
+The core's own synchronized reset, not the core_rst_n port, is passed
+through a two-stage synchronizer on reg_clk, so the register port sees the
+core leave reset only after the core's logic has left it. While that
+synchronizer's output is low, the request level to the core is held low, a
+request that waits for its acknowledge returns to wait, and no new request is
+taken. The master still holds the request, so it is taken again and
+performed after the core leaves reset. A write then takes effect on the reset
+registers and a read returns their reset values.
+
+The synchronizer delays the register port's view of the core reset by up to
+three reg_clk edges. An acknowledge that the core raised before the reset
+can still rise at ``reg_ack`` in the first three reg_clk edges of the reset,
+and such a transfer is complete, with the data read before the reset. After
+that, while the core is in reset, no acknowledge is given. The exact edges
+are given in the Tarqeq-GDC Interface Specification, section Resets at the
+ports.
 
 Register port reset
 -------------------
@@ -560,11 +834,12 @@ Item                               Condition on the length L                  L 
 Engine, cache, AXI masters         Asynchronous clear, no clock edge needed   pulse width
 Synchronizer into reg_clk          Low at one reg_clk edge with setup and     21 ns
                                    hold met, 20 ns + 1 ns
-Request level to the core          The synchronous clear drops the request    46.2 ns
-                                   level at most 3 x 20 ns + 1 ns after the
-                                   fall. The core's request synchronizer
-                                   samples no earlier than 2 x 7.407 ns
-                                   after the rise, so L >= 61 ns - 14.8 ns
+Request level to the core          The reset's synchronizer drops the         46.2 ns
+                                   request level at most 3 x 20 ns + 1 ns
+                                   after the fall. The core's request
+                                   synchronizer samples no earlier than
+                                   2 x 7.407 ns after the rise, so
+                                   L >= 61 ns - 14.8 ns
 Acknowledge synchronizer           Flushed at most 3 x 20 ns + 1 ns after     21 ns
                                    the fall, while the clear lasts until at
                                    least 2 x 20 ns after the rise, so
@@ -604,7 +879,7 @@ synchronizers are bypassed so that the reset ports control every flop. Every
 flop is a scan flop. Clock gates are ``sg13g2_slgcp_1`` cells behind the
 wrapper ``gdc_clock_gate``, with their test enable tied to ``scan_en``. Eight
 scan chains cover the core_clk domain and one covers the reg_clk domain, so no
-chain mixes clocks.
+chain mixes clocks (section `Scan chains`_).
 
 Ports and registers
 ===================
@@ -656,15 +931,29 @@ RM_IHPSG13_1P_256x32_c2_bm_bist    Mesh-row buffer           1      416.64 x 118
 Total                                                        14                        1,138,933.4
 =================================  ========================  =====  ================  ============
 
-With an estimated 0.55 mm2 of standard cells, the core area and sides are::
+The first estimate of 0.55 mm2 of standard cells gave a core of 2,280 um by
+1,425 um::
 
     area   = (1,138,933 + 550,000) / 0.52 = 3,247,949 um2
     width  = sqrt(3,247,949 * 1.6)        = 2,280 um
     height = 2,280 / 1.6                  = 1,425 um
 
-The cell area is an estimate, so the outline is fixed at RTL freeze from the
-measured cell area by the same rule. The die adds a margin of 10.08 um on each
-side of the core.
+The floorplan applies the same rule to the measured cell area of the netlist
+that it reads, with the sides rounded to the placement grid. For placement
+run place-09 (run record Setup repair at placement), with 611,424 um2 of
+cells counted as scan flops, it gave the outline below.
+
+=========================  ======================================
+Item                       Value
+=========================  ======================================
+Core                       2,320.80 um by 1,451.52 um (1.599:1)
+Die                        2,340.96 um by 1,474.20 um
+Margin to the die edge     10.08 um east and west, 11.34 um north
+                           and south
+Utilization, floorplan     0.52
+=========================  ======================================
+
+The outline is fixed at RTL freeze from the cell area of the frozen netlist.
 
 Macros block Metal1 to Metal4, and their signal pins lie on one long edge on
 Metal2. Metal5 is horizontal, so no signal can cross a macro from north to
@@ -673,129 +962,149 @@ south. All north-south traffic uses the centre channel or the side regions.
 Regions
 -------
 
-The floorplan stacks four macro rows and the tag and FIFO rows around three
-logic spines. The regions are listed below from north to south. Coordinates
-are approximate and are measured from the core's lower left corner. The
-floorplan script places the macros from the same rules and reports their
-final positions.
+The floorplan stacks the macro rows around four logic spines. The regions
+are listed below from north to south. Macro rows take the height of their
+tallest macro, and the gaps of about 21 um between rows whose facing sides
+have no pins are halos.
 
-================  ===============  ===================================================
-Region            y (um)           Contents
-================  ===============  ===================================================
-North band        1,165 to 1,425   AXI pins, R and AW/W port registers, fill unit, read
-                                   arbiter, mesh fetch, write master, packer, output
-                                   FIFO, mesh-row buffer
-Bank row E0, E1   1,046 to 1,165   Even-row banks, word columns 0 and 1
-Spine A           926 to 1,046     Even banks' request and write registers, output
-                                   registers, local crossbar
-Bank row E2, E3   807 to 926       Even-row banks, word columns 2 and 3
-Bank row O0, O1   668 to 787       Odd-row banks, word columns 0 and 1
-Spine B           548 to 668       As spine A, for the odd banks
-Bank row O2, O3   429 to 548       Odd-row banks, word columns 2 and 3
-Tag row           345 to 409       Tag banks 0 and 1
-Spine F           157 to 345       Coordinate generator, tag unit, line-use table,
-                                   tracker, FIFO control, bank request registers
-FIFO row          20 to 157        Request FIFOs 0 and 1
-================  ===============  ===================================================
+==================  ===========  ================================================
+Region              Height (um)  Contents
+==================  ===========  ================================================
+North band          rest         AXI port registers, fill unit, read arbiter,
+                                 mesh fetch, write master, packer
+North row           118.78       Output FIFO, mesh-row buffer
+Bank row E0, E1     118.78       Even-row banks, word columns 0 and 1
+Spine A             92.90        Even banks' request and write registers,
+                                 output registers, local crossbar
+Bank row E2, E3     118.78       Even-row banks, word columns 2 and 3
+Bank row O0, O1     118.78       Odd-row banks, word columns 0 and 1
+Spine B             92.90        As spine A, for the odd banks
+Bank row O2, O3     118.78       Odd-row banks, word columns 2 and 3
+Tag row             64.36        Tag banks 0 and 1
+Spine F             about 305    Coordinate generator, tag unit, line-use
+                                 table, tracker, FIFO control, bank request
+                                 registers
+FIFO row            136.97       Request FIFOs 0 and 1, flush with the south
+                                 edge of the core
+==================  ===========  ================================================
 
-The gaps of 20 um between bank rows E2, E3 and O0, O1, and between bank row
-O2, O3 and the tag row, are the halos of macro sides without pins.
+The floorplan script places the macros and sizes the spines from the rules
+below and reports every region's bounds and cell density.
 
 Macro placement
 ---------------
 
 The macros are placed as listed below. Orientation R0 puts the pins on the
 south edge (pins down) and MX on the north edge (pins up), so every pin edge
-faces a spine or the north band.
+faces a spine.
 
-==================  ===========  ====================  ===================
-Macros              Orientation  x (um)                Pins face
-==================  ===========  ====================  ===================
-Output FIFO         MX           245 to 1,030          North band
-Mesh-row buffer     MX           1,598 to 2,015        North band
-E0, E1              R0           265 to 1,050,         Spine A
-                                 1,230 to 2,015
-E2, E3              MX           as E0, E1             Spine A
-O0, O1              R0           as E0, E1             Spine B
-O2, O3              MX           as E0, E1             Spine B
-Tag banks 0, 1      R0           as E0, E1             Spine F
-Request FIFOs 0, 1  MX           347 to 1,050,         Spine F
-                                 1,230 to 1,933
-==================  ===========  ====================  ===================
+==================  ===========  =======================  ===================
+Macros              Orientation  Column                   Pins face
+==================  ===========  =======================  ===================
+Output FIFO         MX           West, 20 um from the     North band
+                                 channel
+Mesh-row buffer     MX           East, at the outer edge  North band
+E0, E1              R0           West, east               Spine A
+E2, E3              MX           West, east               Spine A
+O0, O1              R0           West, east               Spine B
+O2, O3              MX           West, east               Spine B
+Tag banks 0, 1      R0           West, east               Spine F
+Request FIFOs 0, 1  MX           West, east               Spine F
+==================  ===========  =======================  ===================
 
-The output FIFO and mesh-row buffer sit at the south edge of the north band,
-20 um above bank row E0, E1. Halos are 20 um on macro sides without pins and
-the full spine on sides with pins.
+The two bank columns, each 784.48 um wide, sit either side of a centre channel
+of 180.48 um on the core's centre line. Every data bank and tag bank is
+aligned with its column, and the request FIFOs are aligned with the channel
+side of their column.
 
 Tag row
 -------
 
-The tag row holds only the two tag banks, aligned with the bank columns. With
-the centre channel open, the row is filled as follows::
+The tag row holds only the two tag banks, aligned with the bank columns, and
+the centre channel stays open through it. At the outline of section
+`Core size`_ the row is filled as follows::
 
-    265 + 784.48 + 180 + 784.48 = 2,013.96 um of 2,280 um
+    2 * 784.48 + 180.48 = 1,749.44 um of 2,320.80 um
 
-This leaves 266 um at the east end for the east side region. The mesh-row
-buffer cannot join the row. With a 20 um halo it would need 436.64 um more,
-ending at 2,450.6 um. Even with the channel closed, the three macros, two
-halos and the west side region need 2,290.6 um. The buffer is placed in the
-north band instead.
+This leaves 285.68 um at each end for the side regions. The mesh-row buffer
+cannot join the row, because with a 20 um halo one half row would need
+784.48 + 20 + 416.64 = 1,221.12 um beside the channel. It is placed in the
+north row instead. The floorplan check of CI passes with both tag banks
+aligned with the bank columns and the channel open.
 
 Spine heights
 -------------
 
-Each spine is sized from its own cell area at a placement density of at most
-60%, and the spine heights and the place of the filters (spines A and B, the
-channel or the east side region) are set after the first synthesis. Spine F
-holds at least 1,584 flops, most of them the 256 valid bits and the line-use
-table. As sg13g2 scan flops of 63.5 um2, they take 100,600 um2. With the match
-and read multiplexers, spine F was estimated at 75 to 85% of a
-2,280 um by 133 um spine before the clock tree and repairs. At 60% it needs::
+Each spine is sized from the cell area placed in it at a density of at most
+60%, with a floor of its own. Spines A and B have a floor of 24 rows (90.72 um,
+92.90 um as laid). At the 51 um that their cell area gives at 60%, the trial
+global route of run place-01 overflowed by 7,991 tracks, nearly all
+horizontal on Metal3 in those spines, because the crossbar's local selects
+run east and west between the bank rows that face each spine (run record
+Spine heights of spines A and B). The height left over goes to spine F and
+the north band in proportion to their cell area, which gives spine F about
+305 um.
 
-    0.85 * 133 um / 0.60 = 188 um
-
-which is the height given in section `Regions`_. Spines A and B keep 120 um
-until the first synthesis. A 120 um spine holds 164,160 um2 of cells at 60%. These
-figures are estimates until a placement run reports each region's density.
+The per-region densities of the first placement runs were 0.51 for spine F,
+0.342 for spine A, 0.222 to 0.421 for spine B, 0.301 for the north band and
+0.264 for the west side region, all under the limit of 60%.
 
 Centre channel and side regions
 -------------------------------
 
-The two bank columns sit either side of a centre channel 180 um wide (x about
-1,050 to 1,230), which stays open from the FIFO row to the north band. It
-carries fill data down to spines A and B, bank requests up from spine F, the
-clock trunk and the crossbar results to the filters.
+The centre channel stays open from the FIFO row to the north band. It carries
+fill data down to spines A and B, bank requests up from spine F, the clock
+trunk and the crossbar results to the filters.
 
-The west side region (x 0 to 265) holds ``gdc_reg_port`` and ``gdc_csr`` next
-to the register port pins. The east side region (x 2,015 to 2,280) carries
-the mesh-row buffer's registered read data and address between the north
-band and the coordinate generator. The spines run the full width of the core
-and meet the side regions at their ends.
+The west side region holds ``gdc_reg_port`` and ``gdc_csr`` next to the
+register port pins. The east side region carries the mesh-row buffer's
+registered read data and address between the north band and the coordinate
+generator. The spines run the full width of the core and meet the side
+regions at their ends.
 
 Every AXI port is driven from or captured into a flop in the north band with
-at most a few gates between, and the north-west part of the north band is kept
-at low density for the buffers of the late revision (section
-`Sizing and late change`_).
+at most a few gates between.
+
+Placement blockages
+-------------------
+
+The placement blockages below are part of the floorplan.
+
+=========================  =========================================  =========
+Area                       Reason                                     Kind
+=========================  =========================================  =========
+Mouths of the centre       Cells packed where spines A and B meet     Soft
+channel in spines A and B  the channel left no horizontal tracks
+(spine height, channel     into it (run record Blockages at the
+edges plus 150 um)         channel mouths)
+North band west of         Kept free for the buffers of the late      30%
+x = 450 um                 revision (section `Sizing and late
+                           change`_)
+=========================  =========================================  =========
+
+A 50% blockage over the channel mouths was tried and dropped, because the
+cells moved into the channel and the overflow rose.
 
 Pins
 ----
 
 The pins are placed as listed below. Within each AXI group the pins follow the
 fabric port's order: the address channel, then data, then response, with bus
-bits in ascending order from west to east. North and south edge pins are on
-Metal4, west edge pins on Metal3.
+bits in ascending order from west to east. The north edge spans are given at
+the reference core width of 2,280 um and scale with the core width, so at
+2,320.80 um the write group spans about 458 to 967 um.
 
-=====================  ======  ==========================================================
-Group                  Edge    Position
-=====================  ======  ==========================================================
-AXI write master       North   x about 450 to 950 um, west of the read master
-AXI read master        North   x about 1,000 to 1,500 um
-Register port          West    Middle of the edge, next to the west side region
-Interrupt              West    With the register port
-core_clk, core_rst_n   South   Centre, below the centre channel
-Test                   South   scan_en and scan_mode at the centre, chains in the gap
-                               west of the FIFO row
-=====================  ======  ==========================================================
+=====================  ======  =======  ===============================================
+Group                  Edge    Layer    Position
+=====================  ======  =======  ===============================================
+AXI write master       North   Metal4   x 450 to 950 um at the reference width
+AXI read master        North   Metal4   x 1,000 to 1,500 um at the reference width
+Register port          West    Metal3   35% to 65% of the edge height
+Interrupt              West    Metal3   With the register port
+core_clk, core_rst_n   South   Metal4   Centre of the edge
+scan_en, scan_mode     South   Metal4   Centre of the edge, with the clock and reset
+scan_in, scan_out      South   Metal4   West part of the edge, in pairs
+=====================  ======  =======  ===============================================
 
 In the base revision the west end of the north edge is free. The late
 revision moves the write group to the west end of the north edge with its
@@ -804,28 +1113,65 @@ order kept, and leaves the other pins where they are.
 Power grid
 ==========
 
-Standard-cell rails are on Metal1. TopMetal1 (vertical) and TopMetal2
-(horizontal) straps carry power across the core, and Metal5 stripes over each
-macro join its ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins, which run vertically
-on Metal4. The block's supply pins are its TopMetal2 straps. Static IR drop
-must stay within 3% on each rail, and that figure is the block's own share of
-the chip's budget.
+The power grid is listed below. The macros' ``VDD!``, ``VDDARRAY!`` and
+``VSS!`` pins run vertically on Metal4, and the Metal5 stripes over each
+macro join them and rise to the TopMetal1 straps above.
+
+============================  ===========  =========  ==========  ============
+Layer                         Direction    Width      Pitch       Where
+============================  ===========  =========  ==========  ============
+Metal1 rails                  Horizontal   Cell rail  Row         Cell rows
+TopMetal1 straps              Vertical     2.2 um     75.6 um     Whole core
+TopMetal2 straps              Horizontal   2.2 um     75.6 um     Whole core
+Metal5 stripes                Horizontal   2.0 um     20 um       Every SRAM
+============================  ===========  =========  ==========  ============
+
+The block's supply pins are its TopMetal2 straps. Static IR drop must stay
+within 3% on each rail, and that figure is the block's own share of the
+chip's budget.
+
+Scan chains
+===========
+
+The flops are swapped for scan flops after the floorplan and stitched by
+location after a first global placement, as listed below.
+
+===========  ==========  ===========  ===========================================
+Chains       Clock       Flops        Order
+===========  ==========  ===========  ===========================================
+0 to 7       core_clk    870 or 871   Serpentine bands across the core
+8            reg_clk     54           By location in the west side region
+===========  ==========  ===========  ===========================================
+
+No chain ends on the first stage of a synchronizer. ``scan_en`` reaches its
+loads through a buffer tree built by location, with no net driving more than
+8 loads.
 
 Clock tree
 ==========
 
 The core_clk root enters at the centre of the south edge and runs up the
 centre channel to the spines and the north band, where branches run east and
-west. The trunk uses wide wires on Metal4 and Metal5 and one level of clock
-gating at most. Clock gates are placed at the centroid of their registers.
+west. The tree has one level of clock gating at most. Before the tree is
+built, every clock gate is moved to the centroid of the registers that it
+drives. The tree builder is given a skew bound of 0.30 ns, and the upper
+half of the tree levels use a non-default rule.
 
 Insertion delay must be at most 3.0 ns and skew at most 0.6 ns over all
-core_clk registers and macro clock pins, measured by a project script. The
-farthest sinks are at the corners of the north band, about 1,300 um up the
-channel and 1,140 um along the band from the pin, or 2.6 mm of wire with the
-detours around the macros. That length is estimated at 2.5 to 2.8 ns of
-insertion delay, which leaves 0.2 to 0.5 ns against the limit. Both figures
-are estimates until the first clock tree run.
+core_clk registers and macro clock pins. A project script measures both on
+the extracted layout at the slow and fast corners, taking each sink's arrival
+at the midpoint of its early and late arrival. On the first routed layout,
+which is not yet the sign-off run of record, it gave the figures below.
+
+======  ======  =================  ===========  ===========
+Corner  Sinks   Insertion (ns)     Skew (ns)    Limit (ns)
+======  ======  =================  ===========  ===========
+Slow    6,979   1.709              0.420        3.0, 0.6
+Fast    6,979   0.804              0.226        3.0, 0.6
+======  ======  =================  ===========  ===========
+
+The first estimate was 2.5 to 2.8 ns of insertion delay to the corners of
+the north band.
 
 The reg_clk tree serves the west side region only.
 
@@ -861,19 +1207,46 @@ Output delay              35%, 2.592 ns   45%, 3.333 ns   Every AXI output
 After the 0.22 ns uncertainty, an input path keeps 3.854 ns (3.113 ns in the
 late revision) from the clock at the pin to the capture flop, plus that flop's
 insertion delay. An output path keeps 4.595 ns (3.854 ns), and the launch
-flop's insertion delay comes out of it. At the estimated 2.8 ns for the north
-band, about 1.8 ns (1.05 ns in the late revision) is left for the flop's
-clock to output and the wire to the pin. This is why every AXI port has its
-own flop in the north band.
+flop's insertion delay comes out of it. At the slow corner's insertion of
+1.709 ns on the first routed layout, about 2.9 ns (2.1 ns in the late
+revision) is left for the flop's clock to output and the wire to the pin.
+This is why every AXI port has its own flop in the north band.
 
 The register port and ``irq`` have 8 ns of input and output delay against
 reg_clk, and the scan ports 8 ns against their shift clock.
 
+Every port that switches meets an ``sg13g2_buf_4`` port buffer rather than
+logic, and timing repair leaves these buffers in place. The clock ports get
+the root of their tree instead, and outputs driven by a tie cell get none.
+
+Hold and corners
+----------------
+
+Hold repair keeps a margin of 0.15 ns. With 0.10 ns, an SRAM data input of
+the first routed layout was 20 ps short of hold at the fast corner at
+sign-off, because the extracted wires and the fast corner's lower wire
+capacitance differ from the estimate that the repair works on.
+
+The kit has no fast view of the SRAMs at -40 C, so their fastest view, at
+-55 C, is used for the fast corner together with the cells' -40 C view.
+
 Sizing and late change
 ======================
 
-``MISS_DEPTH`` is 16 as planned, and 8 to 24 is accepted. It is set after the
-first synthesis to bring the design nearest 31,000 cells.
+``MISS_DEPTH`` is 8. Of the accepted depths 8 to 24, it gives the cell count
+nearest 31,000, as listed below.
+
+==========  =======  ===================
+MISS_DEPTH  Cells    Over 31,000
+==========  =======  ===================
+8           34,356   11%
+16          35,136   13%
+24          36,117   17%
+==========  =======  ===================
+
+The design is therefore 11% over the first estimate at the smallest accepted
+depth. No logic was added or cut to approach the estimate. The workload rate
+of section `Throughput`_ was measured at this depth.
 
 The late I/O change is a second revision of the same level, built by ECO from
 the signed-off base database. The ECO keeps the clock tree, clock gates,
