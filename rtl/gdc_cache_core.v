@@ -404,4 +404,120 @@ module gdc_cache_core #(
                           fill_idle & arbiter_idle;
     end
 
+    // ------------------------------------------------------------------------
+    // Cycle limits, checked in simulation
+    // ------------------------------------------------------------------------
+
+    // Synthesis skips the assertions and removes the state that only they
+    // read. Pairs keep their order from the coordinate register to
+    // pix_valid, so a pair is known by its count.
+    localparam HIT_LIMIT     = 9;
+    localparam RELEASE_LIMIT = 5;
+
+    integer   cycle;
+    integer   slots_committed;
+    integer   slots_issued;
+    integer   credit_hold_cycle;
+    integer   release_start;
+    integer   pair_entry [0:511];
+    reg       pair_timed [0:511];
+    reg [8:0] pairs_entered;
+    reg [8:0] pairs_committed;
+    reg [8:0] pairs_delivered;
+    reg       coord_taken;
+    reg       coord_ready_q;
+    reg       release_open;
+    reg       release_seen;
+
+    // A pair is in the coordinate register from the cycle after its
+    // handshake, or from the cycle after the skid register empties
+    wire pair_enters = (coord_taken | ~coord_ready_q) & coord_ready;
+
+    // Hit slots allocate nothing and wait on no outstanding fill
+    wire [SEQW-1:0] push_distance = push_record0[SEQW-1:0] - oldest_seq;
+    wire            push_hit      = ~alloc & ((push_distance >= outstanding) |
+                                              (fill_release & (push_distance == {SEQW{1'b0}})));
+    wire            push_first    = push & push_record0[31];
+    wire            push_last     = push & push_record1[31];
+    wire            fifo_clear    = (slots_committed == slots_issued + {31'd0, issue});
+
+    // A ready head held with no fill write in its way is held by the credit
+    wire head_conflict = write_valid & (|(write_banks & (head_need0 | head_need1)));
+    wire credit_hold   = head_valid0 & head_ready0 & ~issue & ~head_conflict;
+    wire last_beat     = fill_beat_valid & rd_axi_rlast;
+    wire head_waiting  = head_valid0 & ~head_ready0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cycle             <= 0;
+            slots_committed   <= 0;
+            slots_issued      <= 0;
+            credit_hold_cycle <= -1;
+            pairs_entered     <= 9'd0;
+            pairs_committed   <= 9'd0;
+            pairs_delivered   <= 9'd0;
+            coord_taken       <= 1'b0;
+            coord_ready_q     <= 1'b1;
+            release_open      <= 1'b0;
+            release_seen      <= 1'b0;
+        end else begin
+            cycle         <= cycle + 1;
+            coord_taken   <= coord_valid & coord_ready;
+            coord_ready_q <= coord_ready;
+
+            if (credit_hold)
+                credit_hold_cycle <= cycle;
+
+            // Hit limit: a hit whose pair meets empty request FIFOs reaches
+            // pix_valid within HIT_LIMIT cycles of its coordinate register.
+            // A pair that sees a cycle of credit hold is not checked.
+            if (pair_enters) begin
+                pair_entry[pairs_entered] <= cycle;
+                pairs_entered             <= pairs_entered + 9'd1;
+            end
+            if (push)
+                slots_committed <= slots_committed + 1;
+            if (issue)
+                slots_issued <= slots_issued + 1;
+            if (push_first)
+                pair_timed[pairs_committed] <= fifo_clear & push_hit;
+            else if (push_last & ~push_hit)
+                pair_timed[pairs_committed] <= 1'b0;
+            if (push_last)
+                pairs_committed <= pairs_committed + 9'd1;
+            if (pix_valid) begin
+                if (pair_timed[pairs_delivered] & (credit_hold_cycle < pair_entry[pairs_delivered])) begin
+                    assert (cycle - pair_entry[pairs_delivered] <= HIT_LIMIT)
+                    else $error("hit limit: pair %0d reached pix_valid %0d cycles after its coordinate register",
+                                pairs_delivered, cycle - pair_entry[pairs_delivered]);
+                end
+                pairs_delivered <= pairs_delivered + 9'd1;
+            end
+
+            // Release limit: the pair waiting at the FIFO head in the cycle
+            // of its fill's last-beat handshake has its bank read, two cycles
+            // after its issue, within RELEASE_LIMIT cycles of that handshake.
+            // A cycle of credit hold ends the measurement without a check, as
+            // does a head still not ready in the cycle after the release,
+            // which waits on a later fill.
+            if (release_open) begin
+                if (issue) begin
+                    assert (cycle + 2 - release_start <= RELEASE_LIMIT)
+                    else $error("release limit: head pair read %0d cycles after its last beat",
+                                cycle + 2 - release_start);
+                    release_open <= 1'b0;
+                end else if (credit_hold | (release_seen & ~head_ready0)) begin
+                    release_open <= 1'b0;
+                end
+                if (fill_release)
+                    release_seen <= 1'b1;
+            end
+            if (last_beat & head_waiting) begin
+                release_open  <= 1'b1;
+                release_seen  <= 1'b0;
+                release_start <= cycle;
+            end
+        end
+    end
+
 endmodule

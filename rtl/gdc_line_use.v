@@ -42,7 +42,9 @@ module gdc_line_use (
 
     // An epoch is 64 slot positions. The oldest live slot leaves its epoch
     // when the slot at position 63 of that epoch issues.
-    wire       none_live    = (commit_count == issue_count);
+    // Nothing is live when the issue count equals the commit count after
+    // this cycle's commit, and a bit set in a cycle wins over a clear.
+    wire       none_live    = (commit_count == issue_count) & ~commit;
     wire       epoch_leave  = issue & (issue_count[5:0] == 6'd63);
     wire [2:0] leave_epoch  = issue_count[8:6];
     wire [2:0] commit_epoch = commit_count[8:6];

@@ -3,9 +3,10 @@
 // ============================================================================
 
 module gdc_sram_1p #(
-    parameter WORDS = 256,
-    parameter BITS  = 64,
-    parameter ABITS = 8
+    parameter WORDS           = 256,
+    parameter BITS            = 64,
+    parameter ABITS           = 8,
+    parameter OUTPUT_REGISTER = 1
 ) (
     input  wire             clk,
     input  wire             enable,
@@ -14,7 +15,7 @@ module gdc_sram_1p #(
     input  wire [BITS-1:0]  write_data,
     input  wire [BITS-1:0]  write_mask,
     output wire [BITS-1:0]  read_data,
-    output reg  [BITS-1:0]  read_data_q
+    output wire [BITS-1:0]  read_data_q
 );
 
     wire read = enable & ~write;
@@ -84,9 +85,21 @@ module gdc_sram_1p #(
         end
     endgenerate
 
-    // Capture register beside the macro pins
-    always @(posedge clk) begin
-        read_data_q <= read_data;
-    end
+    // Capture register beside the macro pins. A user that captures
+    // read_data in a register of its own leaves it out, and read_data_q is
+    // then 0.
+    generate
+        if (OUTPUT_REGISTER != 0) begin : g_capture
+            reg [BITS-1:0] capture;
+
+            always @(posedge clk) begin
+                capture <= read_data;
+            end
+
+            assign read_data_q = capture;
+        end else begin : g_no_capture
+            assign read_data_q = {BITS{1'b0}};
+        end
+    endgenerate
 
 endmodule

@@ -266,9 +266,10 @@ module gdc_tag_unit #(
     wire tag_write1 = tw_valid & tw_bank;
 
     gdc_sram_1p #(
-        .WORDS (64),
-        .BITS  (64),
-        .ABITS (6)
+        .WORDS           (64),
+        .BITS            (64),
+        .ABITS           (6),
+        .OUTPUT_REGISTER (0)
     ) u_tag_bank0 (
         .clk         (clk),
         .enable      (tag_write0 | tag_read0),
@@ -281,9 +282,10 @@ module gdc_tag_unit #(
     );
 
     gdc_sram_1p #(
-        .WORDS (64),
-        .BITS  (64),
-        .ABITS (6)
+        .WORDS           (64),
+        .BITS            (64),
+        .ABITS           (6),
+        .OUTPUT_REGISTER (0)
     ) u_tag_bank1 (
         .clk         (clk),
         .enable      (tag_write1 | tag_read1),
@@ -339,18 +341,24 @@ module gdc_tag_unit #(
     end
 
     // Lookups by line column xline[2:0]: a slot uses each column at most
-    // once, so stage 2 compares every column of a tag word in place
+    // once, so stage 2 compares every column of a tag word in place.
+    // These writes and those of the valid bits use constant indices, because
+    // Yosys reads a part-select written at a variable index as a shift with
+    // negative offsets, which Verilator then simulates wrongly.
     reg [7:0]  s1_mask;
     reg [39:0] s1_column_xline;
     integer    slot_index;
+    integer    column_index;
 
     always @* begin
         s1_mask         = 8'd0;
         s1_column_xline = 40'd0;
         for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1) begin
-            if (s1_use[slot_index]) begin
-                s1_mask = s1_mask | (8'd1 << s1_columns[5 * slot_index +: 3]);
-                s1_column_xline[5 * s1_columns[5 * slot_index +: 3] +: 5] = s1_columns[5 * slot_index +: 5];
+            for (column_index = 0; column_index < 8; column_index = column_index + 1) begin
+                if (s1_use[slot_index] & (s1_columns[5 * slot_index +: 3] == column_index[2:0])) begin
+                    s1_mask[column_index]                 = 1'b1;
+                    s1_column_xline[5 * column_index +: 5] = s1_columns[5 * slot_index +: 5];
+                end
             end
         end
     end
@@ -467,6 +475,8 @@ module gdc_tag_unit #(
     reg [7:0]   row_live0;
     reg [7:0]   row_live1;
 
+    integer     valid_word;
+
     wire        sel_bank;
     wire [7:0]  sel_hot0;
     wire [7:0]  sel_hot1;
@@ -488,10 +498,12 @@ module gdc_tag_unit #(
             overlay_mask0 <= 8'd0;
             overlay_mask1 <= 8'd0;
         end else begin
-            if (alloc)
-                line_valid0[8 * s2_word0 +: 8] <= line_valid0[8 * s2_word0 +: 8] | sel_hot0;
-            if (alloc)
-                line_valid1[8 * s2_word1 +: 8] <= line_valid1[8 * s2_word1 +: 8] | sel_hot1;
+            for (valid_word = 0; valid_word < 16; valid_word = valid_word + 1) begin
+                if (alloc & (s2_word0 == valid_word[3:0]))
+                    line_valid0[8 * valid_word +: 8] <= line_valid0[8 * valid_word +: 8] | sel_hot0;
+                if (alloc & (s2_word1 == valid_word[3:0]))
+                    line_valid1[8 * valid_word +: 8] <= line_valid1[8 * valid_word +: 8] | sel_hot1;
+            end
 
             if (s2_load & s1_read[0])
                 row_valid0 <= line_valid0[8 * s1_word0 +: 8];
