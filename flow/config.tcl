@@ -27,6 +27,11 @@ set core_margin_y      11.34
 
 # Vertical spaces between macro rows and cell regions
 set macro_halo         20.0
+
+# Rows are cut this far from every macro edge. A cell row flipped so that its
+# N-well faces an SRAM's pin edge left 2.18 um of P-well there, and the kit's
+# rule NW.b1 (1.8 um between N-wells of different nets) failed at two spots
+set macro_row_gap      2.5
 set channel_width      180.0
 set spine_density      0.60
 
