@@ -28,7 +28,7 @@ set core_margin_y      11.34
 # Vertical spaces between macro rows and cell regions
 set macro_halo         20.0
 
-# Rows are cut this far from every macro edge. A cell row flipped so that its
+# Rows are cut this far above and below every macro. A cell row flipped so that its
 # N-well faces an SRAM's pin edge left 2.18 um of P-well there, and the kit's
 # rule NW.b1 (1.8 um between N-wells of different nets) failed at two spots
 set macro_row_gap      2.5

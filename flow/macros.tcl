@@ -377,7 +377,7 @@ foreach placed $stack_layout {
     }
 }
 
-cut_rows -halo_width_x 0 -halo_width_y $macro_row_gap
+cut_rows -halo_width_y $macro_row_gap
 
 # ----------------------------------------------------------------------------
 # Floorplan table
