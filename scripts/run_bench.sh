@@ -101,10 +101,12 @@ while IFS= read -r arguments; do
     name=$(echo "$arguments" | sed 's/^+//; s/ +/,/g')
     log="$build/run$number.log"
     status=0
+    started=$(date +%s.%N)
     # shellcheck disable=SC2086
     timeout "$limit" "$build/obj/V$top" $arguments "+period_ns=$period" >"$log" 2>&1 </dev/null || status=$?
+    wall=$(awk -v end="$(date +%s.%N)" -v start="$started" 'BEGIN { print end - start }')
     verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1 || true)
-    seconds=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log")
+    seconds=$(printf '%.3f' "$wall")
     if [ "$status" -ne 0 ] || [ "$verdict" != "BENCH PASS" ] || grep -q -E 'BENCH FAIL|%Error' "$log"; then
         failed=$((failed + 1))
         first=$(grep -m 1 -E 'BENCH FAIL|%Error' "$log" || echo "exit status $status")

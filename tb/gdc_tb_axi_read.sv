@@ -43,6 +43,7 @@ module gdc_tb_axi_read (
     int           beat_wait       = 0;
     int           since_mesh_beat = 0;
     int           since_release   = 0;
+    int           mesh_run        = 0;
     bit           first_error     = 0;
     logic         next_arready    = 1'b0;
     logic         next_rvalid     = 1'b0;
@@ -103,7 +104,7 @@ module gdc_tb_axi_read (
             rresp        = 2'b00;
             next_rvalid  = 1'b0;
             next_arready = 1'b0;
-        end else if (!chaos_inputs) begin
+        end else if (!chaos_inputs && checks_armed) begin
             cycle++;
             since_release++;
 
@@ -145,6 +146,9 @@ module gdc_tb_axi_read (
                         end
                     end
                     fills_open++;
+                    if (fills_open > peak_fills_open) begin
+                        peak_fills_open = fills_open;
+                    end
                     if (miss_depth > 0 && fills_open > miss_depth) begin
                         bench::fail($sformatf("%0d line fills outstanding, MISS_DEPTH is %0d", fills_open, miss_depth));
                     end
@@ -159,6 +163,16 @@ module gdc_tb_axi_read (
             request_held = arvalid && !arready;
             held_address = araddr;
             held_length  = arlen;
+
+            // Mesh beats taken while rvalid stays high
+            if (!rvalid || bursts.size() == 0 || bursts[0].fill) begin
+                mesh_run = 0;
+            end else if (rready) begin
+                mesh_run++;
+            end
+            if (mesh_run > longest_mesh_run) begin
+                longest_mesh_run = mesh_run;
+            end
 
             // Data handshake
             beat_taken = rvalid && rready;
@@ -220,6 +234,9 @@ module gdc_tb_axi_read (
             rlast   = bench::random_chance(50);
             rresp   = 2'(bench::random_word());
             rdata   = random_beat();
+        end else if (!checks_armed) begin
+            arready = 1'b0;
+            rvalid  = 1'b0;
         end else begin
             arready = next_arready;
             rvalid  = next_rvalid;

@@ -63,6 +63,7 @@ module gdc_tb_axi_write (
     int              responses_owed = 0;
     int              data_wait      = 0;
     int              since_release  = 0;
+    bit              last_response  = 0;
     logic            next_awready   = 1'b0;
     logic            next_wready    = 1'b0;
     logic            next_bvalid    = 1'b0;
@@ -142,7 +143,7 @@ module gdc_tb_axi_write (
             next_bvalid   = 1'b0;
             next_awready  = 1'b0;
             next_wready   = 1'b0;
-        end else if (!chaos_inputs) begin
+        end else if (!chaos_inputs && checks_armed) begin
             cycle++;
             since_release++;
             if (since_release > 4 && bready !== 1'b1) begin
@@ -227,12 +228,15 @@ module gdc_tb_axi_write (
                 address_stall = first_write_stall;
             end
 
-            // Next response
+            // Next response, the frame's last one held while the bench asks
+            last_response = responses.size() == 1 && bursts.size() == 0 && bench::frame_bytes_left() == 0;
             if (!response_held) begin
-                if (responses.size() > 0 && responses[0].due <= cycle) begin
+                if (responses.size() > 0 && responses[0].due <= cycle && !(last_response_held && last_response)) begin
                     next_bvalid = 1'b1;
                     next_bresp  = 2'b00;
-                    if (bresp_error_first && !first_error) begin
+                    if (last_response_error && last_response) begin
+                        next_bresp = bench::error_response();
+                    end else if (bresp_error_first && !first_error) begin
                         next_bresp = bench::error_response();
                         first_error = 1;
                     end else if (bench::random_chance(bresp_error_percent)) begin
@@ -279,6 +283,10 @@ module gdc_tb_axi_write (
             wready  = bench::random_chance(50);
             bvalid  = bench::random_chance(50);
             bresp   = 2'(bench::random_word());
+        end else if (!checks_armed) begin
+            awready = 1'b0;
+            wready  = 1'b0;
+            bvalid  = 1'b0;
         end else begin
             bvalid  = next_bvalid;
             bresp   = next_bresp;

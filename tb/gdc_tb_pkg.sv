@@ -74,7 +74,9 @@ package gdc_tb_pkg;
     int          error_limit    = 10;
     longint      core_cycle     = 0;
     longint      last_progress  = 0;
-    bit          checks_armed   = 0;
+    bit          checks_armed   = 0;    // set once the first core reset has acted
+    int          longest_mesh_run = 0;
+    int          peak_fills_open  = 0;
     int          miss_depth     = 0;
 
     // ------------------------------------------------------------------------
@@ -125,6 +127,8 @@ package gdc_tb_pkg;
     bit write_channels_held   = 0;
     bit reset_readies_random  = 0;
     bit chaos_inputs          = 0;
+    bit last_response_held    = 0;
+    bit last_response_error   = 0;
 
     // A generator of its own keeps every run repeatable in any simulator.
     int unsigned random_state = 32'h1234_5678;
@@ -245,6 +249,8 @@ package gdc_tb_pkg;
             bresp_error_first    = 0;
             write_channels_held  = 0;
             reset_readies_random = 0;
+            last_response_held   = 0;
+            last_response_error  = 0;
         endfunction
 
         static function logic [1:0] error_response();
@@ -532,6 +538,9 @@ package gdc_tb_pkg;
             if (int'(address[7:4]) + beats > 16) begin
                 fail($sformatf("write burst at %08x of %0d beats crosses a 256-byte boundary", address, beats));
             end
+            if (int'(address[11:4]) + beats > 256) begin
+                fail($sformatf("write burst at %08x of %0d beats crosses a 4 KB boundary", address, beats));
+            end
             if (address < DEST_WINDOW_BASE || address > DEST_WINDOW_LAST) begin
                 fail($sformatf("write burst at %08x lies outside the destination window", address));
                 return plane;
@@ -608,6 +617,10 @@ package gdc_tb_pkg;
             end
             last_progress = core_cycle;
             advance_planes();
+        endfunction
+
+        static function int frame_bytes_left();
+            return bytes_left[0] + bytes_left[1] + bytes_left[2];
         endfunction
 
         static function int missing_bytes();

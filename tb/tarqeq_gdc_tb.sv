@@ -20,6 +20,8 @@ module tarqeq_gdc_tb;
     localparam int      PROGRESS_LIMIT    = 5000;
     localparam int      ACK_LIMIT         = 200;
     localparam int      CYCLES_MARGIN     = 16;
+    localparam int      MESH_RUN_WIDE     = 22;
+    localparam real     REQUIRED_RATE     = 1.4;
 
     // Edges the master waits for reg_ack, from the port's first sample of a
     // request (8 and one to see it) or from the rise of core_rst_n (12)
@@ -172,14 +174,32 @@ module tarqeq_gdc_tb;
         end
     end
 
+    // A reset that is low from power-up holds every flop in silicon, while a
+    // simulator applies it to a random start only at the next clock edge. The
+    // checks therefore start at the falling clock edge after the first rising
+    // edge in reset, and every later reset is checked from its fall.
+    bit core_reset_edge = 0;
+
+    always @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            core_reset_edge = 1;
+        end
+    end
+
+    always @(negedge core_clk) begin
+        if (!core_rst_n && core_reset_edge && !checks_armed) begin
+            checks_armed = 1;
+            check_quiet_in_reset();
+        end
+    end
+
     always @(negedge core_rst_n) begin
-        checks_armed = 1;
         chaos_inputs = 0;
         bench::abandon_frame();
         bench::reset_register_model();
         bench::irq_settle(3 * REG_PERIOD + 1.0);
         #0.5;
-        if (!core_rst_n) begin
+        if (checks_armed && !core_rst_n) begin
             check_quiet_in_reset();
         end
     end
@@ -240,14 +260,28 @@ module tarqeq_gdc_tb;
         end
     end
 
+    // The first reg_rst_n is judged from the first reg_clk edge in it, as for the core
+    bit reg_reset_edge = 0;
+
+    always @(posedge reg_clk) begin
+        if (!reg_rst_n) begin
+            reg_reset_edge = 1;
+        end
+    end
+
+    always @(negedge reg_clk) begin
+        if (!reg_rst_n && reg_reset_edge) begin
+            reg_checks_armed = 1;
+        end
+    end
+
     always @(negedge reg_rst_n) begin
-        reg_checks_armed = 1;
         last_reg_reset_fall = $realtime;
         if (!master_active) begin
             reg_req = 1'b0;
         end
         #0.5;
-        if (!reg_rst_n && (reg_ack !== 1'b0 || reg_rdata !== 16'h0000 || irq !== 1'b0)) begin
+        if (reg_checks_armed && !reg_rst_n && (reg_ack !== 1'b0 || reg_rdata !== 16'h0000 || irq !== 1'b0)) begin
             bench::fail($sformatf("reg_rst_n did not clear reg_ack %b, reg_rdata %04x, irq %b", reg_ack, reg_rdata, irq));
         end
     end
@@ -693,18 +727,23 @@ module tarqeq_gdc_tb;
             bench::fail($sformatf("CONFIG is %04x, MISS_DEPTH must be 8 to 24", value));
         end
         miss_depth = int'(value[7:0]);
+        $display("CONFIG.MISS_DEPTH %0d", miss_depth);
     endtask
 
     // ------------------------------------------------------------------------
     // Runs on one case
     // ------------------------------------------------------------------------
 
-    task automatic test_case_frame(input string name);
-        start_run();
+    task automatic run_case(input string name);
         bench::load_case(case_dir, case_for(name));
         write_case_descriptors();
         run_frame(bench::case_planes(), 1'b1);
         clear_done();
+    endtask
+
+    task automatic test_case_frame(input string name);
+        start_run();
+        run_case(name);
     endtask
 
     task automatic test_workload();
@@ -720,7 +759,36 @@ module tarqeq_gdc_tb;
         rate = real'(frame_samples) / real'(cycles);
         $display("FIGURE samples_per_cycle %0.4f", rate);
         $display("FIGURE cycles %0d", cycles);
+        if (rate < REQUIRED_RATE) begin
+            bench::fail($sformatf("%0.4f samples per core cycle, the workload needs %0.2f", rate, REQUIRED_RATE));
+        end
         clear_done();
+    endtask
+
+    // Read data with no gaps, so that a band's mesh beats arrive back to back
+    task automatic test_wide();
+        read_latency_min = 16;
+        read_latency_max = 16;
+        test_case_frame("wide");
+        $display("longest run of mesh beats back to back: %0d", longest_mesh_run);
+        if (longest_mesh_run < MESH_RUN_WIDE) begin
+            bench::fail($sformatf("at most %0d mesh beats arrived back to back, the run needs %0d",
+                                  longest_mesh_run, MESH_RUN_WIDE));
+        end
+        run_case("limits");
+    endtask
+
+    // Long read latency with a slow output side, so every tracker entry is used
+    task automatic test_missheavy();
+        read_latency_min = 80;
+        read_latency_max = 120;
+        awready_percent  = 70;
+        wready_percent   = 50;
+        test_case_frame("missheavy");
+        $display("most line fills outstanding: %0d", peak_fills_open);
+        if (peak_fills_open != miss_depth) begin
+            bench::fail($sformatf("at most %0d line fills were outstanding, MISS_DEPTH is %0d", peak_fills_open, miss_depth));
+        end
     endtask
 
     task automatic test_stalls();
@@ -738,6 +806,15 @@ module tarqeq_gdc_tb;
         bvalid_delay_max   = 40;
         test_case_frame("workload");
         $display("longest wait of a write beat for wready: %0d core cycles", longest_data_wait);
+
+        // A slow write side keeps a whole row queued while the next row's
+        // first pair needs one of its lines with another tag, and the
+        // replacing fill returns well before the row has been read
+        bench::fabric_defaults();
+        read_latency_min = 10;
+        read_latency_max = 20;
+        wready_percent   = 5;
+        run_case("evict");
     endtask
 
     task automatic test_errors();
@@ -775,18 +852,23 @@ module tarqeq_gdc_tb;
         reg_write(REG_STATUS, STATUS_WR_ERR);
         status_check(16'h0000);
 
-        // Both, cleared together
+        // Both, kept through a clean frame started without clearing them
         rresp_error_first   = 1;
         rresp_error_percent = 10;
         run_frame(bench::case_planes(), 1'b1);
+        status_check(STATUS_DONE | STATUS_RD_ERR | STATUS_WR_ERR);
+        bench::fabric_defaults();
+        read_latency_min = 20;
+        read_latency_max = 30;
+        bench::prepare_frame(bench::case_planes());
+        reg_write(REG_CTRL, bench::ctrl_value(1'b1, 1'b1, bench::case_planes()));
+        wait_frame_complete();
+        check_frame_end();
         status_check(STATUS_DONE | STATUS_RD_ERR | STATUS_WR_ERR);
         reg_write(REG_STATUS, STATUS_DONE | STATUS_RD_ERR | STATUS_WR_ERR);
         status_check(16'h0000);
 
         // A clean frame leaves the error bits clear
-        bench::fabric_defaults();
-        read_latency_min = 20;
-        read_latency_max = 30;
         run_frame(bench::case_planes(), 1'b1);
         status_check(STATUS_DONE);
         clear_done();
@@ -923,7 +1005,145 @@ module tarqeq_gdc_tb;
             clear_done();
         end
 
+        frame_end_races();
         busy_checks();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Register writes as a frame ends
+    // ------------------------------------------------------------------------
+
+    localparam int RACE_POINTS = 24;
+
+    // The frame's last write response is released a set number of core
+    // cycles (the sweep point) after a fixed reg_clk edge, and the racing
+    // write follows that edge at a fixed time. The ports do not show the
+    // cycle in which the core performs the write, so the sweep checks that
+    // each outcome changes once and that both outcomes occur.
+    task automatic frame_end_race(input bit descriptor_write, input int offset, output logic [15:0] outcome);
+        logic [9:0]  address;
+        logic [15:0] data;
+        logic [15:0] unused;
+        bit          completed;
+
+        address = descriptor_write ? bench::desc_address(2, SRC_WIDTH) : REG_STATUS;
+        data    = descriptor_write ? 16'(16'h0100 + offset) : (STATUS_DONE | STATUS_WR_ERR);
+        bench::prepare_frame(3'b001);
+        if (done_model || read_error_model || write_error_model) begin
+            reg_write(REG_STATUS, STATUS_DONE | STATUS_RD_ERR | STATUS_WR_ERR);
+        end
+        last_response_held  = 1;
+        last_response_error = !descriptor_write;
+        reg_write(REG_CTRL, bench::ctrl_value(1'b1, 1'b1, 3'b001));
+        while (bench::frame_bytes_left() != 0) begin
+            @(posedge core_clk);
+        end
+        repeat (20) begin
+            @(posedge core_clk);
+        end
+
+        // The request rises 61 ns (8.2 core cycles) after the fork. irq
+        // follows the outcome, which the model learns only from the read below.
+        irq_hold++;
+        @(posedge reg_clk);
+        #(1.0);
+        fork
+            begin
+                #(2 * REG_PERIOD);
+                register_transfer(1'b1, address, data, unused, completed);
+            end
+            begin
+                repeat (offset) begin
+                    @(posedge core_clk);
+                end
+                last_response_held = 0;
+            end
+        join
+        wait_frame_complete();
+        last_response_error = 0;
+        #(STATUS_WAIT);
+        reg_read(address, outcome);
+        if (descriptor_write) begin
+            if (outcome !== (data & DESC_READ_MASK[SRC_WIDTH]) && outcome !== desc_written[2][SRC_WIDTH]) begin
+                bench::fail($sformatf("descriptor written as the frame ended reads %04x, neither %04x nor %04x",
+                                      outcome, desc_written[2][SRC_WIDTH], data & DESC_READ_MASK[SRC_WIDTH]));
+            end
+            desc_written[2][SRC_WIDTH] = outcome;
+        end else begin
+            done_model = outcome[1];
+            write_error_model = outcome[3];
+            done_certain_time = $realtime;
+            write_error_certain_time = $realtime;
+            if (outcome[0] !== 1'b0 || outcome[2] !== read_error_model) begin
+                bench::fail($sformatf("STATUS %04x after a frame ended with a W1C of DONE and WR_ERR", outcome));
+            end
+        end
+        irq_hold--;
+        bench::irq_settle(3 * REG_PERIOD + 1.0);
+        if (bench::missing_bytes() != 0) begin
+            bench::fail($sformatf("%0d expected bytes never written", bench::missing_bytes()));
+        end
+        check_counters();
+    endtask
+
+    // A later frame end keeps DONE and WR_ERR set and the descriptor unchanged
+    task automatic frame_end_races();
+        logic [15:0] outcome;
+        bit          done_seen [2];
+        bit          error_seen [2];
+        bit          applied_seen [2];
+        bit          done_before;
+        bit          error_before;
+        bit          applied_before;
+        int          done_from;
+        int          error_from;
+        int          ignored_from;
+
+        done_from = -1;
+        error_from = -1;
+        ignored_from = -1;
+        done_seen = '{0, 0};
+        error_seen = '{0, 0};
+        applied_seen = '{0, 0};
+        done_before = 0;
+        error_before = 0;
+        applied_before = 1;
+        for (int offset = 0; offset < RACE_POINTS; offset++) begin
+            frame_end_race(1'b0, offset, outcome);
+            if (outcome[1] && !done_before) begin
+                done_from = offset;
+            end
+            if (outcome[3] && !error_before) begin
+                error_from = offset;
+            end
+            if (done_before && !outcome[1]) begin
+                bench::fail($sformatf("W1C cleared DONE at sweep point %0d, but not at an earlier point", offset));
+            end
+            if (error_before && !outcome[3]) begin
+                bench::fail($sformatf("W1C cleared WR_ERR at sweep point %0d, but not at an earlier point", offset));
+            end
+            done_before = outcome[1];
+            error_before = outcome[3];
+            done_seen[outcome[1]] = 1;
+            error_seen[outcome[3]] = 1;
+
+            frame_end_race(1'b1, offset, outcome);
+            if (outcome != 16'(16'h0100 + offset) && applied_before) begin
+                ignored_from = offset;
+            end
+            if (!applied_before && outcome == 16'(16'h0100 + offset)) begin
+                bench::fail($sformatf("descriptor write taken at sweep point %0d, but ignored at an earlier point", offset));
+            end
+            applied_before = outcome == 16'(16'h0100 + offset);
+            applied_seen[applied_before] = 1;
+        end
+        $display("frame end sweep: DONE kept from point %0d, WR_ERR from %0d, descriptor write ignored from %0d",
+                 done_from, error_from, ignored_from);
+        if (!done_seen[0] || !done_seen[1] || !error_seen[0] || !error_seen[1] || !applied_seen[0] || !applied_seen[1]) begin
+            bench::fail("the frame end sweep does not reach both outcomes of each write");
+        end
+        reg_write(bench::desc_address(2, SRC_WIDTH), case_desc[2][SRC_WIDTH]);
+        clear_done();
     endtask
 
     // Register behaviour while a frame runs, held by the write channels. The
@@ -1166,6 +1386,17 @@ module tarqeq_gdc_tb;
         write_case_descriptors();
         run_frame(bench::case_planes(), 1'b1);
         clear_done();
+
+        // Reset synchronizers bypassed by scan_mode, with scan_en low as in a capture cycle
+        scan_mode = 1'b1;
+        apply_reset(1'b1, 1'b1);
+        check_reset_values();
+        write_case_descriptors();
+        run_frame(bench::case_planes(), 1'b1);
+        clear_done();
+        apply_reset(1'b1, 1'b1);
+        scan_mode = 1'b0;
+        reg_check(REG_VERSION, VERSION_VALUE);
     endtask
 
     // ------------------------------------------------------------------------
@@ -1258,24 +1489,15 @@ module tarqeq_gdc_tb;
                              wready_percent     = 85;
                              bvalid_delay_max   = 10;
                              test_case_frame("edges");
+                             run_case("hazards");
                          end
-            "wide":      begin
-                             read_latency_min = 16;
-                             read_latency_max = 16;
-                             test_case_frame("wide");
-                         end
+            "wide":      test_wide();
             "rotate90":  begin
                              write_order        = WRITE_DATA_FIRST;
                              rvalid_gap_percent = 5;
                              test_case_frame("rotate90");
                          end
-            "missheavy": begin
-                             read_latency_min = 80;
-                             read_latency_max = 120;
-                             awready_percent  = 70;
-                             wready_percent   = 50;
-                             test_case_frame("missheavy");
-                         end
+            "missheavy": test_missheavy();
             "registers": test_registers();
             "resets":    test_resets();
             "random":    test_random();

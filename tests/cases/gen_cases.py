@@ -378,6 +378,131 @@ def case_gap15():
 
 
 # -----------------------------------------------------------------------------
+# Hazards: lookups that meet on one line index with different tags
+# -----------------------------------------------------------------------------
+
+def line_keys(ix, iy):
+    """Line index and tag of the line that holds pixel (ix, iy)."""
+    line = ix >> 6
+    return ((line & 7) << 5) | (iy & 31), ((iy >> 5) << 2) | ((line >> 3) & 3)
+
+
+def neighbourhood_keys(ix, iy):
+    """Set of (index, tag) of every line that the neighbourhoods at (ix, iy) read."""
+    return {line_keys(int(x) + dx, int(y) + dy) for x, y in zip(ix, iy) for dx in (0, 1) for dy in (0, 1)}
+
+
+def case_hazards():
+    case = Case("hazards")
+
+    # Steep vertical shear, lane 1 exactly 32 source rows below lane 0 in one line column
+    u, v = vertex_grid(32, 6)
+    mesh_x = 70.40625 + 0.3 * u + 0.1 * v
+    mesh_y = 3.3125 + 32.0 * u + 0.5 * v
+    case.add_plane(0, plane_descriptor(0x2900_0000, 128, (128, 1040), 0x4800_0000, 32, (32, 6),
+                                       0x0100_4000, 16), mesh_x, mesh_y)
+
+    # Half that shear, so each pair needs the rows of the pair ahead with another tag
+    u, v = vertex_grid(32, 6)
+    mesh_x = 200.2 + 0.6 * u
+    mesh_y = 5.40625 + 16.0 * u + 0.75 * v
+    case.add_plane(1, plane_descriptor(0x2940_0000, 320, (300, 540), 0x4801_0000, 32, (32, 6),
+                                       0x0100_4100, 16), mesh_x, mesh_y)
+
+    # Rows 512 source pixels long, so the last pair evicts the line of the next row's first pair
+    u, v = vertex_grid(64, 16)
+    mesh_x = 70.3 + 8.25 * u
+    mesh_y = 20.40625 + 0.25 * v
+    case.add_plane(2, plane_descriptor(0x2980_0000, 640, (640, 40), 0x4802_0000, 64, (64, 16),
+                                       0x0100_4200, 16), mesh_x, mesh_y)
+    case.finish()
+
+    _, _, ix, iy = plane_positions(case, 0)
+    index, tag = line_keys(ix, iy)
+    require((iy[:, 1::2] - iy[:, 0::2] == 32).all(), "hazards: Y lanes are not 32 source rows apart")
+    require((index[:, 1::2] == index[:, 0::2]).all() and (tag[:, 1::2] != tag[:, 0::2]).all(),
+            "hazards: Y lanes do not meet on one line index with different tags")
+
+    _, _, ix, iy = plane_positions(case, 1)
+    index, tag = line_keys(ix, iy)
+    require((index[:, 2::2] == index[:, 0:-2:2]).all() and (tag[:, 2::2] != tag[:, 0:-2:2]).all(),
+            "hazards: Cb pairs do not need the line index of the pair ahead with another tag")
+
+    _, _, ix, iy = plane_positions(case, 2)
+    for row in range(ix.shape[0] - 1):
+        last = neighbourhood_keys(ix[row, -2:], iy[row, -2:])
+        first = neighbourhood_keys(ix[row + 1, :2], iy[row + 1, :2])
+        require(any(index == other and tag != other_tag for index, tag in first for other, other_tag in last),
+                f"hazards: the last pair of Cr row {row} does not evict a line of the next row's first pair")
+    return case
+
+
+# -----------------------------------------------------------------------------
+# Evict: every row replaces the lines that the whole row ahead still reads
+# -----------------------------------------------------------------------------
+
+# Line column, upper source row and width of each plane. Rows of 96, 80 and
+# 112 pairs cross the 64-slot FIFO epochs at a different place in each row.
+EVICT_PLANES = ((2, 10, 192), (6, 9, 160), (4, 30, 224))
+
+
+def case_evict():
+    case = Case("evict")
+
+    # Each row stays in one line column and steps 32 source rows, so the next
+    # row needs both of its lines with another tag
+    for plane, (column, row, width) in enumerate(EVICT_PLANES):
+        u, v = vertex_grid(width, 32)
+        mesh_x = 64.0 * column + 0.3 + 0.24 * u
+        mesh_y = row + 0.40625 + 32.0 * v
+        case.add_plane(plane, plane_descriptor(0x2A00_0000 + 0x0010_0000 * plane, 512, (512, 1060),
+                                               0x4900_0000 + 0x0001_0000 * plane, 256, (width, 32),
+                                               0x0100_5000 + 0x100 * plane, 48), mesh_x, mesh_y)
+    case.finish()
+
+    for plane, (column, row, _) in enumerate(EVICT_PLANES):
+        _, _, ix, iy = plane_positions(case, plane)
+        label = f"evict: {model.PLANE_NAMES[plane]}"
+        require(((ix >> 6) == column).all() and (((ix + 1) >> 6) == column).all(), f"{label} leaves line column {column}")
+        require(((iy & 31) == row).all(), f"{label} leaves source rows {row} and {row + 1} of the window")
+        require((iy[1:, :] - iy[:-1, :] == 32).all(), f"{label} rows are not 32 source rows apart")
+    return case
+
+
+# -----------------------------------------------------------------------------
+# Limits: tallest, widest and smallest destination planes
+# -----------------------------------------------------------------------------
+
+def case_limits():
+    case = Case("limits")
+
+    # 2048 rows, so 65 mesh rows are fetched
+    u, v = vertex_grid(2, 2048)
+    case.add_plane(0, plane_descriptor(0x2B00_0000, 128, (100, 2048), 0x4A00_0000, 16, (2, 2048),
+                                       0x0100_6000, 16),
+                   20.3 + 0.7 * u + 0.01 * v, 0.6 + 0.998 * v + 0.2 * u)
+
+    # 2048 samples in one row, 65 vertices a mesh row
+    u, v = vertex_grid(2048, 1)
+    case.add_plane(1, plane_descriptor(0x2B80_0000, 2048, (2048, 4), 0x4A10_0000, 2048, (2048, 1),
+                                       0x0100_7000, 272),
+                   10.2 + 0.99 * u, 0.7 + 0.02 * u / 32.0 + 0.5 * v)
+
+    # One pair
+    u, v = vertex_grid(2, 1)
+    case.add_plane(2, plane_descriptor(0x2BC0_0000, 64, (2, 2), 0x4A20_0000, 16, (2, 1),
+                                       0x0100_7400, 16),
+                   0.5 + 0.0 * u, 0.25 + 0.0 * v)
+    case.finish()
+
+    columns, rows = model.mesh_size(2, 2048)
+    require(rows == 65, "limits: Y does not have 65 mesh rows")
+    columns, rows = model.mesh_size(2048, 1)
+    require(columns == 65, "limits: Cb does not have 65 vertices a row")
+    return case
+
+
+# -----------------------------------------------------------------------------
 # Random: seeded smooth meshes and descriptors, Cb disabled
 # -----------------------------------------------------------------------------
 
@@ -437,7 +562,7 @@ def case_random():
 # -----------------------------------------------------------------------------
 
 CASE_BUILDERS = (case_small, case_workload, case_edges, case_wide, case_rotate90,
-                 case_missheavy, case_gap15, case_random)
+                 case_missheavy, case_gap15, case_hazards, case_evict, case_limits, case_random)
 
 
 def write_case(case, directory):
