@@ -21,12 +21,13 @@ gapless, errors, edges, wide, rotate90, missheavy, registers and resets). The
 Murphi models are the message model and the pipeline model that
 ``make model`` runs. A status stays open until a run shows the fix.
 
-The hit latency assertion (12 cycles) and the fill release assertion
-(5 cycles) are not yet part of the testbench, which observes only the ports.
-Both bounds were measured in a simulation of the cache core alone, which is
-not kept in the repository (Tarqeq-GDC Specification, section Pipeline and
-cycle budget). The rows that they cover stay open until the testbench
-asserts them.
+The hit latency limit and the fill release limit are asserted in the RTL of
+the cache core (Tarqeq-GDC Specification, section Pipeline and cycle budget),
+so every simulation of the RTL checks them. The hit assertion times only a
+pair that meets empty request FIFOs with no credit hold, and none of the
+testbench's runs produces such a pair, so the rows that rest on it stay open.
+The release assertion times the pair at a FIFO head in the gapless,
+missheavy and other miss runs, where it measured 4 to 5 cycles.
 
 The findings are listed below.
 

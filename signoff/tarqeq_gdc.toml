@@ -99,7 +99,7 @@ reason = "scan_mode bypasses the reset synchronizers in shift, and the tester ho
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_core_reset_sync.stage2"]
-to     = ["u_reg_port.u_core_reset_sync.stage1"]
+to     = ["u_reg_port.u_core_running_sync.stage1"]
 reason = "released core reset passed to reg_clk through gdc_sync2, so that both its edges reach the register port on reg_clk edges"
 
 # Register port request, reg_clk to core_clk
