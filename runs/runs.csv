@@ -14,3 +14,8 @@ probe-02,synth-973117f6,floorplan,,,,,,,,place_checks.rst
 probe-03,standin,place,,,,,,,,place_checks.rst
 probe-04,synth-973117f6,place,,,,,,,,place_checks.rst
 probe-05,synth-70c0db27,place,,,,,,,,place_checks.rst
+route-01,commit-2d23d60,finish,0.968,0.000,0.088,0,0,,0.584,signoff_01.rst
+signoff-01,commit-395aac0,signoff,0.908,0.000,0.029,0,2,798240,,signoff_01.rst
+route-02,commit-b6783ae,route (448 router shorts),,,,0,448,,,signoff_01.rst
+route-03,commit-16abd51,finish,0.711,0.000,0.111,0,0,,,signoff_01.rst
+logic-01,commit-b778f75,signoff (logic and power checks),,,,,,,,signoff_01.rst
