@@ -6,7 +6,7 @@ TOP        := tarqeq_gdc
 BUILD      := build
 THREADS    ?= 4
 MISS_DEPTH ?= 8
-CI_MUTANTS ?= 0
+CI_MUTANTS ?= 1
 
 .DEFAULT_GOAL := synth
 
@@ -184,7 +184,7 @@ equiv: equiv-synth equiv-place
 # =============================================================================
 
 comma := ,
-SIGNOFF_FAST_CHECKS := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+SIGNOFF_FAST_CHECKS := lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
 signoff-fast:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FAST_CHECKS) --out $(BUILD)/signoff/fast
