@@ -405,9 +405,17 @@ the handshake of that beat, so a sample that waits on it reads the banks at
 least one cycle later. The release goes straight to the FIFO heads in
 spine F. The oldest waiting pair at a FIFO head must have its bank reads
 issued within 5 cycles of the last beat's handshake while the output FIFO has
-room, and the pairs behind it follow at one pair per cycle. The simulation
-of the cache core named in section `Pipeline and cycle budget`_ measured at
-most 3 cycles at ``MISS_DEPTH`` 8, 16 and 24.
+room, and the pairs behind it follow at one pair per cycle. The release
+assertion of the cache core checks this bound in every simulation, and the
+testbench's miss runs measured 4 to 5 cycles.
+
+Because fills never wait for the request FIFO, a plane whose fills need far
+less than the read bandwidth never runs its output dry for long. Within such
+a plane, counted from its first write beat, ``wr_axi_wvalid`` is never low for
+more than the largest read latency plus four beats plus the 5-cycle release
+limit. The bound is derived from the rules above rather than proved, and it
+does not hold where fills or write stalls limit the rate (the stalls,
+missheavy and plane-shape cases of the testbench).
 
 Output credit
 -------------

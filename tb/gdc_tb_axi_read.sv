@@ -91,6 +91,7 @@ module gdc_tb_axi_read (
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             bursts.delete();
+            read_bursts_open = 0;
             beat_index   = 0;
             request_held = 0;
             beat_held    = 0;
@@ -159,6 +160,7 @@ module gdc_tb_axi_read (
                     end
                 end
                 bursts.push_back(burst);
+                read_bursts_open++;
             end
             request_held = arvalid && !arready;
             held_address = araddr;
@@ -192,6 +194,7 @@ module gdc_tb_axi_read (
                         fills_open--;
                     end
                     void'(bursts.pop_front());
+                    read_bursts_open--;
                     beat_index = 0;
                 end
             end

@@ -58,6 +58,9 @@ module gdc_tb_axi_write (
     int              address_stall  = 0;
     int              data_stall     = 0;
     bit              first_stall    = 0;
+    int              gap_plane      = -1;
+    bit              gap_open       = 0;
+    int              data_gap       = 0;
     bit              first_error    = 0;
     bit              leftover_noted = 0;
     int              responses_owed = 0;
@@ -187,6 +190,22 @@ module gdc_tb_axi_write (
                 beats.push_back(beat);
                 last_progress = core_cycle;
             end
+
+            // Cycles without write data inside a plane, after its first beat
+            if (!frame_active || bench::current_plane() != gap_plane) begin
+                gap_plane = bench::current_plane();
+                gap_open  = 0;
+                data_gap  = 0;
+            end else if (wvalid) begin
+                gap_open = 1;
+                data_gap = 0;
+            end else if (gap_open) begin
+                data_gap++;
+                if (data_gap > longest_data_gap) begin
+                    longest_data_gap = data_gap;
+                end
+            end
+
             data_held   = wvalid && !wready;
             data_wait   = data_held ? data_wait + 1 : 0;
             if (data_wait > longest_data_wait) begin

@@ -77,6 +77,8 @@ package gdc_tb_pkg;
     bit          checks_armed   = 0;    // set once the first core reset has acted
     int          longest_mesh_run = 0;
     int          peak_fills_open  = 0;
+    int          read_bursts_open = 0;
+    int          longest_data_gap = 0;
     int          miss_depth     = 0;
 
     // ------------------------------------------------------------------------
@@ -499,6 +501,9 @@ package gdc_tb_pkg;
                 if (bytes_left[plane] != 0 || bursts_open[plane] != 0) begin
                     break;
                 end
+                if (read_bursts_open != 0) begin
+                    fail($sformatf("plane %0d written with %0d read bursts outstanding", plane, read_bursts_open));
+                end
                 plane_index++;
                 plane_certain_time = $realtime + error_window;
                 if (hold_at_plane_change && plane_index < plane_order.size()) begin
@@ -644,6 +649,13 @@ package gdc_tb_pkg;
 
             plane = current_plane();
             last_progress = core_cycle;
+
+            // The next plane starts only after the last write response of this one
+            if (plane >= 0 && bytes_left[plane] == 0) begin
+                fail($sformatf("read at %08x after the last byte of plane %0d, before its last write response",
+                               address, plane));
+            end
+
             if (address[3:0] != 4'h0) begin
                 fail($sformatf("read address %08x has bits 3:0 set", address));
             end

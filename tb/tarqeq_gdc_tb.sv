@@ -22,6 +22,8 @@ module tarqeq_gdc_tb;
     localparam int      CYCLES_MARGIN     = 16;
     localparam int      MESH_RUN_WIDE     = 22;
     localparam real     REQUIRED_RATE     = 1.4;
+    localparam int      LINE_BEATS        = 4;
+    localparam int      RELEASE_LIMIT     = 5;
 
     // Edges the master waits for reg_ack, from the port's first sample of a
     // request (8 and one to see it) or from the rise of core_rst_n (12)
@@ -643,6 +645,22 @@ module tarqeq_gdc_tb;
         end
     endtask
 
+    // In a case whose fills need far less than the read bandwidth, the
+    // samples ahead of a miss cover its fill, because fills never wait for the
+    // request FIFO. A longer wait for write data inside a plane than one fill's
+    // latency, beats and release means a fill was requested only after the
+    // output had run dry.
+    int frame_data_gap = 0;
+
+    task automatic check_data_gap();
+        int limit;
+        limit = read_latency_max + LINE_BEATS + RELEASE_LIMIT;
+        if (frame_data_gap > limit) begin
+            bench::fail($sformatf("write data missing for %0d core cycles inside a plane, a line fill takes at most %0d",
+                                  frame_data_gap, limit));
+        end
+    endtask
+
     // The frame's cycle limit is checked by the core domain monitor
     task automatic wait_frame_complete();
         wait (frame_complete || !frame_active);
@@ -650,8 +668,11 @@ module tarqeq_gdc_tb;
 
     task automatic check_frame_end();
         logic [15:0] status;
-        $display("frame of planes %03b: %0d samples, %0d line fills, %0d core cycles", bench::case_planes_of_frame(),
-                 frame_samples, frame_fills, frame_end_cycle - frame_start_cycle);
+        $display("frame of planes %03b: %0d samples, %0d line fills, %0d core cycles, longest data gap %0d",
+                 bench::case_planes_of_frame(), frame_samples, frame_fills, frame_end_cycle - frame_start_cycle,
+                 longest_data_gap);
+        frame_data_gap = longest_data_gap;
+        longest_data_gap = 0;
         #(STATUS_WAIT);
         read_status(status);
         if (status[1:0] !== 2'b10) begin
@@ -755,6 +776,7 @@ module tarqeq_gdc_tb;
         bench::load_case(case_dir, case_for("workload"));
         write_case_descriptors();
         run_frame(bench::case_planes(), 1'b1);
+        check_data_gap();
         cycles = frame_end_cycle - frame_start_cycle;
         rate = real'(frame_samples) / real'(cycles);
         $display("FIGURE samples_per_cycle %0.4f", rate);
@@ -770,6 +792,7 @@ module tarqeq_gdc_tb;
         read_latency_min = 16;
         read_latency_max = 16;
         test_case_frame("wide");
+        check_data_gap();
         $display("longest run of mesh beats back to back: %0d", longest_mesh_run);
         if (longest_mesh_run < MESH_RUN_WIDE) begin
             bench::fail($sformatf("at most %0d mesh beats arrived back to back, the run needs %0d",
