@@ -197,8 +197,11 @@ SIGNOFF_STAGES := synth floorplan place cts route gds
 
 # The sign-off command first, then the project's own checks of what it does
 # not measure
+# SIGNOFF_RECORD=--record renews runs/signoff.csv
+SIGNOFF_RECORD ?=
+
 signoff: $(SIGNOFF_STAGES)
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(TOP)
 	$(MAKE) --no-print-directory backend-checks
 
 .PHONY: signoff-fast early signoff
