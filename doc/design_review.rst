@@ -37,35 +37,43 @@ No.   Failing case                              Sev.    Fix                     
 R1    Tag banks, halo and mesh-row buffer       High    Mesh-row buffer moved to the north        Floorplan check in CI (macros     closed
       need 2,450.6 um of the 2,280 um row               band. The tag row holds only the tag      inside the core, channel clear),
       with the channel open                             banks, and spine F grows to 188 um        first placement run
-R2    Lane 0 at (127.4, 40.6) needs xline 1     High    A tag word holds the tags of all eight    edges run (x = 127, 255, 511 and  open
+R2    Lane 0 at (127.4, 40.6) needs xline 1     High    A tag word holds the tags of all eight    edges run (x = 127, 255, 511 and  closed
       and 2 in two words of one tag bank and            line columns of a row, and one tag is     1023), pipeline model
       can hit falsely                                   written through the bit mask
-R3    A pair at x 63/64 stalls until the FIFO   High    One line-use entry per line with a live   workload run (1.4 samples per     open
+R3    A pair at x 63/64 stalls until the FIFO   High    One line-use entry per line with a live   workload run (1.4 samples per     closed
       drains (about 1.0 sample per cycle),              bit, cleared when the oldest live         cycle), missheavy run (full-FIFO
       and a 3-bit epoch aliases                         sample leaves its epoch                   eviction), Murphi models
-R4    Release takes 6 cycles as laid out, and   High    Tracker completes on the last beat's      Fill release assertion            open
+R4    Release takes 6 cycles as laid out, and   High    Tracker completes on the last beat's      Fill release assertion            closed
       32 pairs on one line cannot all issue             handshake and signals spine F. The
       within 5                                          bound applies to the oldest waiting
                                                         pair while the output FIFO has room
-R5    With wready low for 270 cycles the        High    A registered output credit holds issue    stalls run, checked sample for    open
+R5    With wready low for 270 cycles the        High    A registered output credit holds issue    stalls run, checked sample for    closed
       32-beat output FIFO overflows at about            at the FIFO heads                         sample
       cycle 257
-R6    A core reset at 45 ns lets reg_ack rise   High    core_rst_n reaches the reg_clk side       resets run                        open
+R6    A core reset at 45 ns lets reg_ack rise   High    core_rst_n reaches the reg_clk side       resets run                        closed
       at 60 ns with cleared or metastable               through a synchronizer, and the reset
       read data                                         lengths count it
-R7    22 back-to-back mesh beats of a           Medium  Burst kinds kept in request order, a      wide run                          open
+R7    22 back-to-back mesh beats of a           Medium  Burst kinds kept in request order, a      wide run                          closed
       1280-wide band overrun the single-port            mesh staging register, and a mesh
       buffer and lose 66 vertices                       burst only with room for all of it
-R8    A pair in stage 1 compares against a      Medium  The written tag is forwarded into the     pipeline model, edges run (last   open
+R8    A pair in stage 1 compares against a      Medium  The written tag is forwarded into the     pipeline model, edges run (last   closed
       tag replaced one cycle earlier and hits           stage-1 tag data register                 pair of a row evicts a line that
       the wrong line                                                                              the next row's first pair uses)
-R9    With 5-bit numbers and a half-range       Medium  Window compare, and one more bit than     missheavy run at MISS_DEPTH 24    open
+R9    With 5-bit numbers and a half-range       Medium  Window compare, and one more bit than     missheavy run at MISS_DEPTH 24    closed
       compare, a sample waiting behind 200              ``MISS_DEPTH`` needs                      with a slow output side, Murphi
       slots hangs the end of a plane                                                              models
 R10   Spine F at 133 um would be 75 to 85%      Medium  Spines sized from their own cell area     Per-region density of the first   closed
       full before the clock tree and repairs            at 60% or less, spine F about 188 um      placement run, hit latency
                                                                                                   assertion
 ====  ========================================  ======  ========================================  ================================  ======
+
+The rows marked closed are closed by sign-off run signoff-02 (commit
+ae23eb1), in which every testbench run named in them passed on the RTL and on
+both netlists, the cycle-limit assertions held in every RTL run, and the
+protocol models passed under ``make model``. R9 also rests on
+``scripts/run_bench_depth.sh``, which runs the missheavy and workload runs at
+``MISS_DEPTH`` 24 and passed, with 24 fills outstanding. F7 stays open as a
+known weakness.
 
 R1 is closed because the floorplan check passes with both tag banks aligned
 with the bank columns and the centre channel open. R10 is closed by the
@@ -86,24 +94,24 @@ three more (F5 to F7) by the Murphi models of the miss protocol
 ====  ========================================  ======  ========================================  ================================  ======
 No.   Failing case                              Sev.    Fix                                       Covered by                        Status
 ====  ========================================  ======  ========================================  ================================  ======
-F1    Live bits never clear when the request    High    Every live bit is cleared whenever no     rotate90 run, pipeline model      open
+F1    Live bits never clear when the request    High    Every live bit is cleared whenever no     rotate90 run, pipeline model      closed
       FIFO drains inside an epoch, so a                 sample is live
       90-degree rotation hangs
-F2    Fixed fill priority blocks a ready pair   Medium  A read that has lost one cycle has        gapless run, fill release         open
+F2    Fixed fill priority blocks a ready pair   Medium  A read that has lost one cycle has        gapless run, fill release         closed
       at x mod 16 = 15 for about 60 cycles of           priority in the next, and rready holds    assertion
       gapless read data, against the 5 and              the later fill beats
       12 cycle bounds
-F3    The reset synchronizer of the R6 fix      High    The core's synchronized reset passes a    resets run                        open
+F3    The reset synchronizer of the R6 fix      High    The core's synchronized reset passes a    resets run                        closed
       drops reg_ack asynchronously into a               two-stage synchronizer on reg_clk and
       running register master                           holds the handshake state
-F4    The source base alignment is not given,   High    Source bases are 64-byte aligned, with    registers run, the testbench's    open
+F4    The source base alignment is not given,   High    Source bases are 64-byte aligned, with    registers run, the testbench's    closed
       so a line fill can cross a 4 KB                   the low six bits read-only 0              4 KB check
       boundary
-F5    Two lanes of one pair need two tags of    High    A pair is also split when its lanes need  Pipeline model, directed case of  open
+F5    Two lanes of one pair need two tags of    High    A pair is also split when its lanes need  Pipeline model, directed case of  closed
       one line index (source rows 32 apart in           two tags at one line index, lane 0 first  a mesh with lane 1 exactly 32
       one line column), so one lane reads the                                                     source rows below lane 0
       other lane's line
-F6    "Nothing live" judged before the FIFO     High    Nothing live is judged after the cycle's  Pipeline model, directed case of  open
+F6    "Nothing live" judged before the FIFO     High    Nothing live is judged after the cycle's  Pipeline model, directed case of  closed
       write of its cycle clears the live bits           FIFO write, and a live bit set in a       a miss into an empty FIFO, then
       of a miss decided into an empty FIFO,             cycle wins over a clear in that cycle     a miss of another tag at the
       and the next miss replaces its line                                                         same index

@@ -10,10 +10,10 @@ Design
 Tarqeq-GDC is delivered as one flat hard block, ``tarqeq_gdc``, in IHP
 SG13G2. It has an AXI4 read master and an AXI4 write master to the memory
 fabric on core_clk, a register port and a level interrupt on reg_clk, and
-full scan. The core of placement run place-09 is 2,320.80 um by 1,451.52 um
-and its die 2,340.96 um by 1,474.20 um, with margins of 10.08 um east and
-west and 11.34 um north and south. The outline follows the cell area and is
-fixed at RTL freeze. The ports,
+full scan. The core is 2,305.44 um by 1,440.18 um and the die 2,325.60 um
+by 1,462.86 um, with margins of 10.08 um east and west and 11.34 um north and
+south (sign-off run signoff-02). The outline follows the cell area of the
+frozen netlist. The ports,
 registers and protocols are given in the Tarqeq-GDC Interface Specification,
 and the architecture in the Tarqeq-GDC Specification.
 
@@ -158,18 +158,19 @@ its own share for the top level.
 Hand-off views
 ==============
 
-The views below are delivered for each revision. The Makefile's ``handoff``
-target builds them from the signed-off routed database into
-``build/handoff/base/`` and ``build/handoff/eco/``.
+The views below are delivered for each revision. For the base revision the
+Makefile's ``views`` target builds them from the routed database into
+``build/views/``, and its ``gds`` target writes ``build/gds/tarqeq_gdc.gds``.
+The late revision has no views yet.
 
 =========  ====================================================================
 View       Contents
 =========  ====================================================================
 GDS        Layout with the cells and macros merged
 LEF        Abstract with pins on their edges and layers, and obstructions
-Liberty    Timing views at the slow and fast corners
-Netlist    Routed Verilog netlist
-SPEF       Parasitics of the routed block at each extraction corner
+Liberty    Timing views at the slow, typical and fast corners, functional mode
+Netlist    Routed Verilog netlist, with and without supply pins
+SPEF       Parasitics of the routed block from the nominal extraction rules
 SDC        The block's constraints for the functional and shift modes
 =========  ====================================================================
 
@@ -181,13 +182,11 @@ The table below records what has been run for each item.
 ============================  ==================================  ==============
 Item                          Base revision                       Late revision
 ============================  ==================================  ==============
-Synthesis, cell count         34,356 cells at ``MISS_DEPTH`` 8    not run
-Core outline at RTL freeze    not frozen                          not run
-Clock insertion and skew      measured on the first routed        not run
-                              layout (section `Clocks`_)
-Port budgets met              not shown by a sign-off run         not run
-IR drop                       not run                             not run
-Sign-off                      run on the first routed layout,     not run
-                              not passed
-Hand-off views built          not run                             not run
+Synthesis, cell count         32,842 cells at ``MISS_DEPTH`` 8    not run
+Core outline at RTL freeze    2,305.44 um by 1,440.18 um          not run
+Clock insertion and skew      1.875 ns and 0.450 ns at slow       not run
+Port budgets met              yes, both modes, every corner       not run
+IR drop                       0.20% per rail                      not run
+Sign-off                      SIGNOFF PASS, run signoff-02        not run
+Hand-off views built          yes (``make views``, ``make gds``)  not run
 ============================  ==================================  ==============

@@ -33,13 +33,18 @@ Item                           Value
 Core clock                     135 MHz (7.407 ns), five times the 27 MHz
                                video reference
 Register port clock            50 MHz (20 ns), asynchronous to the core clock
-Standard cells                 34,356 after synthesis (about 31,000 planned)
+Standard cells                 32,856 after synthesis (about 31,000 planned)
 SRAM macros                    14, 1,138,933 um2
-Core                           2,320.80 um by 1,451.52 um (section
+Core                           2,305.44 um by 1,440.18 um (section
                                `Core size`_)
 Sizing parameter               ``MISS_DEPTH``, outstanding line fills, 8 as
                                built (8 to 24 accepted)
 =============================  ==============================================
+
+The RTL is frozen at the revision that passed sign-off run signoff-02. A
+later change to it needs a reason from a report, a review or a failing test,
+named in its commit, and the core outline of section `Core size`_ is fixed
+with it.
 
 Function
 ========
@@ -947,21 +952,21 @@ The first estimate of 0.55 mm2 of standard cells gave a core of 2,280 um by
     height = 2,280 / 1.6                  = 1,425 um
 
 The floorplan applies the same rule to the measured cell area of the netlist
-that it reads, with the sides rounded to the placement grid. For placement
-run place-09 (run record Setup repair at placement), with 611,424 um2 of
-cells counted as scan flops, it gave the outline below.
+that it reads, with the sides rounded to the placement grid. For the frozen
+netlist (sign-off run signoff-02), with 588,250 um2 of cells counted as scan
+flops, it gave the outline below.
 
 =========================  ======================================
 Item                       Value
 =========================  ======================================
-Core                       2,320.80 um by 1,451.52 um (1.599:1)
-Die                        2,340.96 um by 1,474.20 um
+Core                       2,305.44 um by 1,440.18 um (1.601:1)
+Die                        2,325.60 um by 1,462.86 um
 Margin to the die edge     10.08 um east and west, 11.34 um north
                            and south
 Utilization, floorplan     0.52
 =========================  ======================================
 
-The outline is fixed at RTL freeze from the cell area of the frozen netlist.
+The outline above is fixed at RTL freeze, from the cell area of the frozen netlist.
 
 Macros block Metal1 to Metal4, and their signal pins lie on one long edge on
 Metal2. Metal5 is horizontal, so no signal can cross a macro from north to
@@ -1032,9 +1037,9 @@ The tag row holds only the two tag banks, aligned with the bank columns, and
 the centre channel stays open through it. At the outline of section
 `Core size`_ the row is filled as follows::
 
-    2 * 784.48 + 180.48 = 1,749.44 um of 2,320.80 um
+    2 * 784.48 + 180.00 = 1,748.96 um of 2,305.44 um
 
-This leaves 285.68 um at each end for the side regions. The mesh-row buffer
+This leaves 278.24 um at each end for the side regions. The mesh-row buffer
 cannot join the row, because with a 20 um halo one half row would need
 784.48 + 20 + 416.64 = 1,221.12 um beside the channel. It is placed in the
 north row instead. The floorplan check of CI passes with both tag banks
@@ -1100,7 +1105,7 @@ The pins are placed as listed below. Within each AXI group the pins follow the
 fabric port's order: the address channel, then data, then response, with bus
 bits in ascending order from west to east. The north edge spans are given at
 the reference core width of 2,280 um and scale with the core width, so at
-2,320.80 um the write group spans about 458 to 967 um.
+2,305.44 um the write group spans about 455 to 961 um.
 
 =====================  ======  =======  ===============================================
 Group                  Edge    Layer    Position
@@ -1247,13 +1252,14 @@ nearest 31,000, as listed below.
 ==========  =======  ===================
 MISS_DEPTH  Cells    Over 31,000
 ==========  =======  ===================
-8           34,356   11%
+8           32,856   6%
 16          35,136   13%
 24          36,117   17%
 ==========  =======  ===================
 
-The design is therefore 11% over the first estimate at the smallest accepted
-depth. No logic was added or cut to approach the estimate. The workload rate
+The counts at 16 and 24 were taken on an earlier revision of the RTL, and
+the count at 8 on the frozen RTL. The design is therefore 6% over the first
+estimate at the smallest accepted depth. No logic was added or cut to approach the estimate. The workload rate
 of section `Throughput`_ was measured at this depth.
 
 The late I/O change is a second revision of the same level, built by ECO from

@@ -19,3 +19,4 @@ signoff-01,commit-395aac0,signoff,0.908,0.000,0.029,0,2,798240,,signoff_01.rst
 route-02,commit-b6783ae,route (448 router shorts),,,,0,448,,,signoff_01.rst
 route-03,commit-16abd51,finish,0.711,0.000,0.111,0,0,,,signoff_01.rst
 logic-01,commit-b778f75,signoff (logic and power checks),,,,,,,,signoff_01.rst
+signoff-02,commit-ae23eb1,signoff (SIGNOFF PASS),0.667,0.000,0.077,0,0,798249,0.583,signoff_02.rst
