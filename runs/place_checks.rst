@@ -73,8 +73,17 @@ endpoint unconstrained, so the stage failed::
 
 In shift the reset synchronizer of the core is bypassed, and that flop then
 samples ``core_rst_n`` straight from the port, which has no input delay.
-This is a gap of the shift constraints, not of the layout, and it stays
-open until the constraints bound that path.
+The constraints do bound that path, with the set_max_delay on both reset
+ports, but check_setup lists every endpoint that no clock launches. The
+check now asks report_checks for each listed endpoint and accepts it only
+where a set_max_delay bound with a slack is reported, and fails otherwise::
+
+    bounded by set_max_delay: u_reg_port.u_core_running_sync.stage1$_DFF_PP0_/D
+
+With that set_max_delay removed from a copy of the shift SDC, the same
+placed database failed the stage::
+
+    FLOW-FAIL: shift timing: unconstrained endpoint u_reg_port.u_core_running_sync.stage1$_DFF_PP0_/D
 
 Scan enable
 ===========
