@@ -23,9 +23,10 @@ Murphi models are the message model and the pipeline model that
 
 The hit latency limit and the fill release limit are asserted in the RTL of
 the cache core (Tarqeq-GDC Specification, section Pipeline and cycle budget),
-so every simulation of the RTL checks them. The hit assertion times only a
-pair that meets empty request FIFOs with no credit hold, and none of the
-testbench's runs produces such a pair, so the rows that rest on it stay open.
+so every simulation of the RTL checks them. The hit assertion times a pair
+that meets empty request FIFOs with no fill outstanding and no credit hold.
+The resident case of the gapless run makes such pairs after each band's mesh
+fetch, and a copy of the RTL with the limit cut by two cycles failed there.
 The release assertion times the pair at a FIFO head in the gapless,
 missheavy and other miss runs, where it measured 4 to 5 cycles.
 
@@ -97,10 +98,10 @@ No.   Failing case                              Sev.    Fix                     
 F1    Live bits never clear when the request    High    Every live bit is cleared whenever no     rotate90 run, pipeline model      closed
       FIFO drains inside an epoch, so a                 sample is live
       90-degree rotation hangs
-F2    Fixed fill priority blocks a ready pair   Medium  A read that has lost one cycle has        gapless run, fill release         closed
-      at x mod 16 = 15 for about 60 cycles of           priority in the next, and rready holds    assertion
-      gapless read data, against the 5 and              the later fill beats
-      12 cycle bounds
+F2    Fixed fill priority blocks a ready pair   Medium  A read that has lost one cycle has        gapless run (gap15 and resident   closed
+      at x mod 16 = 15 for about 60 cycles of           priority in the next, and rready holds    cases), fill release and hit
+      gapless read data, against the 5 and              the later fill beats. A hit that meets    limit assertions
+      12 cycle bounds                                   empty FIFOs has no fill ahead of it
 F3    The reset synchronizer of the R6 fix      High    The core's synchronized reset passes a    resets run                        closed
       drops reg_ack asynchronously into a               two-stage synchronizer on reg_clk and
       running register master                           holds the handshake state

@@ -259,10 +259,23 @@ Cycle  Stage
 A hit reaches ``pix_valid`` 8 cycles after its coordinate register, and the
 second slot of a split pair one cycle later. It therefore reaches the packer
 input register in cycle 11, or 12 for the second slot of a split pair, which
-meets the limit of 12 cycles with no cycle left for a wire stage. These
-latencies were measured in a simulation of the cache core alone, which is
-not kept in the repository. The testbench of the block observes only the
-ports and does not assert the bound.
+meets the limit of 12 cycles with no cycle left for a wire stage. The
+packer input register follows ``pix_valid`` by exactly three cycles, through
+the two filter stages and its own register, none of which can stall.
+
+The hit limit assertion of the cache core checks the 8 and 9 cycles to
+``pix_valid`` in every RTL simulation, for each pair that meets empty request
+FIFOs, allocates no fill, waits on no fill and sees no cycle of credit hold.
+Such a pair can meet no fill write at its banks, because every fill that has
+been allocated belongs to a slot still in the FIFOs until its last bank
+writes are issued, and a fill allocated after the pair returns no earlier
+than one read latency later. The resident case of the testbench's gapless
+run makes such pairs. Its planes are two and four samples wide, so a band
+takes fewer cycles than the fetch of the next mesh row, the coordinate
+generator waits at each band, and the request FIFOs drain. Every source row
+fits the cache, and each 2x2 at x 15/16 or 47/48 spans word columns 1 and 2.
+A temporary copy of the RTL with the limit set to 7 cycles failed that run on
+its first timed pair, which took 8 cycles.
 
 Every SRAM output is captured in a register placed beside the macro's pins,
 with no logic in between (section `SRAM outputs`_).

@@ -1500,6 +1500,7 @@ module tarqeq_gdc_tb;
                              bvalid_delay_min = 1;
                              bvalid_delay_max = 1;
                              test_case_frame("gap15");
+                             run_case("resident");
                          end
             "errors":    test_errors();
             "edges":     begin

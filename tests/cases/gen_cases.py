@@ -558,11 +558,46 @@ def case_random():
 
 
 # -----------------------------------------------------------------------------
+# Resident: hits that meet empty request FIFOs
+# -----------------------------------------------------------------------------
+
+def case_resident():
+    case = Case("resident")
+
+    # A band of a plane two samples wide takes fewer cycles than the fetch of
+    # a mesh row, so the coordinate generator waits at each band and the
+    # request FIFOs drain. Every source row fits the cache, so most pairs
+    # after the wait hit. Their 2x2s at x 15/16 span word columns 1 and 2.
+    u, v = vertex_grid(2, 512)
+    fraction = ((3 + 7 * u / 32 + 13 * v / 32) % 32) / 32.0
+    mesh_x = 15.0 + fraction
+    mesh_y = 2.2 + 0.05 * v + 0.02 * u
+    case.add_plane(0, plane_descriptor(0x2C00_0000, 256, (256, 32), 0x4B00_0000, 16, (2, 512),
+                                       0x0100_8000, 16), mesh_x, mesh_y)
+
+    # Four samples wide at x 47/48, the same word columns of the next group
+    u, v = vertex_grid(4, 256)
+    fraction = ((11 + 5 * u / 32 + 9 * v / 32) % 32) / 32.0
+    mesh_x = 47.0 + fraction + 0.01 * u
+    mesh_y = 5.7 + 0.08 * v
+    case.add_plane(1, plane_descriptor(0x2C10_0000, 256, (256, 32), 0x4B10_0000, 16, (4, 256),
+                                       0x0100_8400, 16), mesh_x, mesh_y)
+    case.finish()
+
+    for plane in case.enabled_planes():
+        _, _, ix, iy = plane_positions(case, plane)
+        require((ix % 32 == 15).all(), f"resident: plane {plane} has a 2x2 off word columns 1 and 2")
+        require(iy.max() - iy.min() < 31, f"resident: plane {plane} needs more source rows than the cache holds")
+    return case
+
+
+# -----------------------------------------------------------------------------
 # Output files
 # -----------------------------------------------------------------------------
 
 CASE_BUILDERS = (case_small, case_workload, case_edges, case_wide, case_rotate90,
-                 case_missheavy, case_gap15, case_hazards, case_evict, case_limits, case_random)
+                 case_missheavy, case_gap15, case_hazards, case_evict, case_limits, case_random,
+                 case_resident)
 
 
 def write_case(case, directory):
