@@ -133,6 +133,7 @@ synth: $(NETLIST)
 # floorplan, place and the later layout stages
 include flow/layout.mk
 include flow/backend.mk
+include flow/eco.mk
 
 fpcheck: place
 	$(if $(FPCHECK),,$(error flow/layout.mk gives no FPCHECK command))
@@ -177,7 +178,19 @@ equiv-place: $(PLACED_NETLIST)
 
 equiv: equiv-synth equiv-place
 
-.PHONY: equiv equiv-synth equiv-place
+# The late revision's routed netlist against the same RTL
+equiv-eco_FILES  = $(EQUIV_FILES) $(ECO_DIR)/$(ECO_TOP)_final.v
+equiv-eco_VALUES = $(EQUIV_VERSION)
+
+$(BUILD)/equiv/eco/passed: $(EQUIV_REF_DIR)/ref.v $(BUILD)/equiv-eco.inputs
+	$(call EQUIV_RUN,$(realpath $(BUILD))/equiv/eco,$(abspath $(ECO_DIR)/$(ECO_TOP)_final.v),$(abspath $(SYNTH_DIR)/stages))
+	@touch $@
+
+# The ECO netlist is hashed only once the eco target has run
+equiv-eco: eco
+	@$(MAKE) --no-print-directory $(BUILD)/equiv/eco/passed
+
+.PHONY: equiv equiv-synth equiv-place equiv-eco
 
 # =============================================================================
 # Sign-off
@@ -189,28 +202,36 @@ SIGNOFF_FAST_CHECKS := lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),
 signoff-fast:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FAST_CHECKS) --out $(BUILD)/signoff/fast
 
+# The late revision's configuration is read in CI, since its layout checks
+# need the routed base database
+configs-check:
+	signoff validate $(SIGNOFF_CONFIG)
+	signoff validate $(ECO_SIGNOFF_CONFIG)
+
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
-# The stages after placement (cts, route, gds) come from flow/layout.mk
-SIGNOFF_STAGES := synth floorplan place cts route gds
+# The stages after placement (cts, route, gds) come from flow/backend.mk, and
+# the late revision's (eco, eco-gds) from flow/eco.mk
+SIGNOFF_STAGES := synth floorplan place cts route gds eco-gds
 
-# The sign-off command first, then the project's own checks of what it does
-# not measure
+# The sign-off command on each revision, then the project's own checks of
+# what it does not measure
 # SIGNOFF_RECORD=--record renews runs/signoff.csv
 SIGNOFF_RECORD ?=
 
 signoff: $(SIGNOFF_STAGES)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(TOP)
-	$(MAKE) --no-print-directory backend-checks
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(ECO_TOP)
+	$(MAKE) --no-print-directory backend-checks eco-backend-checks
 
-.PHONY: signoff-fast early signoff
+.PHONY: signoff-fast configs-check early signoff
 
 # =============================================================================
 # Continuous integration
 # =============================================================================
 
-CI_STEPS := tools-check lint cases-check signoff-fast synth equiv-synth place equiv-place early fpcheck
+CI_STEPS := tools-check lint cases-check configs-check signoff-fast synth equiv-synth place equiv-place early fpcheck
 
 ci: $(CI_STEPS)
 

@@ -1134,7 +1134,8 @@ scan_in, scan_out      South   Metal4   West part of the edge, in pairs
 
 In the base revision the west end of the north edge is free. The late
 revision moves the write group to the west end of the north edge with its
-order kept, and leaves the other pins where they are.
+order kept, to x 10 to 450 um at the reference width (section
+`Late revision`_), and leaves the other pins where they are.
 
 Power grid
 ==========
@@ -1275,8 +1276,44 @@ the count at 8 on the frozen RTL. The design is therefore 6% over the first
 estimate at the smallest accepted depth. No logic was added or cut to approach the estimate. The workload rate
 of section `Throughput`_ was measured at this depth.
 
+Late revision
+-------------
+
 The late I/O change is a second revision of the same level, built by ECO from
 the signed-off base database. The ECO keeps the clock tree, clock gates,
 macros and west-edge pins, changes at most 1,000 instances, adds no flops,
 stays equivalent to the unchanged RTL, and closes with inputs at 55% and
 outputs at 45% of the core_clk period (section `Port budgets`_).
+
+The ECO is a stage of its own (``flow/eco.tcl``) that reads the base
+revision's final database and changes it in the steps below. The RTL, the
+base constraints and every script of the base revision stay as they are. The
+late revision's constraints source the base ones and then replace the AXI
+budgets, so both revisions share every other constraint.
+
+====  ========================================================================
+Step  Change
+====  ========================================================================
+1     The clock tree buffers, the clock gates, their nets and the macros are
+      set as not to be touched, and the fill cells are removed
+2     The 193 write group pins move to x 10 to 450 um at the reference width
+      (20.2 to 465.1 um here) on Metal4, in the order of section `Pins`_
+3     The cell on each moved port's net (its ``sg13g2_buf_4`` port buffer, or
+      the cell that drives a constant output) moves beside its new pin, so
+      that the longer wire runs inside the block behind that cell
+4     The 30% blockage over the north band's west corner is removed, and only
+      the moved cells are legalized, with every other cell locked
+5     The wires of the 379 touched nets are removed and routed again, first
+      globally and then in detail
+6     Timing is repaired on extracted wires at both corners, with sizes and
+      buffers only, so that no logic is rebuilt, no register is copied and
+      the clock tree is left alone
+7     Fill cells are placed again, and DRC, antennas and the count of
+      disturbed instances are checked
+====  ========================================================================
+
+The repair aims at 0.25 ns of setup slack. On an AXI input path of the base
+layout (``rd_axi_arready`` to ``u_cache_core.u_rd_arbiter.rd_axi_araddr[19]``)
+the router's extraction read 0.19 ns more slack than sign-off's, so a smaller
+aim would leave that path short at sign-off. The figures of the late revision
+are given in the run record Late revision ECO.

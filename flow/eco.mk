@@ -1,0 +1,135 @@
+# =============================================================================
+# eco.mk  Late pin revision: ECO, GDS, hand-off views and sign-off
+# =============================================================================
+
+# The ECO starts from the base revision's signed-off routed database, whose
+# RTL, constraints and scripts stay as they are
+ECO_TOP       := $(TOP)_eco
+ECO_DIR       := $(BUILD)/eco
+ECO_GDS_DIR   := $(BUILD)/eco_gds
+ECO_VIEWS_DIR := $(BUILD)/eco_views
+
+ECO_ODB  := $(ECO_DIR)/$(ECO_TOP)_final.odb
+ECO_DEF  := $(ECO_DIR)/$(ECO_TOP)_final.def
+ECO_SPEF := $(ECO_DIR)/$(ECO_TOP).spef
+ECO_GDS  := $(ECO_GDS_DIR)/$(ECO_TOP).gds
+
+SDC_ECO_FUNC  := constraints/tarqeq_gdc_eco_func.sdc
+SDC_ECO_SHIFT := constraints/tarqeq_gdc_eco_shift.sdc
+SDC_ECO_PORTS := constraints/tarqeq_gdc_eco_ports.sdc
+
+ECO_SIGNOFF_CONFIG := signoff/$(ECO_TOP).toml
+
+ECO_ENV = ECO_DIR='$(ECO_DIR)' BASE_ODB='$(FINAL_ODB)' SDC_ECO_FUNC='$(SDC_ECO_FUNC)'
+
+# =============================================================================
+# ECO on the routed database
+# =============================================================================
+
+eco_FILES  = $(FINAL_ODB) flow/eco.tcl flow/eco_config.tcl $(BACKEND_SCRIPTS) \
+             $(SDC_ECO_FUNC) $(SDC_ECO_PORTS) $(SDC_FUNC) $(SDC_COMMON) $(LIBS_SLOW) $(LIBS_FAST)
+eco_VALUES = THREADS=$(THREADS) $(PNR_VERSION)
+
+$(ECO_ODB): $(BUILD)/eco.inputs
+	$(call BACKEND_RUN,eco,flow/eco.tcl,$(ECO_DIR),$(ECO_ENV))
+	@cat $(ECO_DIR)/eco.rpt
+
+$(ECO_DEF) $(ECO_SPEF): $(ECO_ODB)
+	@test -f $@
+
+# The base database is hashed only once the finish target has run
+eco: finish
+	@$(MAKE) --no-print-directory $(ECO_ODB)
+
+# =============================================================================
+# GDS and hand-off views
+# =============================================================================
+
+eco-gds_FILES  = $(ECO_DEF) scripts/gds_merge.py $(LEF_FILES) $(CELL_GDS) $(SRAM_GDS) \
+                 $(PLATFORM)/sg13g2.lyt $(PLATFORM)/sg13g2.map
+eco-gds_VALUES = $(gds_VALUES)
+
+$(ECO_GDS): $(BUILD)/eco-gds.inputs
+	@mkdir -p $(ECO_GDS_DIR)
+	$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(ECO_DEF) \
+	    --tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map \
+	    --lef $(LEF_FILES) --gds $(CELL_GDS) $(SRAM_GDS) \
+	    --allow-empty '$(GDS_EMPTY_CELLS)' --output $@
+
+eco-gds: eco
+	@$(MAKE) --no-print-directory $(ECO_GDS)
+
+ECO_VIEW_FILES := $(foreach corner,slow typ fast,$(ECO_VIEWS_DIR)/$(TOP)_$(corner).lib) \
+                  $(ECO_VIEWS_DIR)/$(TOP).lef $(ECO_VIEWS_DIR)/$(TOP)_shift.sdc
+
+ECO_VIEWS_ENV = FINAL_ODB='$(ECO_ODB)' FINAL_SPEF='$(ECO_SPEF)' VIEWS_DIR='$(ECO_VIEWS_DIR)' \
+                SDC_FUNC='$(SDC_ECO_FUNC)' SDC_SHIFT='$(SDC_ECO_SHIFT)'
+
+eco-views_FILES  = $(ECO_ODB) flow/views.tcl $(BACKEND_SCRIPTS) $(SDC_ECO_FUNC) $(SDC_ECO_SHIFT) \
+                   $(SDC_ECO_PORTS) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON) $(LIBS_SLOW) $(LIBS_TYP) $(LIBS_FAST)
+eco-views_VALUES = THREADS=$(THREADS) $(PNR_VERSION)
+
+$(ECO_VIEWS_DIR)/$(TOP)_%.lib: $(BUILD)/eco-views.inputs
+	$(call BACKEND_RUN,views_$*,flow/views.tcl,$(ECO_VIEWS_DIR),$(ECO_VIEWS_ENV) VIEW=$*)
+
+$(ECO_VIEWS_DIR)/$(TOP).lef: $(BUILD)/eco-views.inputs
+	$(call BACKEND_RUN,views_abstract,flow/views.tcl,$(ECO_VIEWS_DIR),$(ECO_VIEWS_ENV) VIEW=abstract)
+
+$(ECO_VIEWS_DIR)/$(TOP)_shift.sdc: $(BUILD)/eco-views.inputs
+	$(call BACKEND_RUN,views_shift,flow/views.tcl,$(ECO_VIEWS_DIR),$(ECO_VIEWS_ENV) VIEW=shift)
+
+eco-views: eco
+	@$(MAKE) --no-print-directory $(ECO_VIEW_FILES)
+	@ls -l $(ECO_VIEWS_DIR)
+
+.PHONY: eco eco-gds eco-views
+
+# =============================================================================
+# Sign-off of the late revision
+# =============================================================================
+
+eco-signoff: eco-gds
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(ECO_TOP)
+
+.PHONY: eco-signoff
+
+# =============================================================================
+# Own checks of the late revision
+# =============================================================================
+
+ECO_CHECKS_DIR := $(BUILD)/eco_checks
+ECO_NETLIST    := $(ECO_DIR)/$(ECO_TOP)_final.v
+
+eco-clock-report: eco
+	@mkdir -p $(ECO_CHECKS_DIR)
+	@$(BACKEND_ENV) SDC_FUNC='$(SDC_ECO_FUNC)' LAYOUT_ODB='$(ECO_ODB)' LAYOUT_SPEF='$(ECO_SPEF)' \
+	    $(PNR) scripts/clock_tree_report.tcl > $(ECO_CHECKS_DIR)/clock_tree.log 2>&1; \
+	    status=$$?; grep -v -e '^read ' -e '^\[INFO' $(ECO_CHECKS_DIR)/clock_tree.log; exit $$status
+
+eco-utilization: eco
+	@mkdir -p $(ECO_CHECKS_DIR)
+	@LAYOUT_ODB='$(ECO_ODB)' $(PNR) scripts/utilization.tcl > $(ECO_CHECKS_DIR)/utilization.log 2>&1; \
+	    status=$$?; grep -e '^Standard' -e '^Macros' -e '^Core' -e '^FIGURE' $(ECO_CHECKS_DIR)/utilization.log; exit $$status
+
+eco-scan-flush: eco
+	@mkdir -p $(ECO_CHECKS_DIR)
+	python3 tools/scan_flush.py --simulator '$(SIM)' --netlist $(ECO_NETLIST) --top $(TOP) \
+	    --liberty $(CELL_LIB_SLOW) --macro-models $(SRAM_MODELS) --chains $(SCAN_CHAINS) \
+	    --out $(ECO_CHECKS_DIR)/scan_flush
+
+# Instances that the ECO added, removed, resized or moved, against the limit
+eco-count: eco
+	@cat $(ECO_DIR)/eco.rpt
+	@sed -n 's/^Instances disturbed *//p' $(ECO_DIR)/eco.rpt | \
+	    awk '{ if ($$1 == "" || $$1 > 1000) { print "eco-count: " ($$1 == "" ? "no count in eco.rpt" : $$1 " instances disturbed, over 1000"); exit 1 } }'
+
+ECO_PICTURE := doc/images/$(ECO_TOP)_layout.png
+
+eco-picture: eco-gds
+	@mkdir -p $(dir $(ECO_PICTURE))
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py --gds $(ECO_GDS) --layers $(PLATFORM)/sg13g2.lyp \
+	    --output $(ECO_PICTURE) --note 'Generated by scripts/layout_picture.py from $(ECO_GDS)'
+
+eco-backend-checks: eco-clock-report eco-utilization eco-scan-flush eco-count
+
+.PHONY: eco-clock-report eco-utilization eco-scan-flush eco-count eco-picture eco-backend-checks
