@@ -73,8 +73,8 @@ ae23eb1), in which every testbench run named in them passed on the RTL and on
 both netlists, the cycle-limit assertions held in every RTL run, and the
 protocol models passed under ``make model``. R9 also rests on
 ``scripts/run_bench_depth.sh``, which runs the missheavy and workload runs at
-``MISS_DEPTH`` 24 and passed, with 24 fills outstanding. F7 stays open as a
-known weakness.
+``MISS_DEPTH`` 24 and passed, with 24 fills outstanding. F7 and F8 stay open
+as known weaknesses.
 
 R1 is closed because the floorplan check passes with both tag banks aligned
 with the bank columns and the centre channel open. R10 is closed by the
@@ -88,9 +88,10 @@ heights).
 Further cases
 =============
 
-Four further cases (F1 to F4) were found by reading the fixed plan, and
-three more (F5 to F7) by the Murphi models of the miss protocol
-(Tarqeq-GDC Specification, section Protocol models). They are listed below.
+Four further cases (F1 to F4) were found by reading the fixed plan, three
+more (F5 to F7) by the Murphi models of the miss protocol (Tarqeq-GDC
+Specification, section Protocol models), and F8 by a probe of the release
+assertion in the missheavy run. They are listed below.
 
 ====  ========================================  ======  ========================================  ================================  ======
 No.   Failing case                              Sev.    Fix                                       Covered by                        Status
@@ -120,7 +121,20 @@ F7    A record that waits behind more than      Medium  None. The record is rele
       2^SEQW - MISS_DEPTH allocations finds             that reuses its number, so it is delayed
       its completed number in the window                by up to one fill latency but never
       again                                             corrupted and never deadlocks
+F8    A split pair waits at the FIFO head on a  Medium  None in the design, since one slot        Release assertion for the head    open
+      fill, and each slot loses a cycle to a            issues per cycle. The bound is stated     slot; the probe is not kept
+      later line's fill write, so its second            for the slot at the head, and every
+      slot is read 7 cycles after the last              waiting record is ready at the release
+      beat, against the plan's 5 for the pair
 ====  ========================================  ======  ========================================  ================================  ======
+
+The release assertion first ended its measurement when the head was still
+not ready in the cycle after the release, so a head that became ready late
+was not checked. A copy of the RTL that drops the release shortcut of the
+head's ready flag, which delays every waiting head by one cycle, passed all
+twelve testbench runs. The assertion now times the head until it issues, and
+the same copy fails 11 of the 12 runs (6 cycles against 5), while the RTL
+passes all of them.
 
 The fix of F3 leaves a window of three reg_clk edges after core_rst_n falls
 in which an acknowledge already crossing from the core can still reach the

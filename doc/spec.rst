@@ -421,11 +421,22 @@ read, so the two never meet on one line.
 A fill is released when the bank writes of its last beat are issued, not at
 the handshake of that beat, so a sample that waits on it reads the banks at
 least one cycle later. The release goes straight to the FIFO heads in
-spine F. The oldest waiting pair at a FIFO head must have its bank reads
-issued within 5 cycles of the last beat's handshake while the output FIFO has
-room, and the pairs behind it follow at one pair per cycle. The release
-assertion of the cache core checks this bound in every simulation, and the
-testbench's miss runs measured 4 to 5 cycles.
+spine F, and every record that waits on the fill is ready from then on. The
+slot waiting at the FIFO head when the last beat is accepted must have its
+bank reads issued within 5 cycles of that handshake while the output FIFO has
+room. The release assertion of the cache core checks this bound in every RTL
+simulation. It times the head from each last beat at which the head waits
+until the head issues, and a head that waits on a later fill is timed again
+from that fill's last beat. The testbench's miss runs measured 4 to 5 cycles.
+
+The slots behind the head follow at one slot per cycle, or at one slot in two
+cycles while the beats of later fills take the banks that they need, because
+each read can lose one cycle to a fill write before it takes priority. A
+split pair's second slot is therefore read up to 7 cycles after the last beat
+(a probe of the missheavy run). One slot issues per cycle, so whenever the
+first slot takes 5 cycles the second cannot, and the bound is kept for the
+slot at the head rather than for both slots of a split pair (Tarqeq-GDC
+Design Review, case F8).
 
 Because fills never wait for the request FIFO, a plane whose fills need far
 less than the read bandwidth never runs its output dry for long. Within such

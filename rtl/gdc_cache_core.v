@@ -427,7 +427,6 @@ module gdc_cache_core #(
     reg       coord_taken;
     reg       coord_ready_q;
     reg       release_open;
-    reg       release_seen;
 
     // A pair is in the coordinate register from the cycle after its
     // handshake, or from the cycle after the skid register empties
@@ -459,7 +458,6 @@ module gdc_cache_core #(
             coord_taken       <= 1'b0;
             coord_ready_q     <= 1'b1;
             release_open      <= 1'b0;
-            release_seen      <= 1'b0;
         end else begin
             cycle         <= cycle + 1;
             coord_taken   <= coord_valid & coord_ready;
@@ -494,27 +492,24 @@ module gdc_cache_core #(
                 pairs_delivered <= pairs_delivered + 9'd1;
             end
 
-            // Release limit: the pair waiting at the FIFO head in the cycle
-            // of its fill's last-beat handshake has its bank read, two cycles
+            // Release limit: the slot waiting at the FIFO head in the cycle
+            // of a fill's last-beat handshake has its bank read, two cycles
             // after its issue, within RELEASE_LIMIT cycles of that handshake.
-            // A cycle of credit hold ends the measurement without a check, as
-            // does a head still not ready in the cycle after the release,
-            // which waits on a later fill.
+            // A cycle of credit hold ends the measurement without a check. A
+            // head that waits on a later fill is timed again from that
+            // fill's last beat.
             if (release_open) begin
                 if (issue) begin
                     assert (cycle + 2 - release_start <= RELEASE_LIMIT)
-                    else $error("release limit: head pair read %0d cycles after its last beat",
+                    else $error("release limit: head slot read %0d cycles after its last beat",
                                 cycle + 2 - release_start);
                     release_open <= 1'b0;
-                end else if (credit_hold | (release_seen & ~head_ready0)) begin
+                end else if (credit_hold) begin
                     release_open <= 1'b0;
                 end
-                if (fill_release)
-                    release_seen <= 1'b1;
             end
             if (last_beat & head_waiting) begin
                 release_open  <= 1'b1;
-                release_seen  <= 1'b0;
                 release_start <= cycle;
             end
         end

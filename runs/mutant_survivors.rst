@@ -1,0 +1,82 @@
+================
+Mutant survivors
+================
+
+.. sectnum::
+
+Runs
+====
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in
+control logic, and runs the twelve testbench runs on each. In the runs of
+commits 841a8fc and later it caught 26 of 30 and 19 of 20, against limits of
+85% and 70%. Each of the five survivors was rebuilt by hand in a scratch
+copy of the repository and run through all twelve runs, and the per-frame
+results were compared with those of the unchanged RTL. Probes went only into
+further scratch copies, which are not kept.
+
+Survivors
+=========
+
+The survivors, their effect and the reason that no test written from the
+specification can fail on them are listed below.
+
+======  ==============================================  ===========  ==============================================
+Number  Change                                          Effect       Why no test fails
+======  ==============================================  ===========  ==============================================
+0       ``gdc_line_use.v:113``: the live bit of entry   None at the  Both slot counts are 0 after reset, so the
+        34 is not reset                                 ports        "nothing live" clear of the line-use table
+                                                                     clears the bit at the first clock edge, long
+                                                                     before the first slot can read it
+7       ``gdc_req_fifo.v:55``: the release shortcut of  Timing only  The slot is the second of a split pair in
+        slot 1 of request FIFO 0 is lost, so a slot                  nearly every case (156 times in 9 of the 12
+        that reaches the head by a pop in the cycle of               runs). No specified bound covers a slot behind
+        its fill's release is ready one cycle later                  the head (case F8 of the Tarqeq-GDC Design
+                                                                     Review). The workload keeps 32,715 cycles
+9       ``gdc_miss_tracker.v:152``: an empty first      Timing only  Fill AR requests leave 1 to 2 cycles later
+        address stage no longer loads while the next                 after an AR stall (stalls and random runs).
+        stage is held                                                Every frame's cycle count is unchanged, and
+                                                                     the specification bounds nothing between
+                                                                     allocation and the AR request
+20      ``gdc_cache_core.v:403``: the tag unit's idle   None at the  ``cache_idle`` is read only with the write
+        term of ``cache_idle`` is stuck at 1            ports        master's ``plane_written``, which needs the
+                                                                     last write response, and AXI4 returns it
+                                                                     only after the last data beat, long after the
+                                                                     plane's last pair left the tag unit
+106     ``gdc_req_fifo.v:166``: the ready flag of       None at the  The flag changes only in a cycle with a pop
+        prefetch entry 3 is updated rather than held    ports        and no load into entry 3, after which entry 3
+        on a pop                                                     is empty, and a load overwrites the flag
+                                                                     before entry 3 is valid again
+======  ==============================================  ===========  ==============================================
+
+Survivors 0, 20 and 106 are equivalent at the ports, and the logic behind
+them (entry 34's reset, the idle term and entry 3's hold on a pop) is
+redundant by a few gates each. Survivors 7 and 9 move timing by one or two
+cycles within no bound of the specification, so no test is added for them.
+
+Release assertion
+=================
+
+While survivor 7 was examined, a copy of the RTL that drops the release
+shortcut of the head's own ready flag (entry 0) passed all twelve runs,
+although it delays every waiting head by one cycle. The release assertion
+ended its measurement when the head was still not ready in the cycle after
+the release. That exit is removed, so the assertion times the head until it
+issues, and the copy now fails 11 of the 12 runs::
+
+    Assertion failed in tarqeq_gdc_tb.dut.u_cache_core: release limit:
+    head slot read 6 cycles after its last beat
+
+The RTL passes all twelve runs with the stricter assertion, and synthesis
+gives the same netlist as before, byte for byte, since the assertion's state
+is removed. Survivor 7 itself is not caught by it, because it delays a slot
+behind the head.
+
+Open
+====
+
+Survivors 7 and 9 stay uncaught unless the specification bounds the issue
+of a slot that reaches the head in its fill's release cycle, or the time from
+allocation to the AR request. The testbench's twelve runs took 34.8 to 38.7 s
+in ``scripts/run_bench.sh`` on a loaded machine, close to the limit of 40 s,
+while the sign-off command measured 12.0 s for them.
