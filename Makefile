@@ -223,9 +223,12 @@ SIGNOFF_RECORD ?=
 signoff: $(SIGNOFF_STAGES)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(TOP)
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(ECO_TOP)
-	$(MAKE) --no-print-directory backend-checks eco-backend-checks
+	$(MAKE) --no-print-directory backend-checks eco-backend-checks handoff
 
-.PHONY: signoff-fast configs-check early signoff
+# GDS and views of both revisions for chip integration
+handoff: gds views eco-gds eco-views
+
+.PHONY: signoff-fast configs-check early signoff handoff
 
 # =============================================================================
 # Continuous integration

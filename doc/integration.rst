@@ -40,10 +40,10 @@ Every crossing between the two clocks is synchronized inside the block, so
 the chip needs no phase relation between them. In the shift mode both clocks
 come from the tester at 50 MHz.
 
-The block's core_clk tree has an insertion delay of at most 3.0 ns. On the
-first routed layout, which is not yet the sign-off run of record, it was
-1.709 ns at the slow corner and 0.804 ns at the fast corner, with skews of
-0.420 ns and 0.226 ns. The top-level tree must take this delay from the
+The block's core_clk tree has an insertion delay of at most 3.0 ns. In
+sign-off run signoff-02 it was 1.875 ns at the slow corner and 0.857 ns at
+the fast corner, with skews of 0.450 ns and 0.233 ns over every register and
+macro clock pin. The late revision keeps the same tree. The top-level tree must take this delay from the
 block's timing view when it balances the fabric port's registers against the
 block.
 
@@ -161,7 +161,11 @@ Hand-off views
 The views below are delivered for each revision. For the base revision the
 Makefile's ``views`` target builds them from the routed database into
 ``build/views/``, and its ``gds`` target writes ``build/gds/tarqeq_gdc.gds``.
-The late revision has no views yet.
+For the late revision the ``eco-views`` target builds them into
+``build/eco_views/`` and the ``eco-gds`` target writes
+``build/eco_gds/tarqeq_gdc_eco.gds``. Both revisions keep the module name
+``tarqeq_gdc`` and the same ports, so the views of one replace those of the
+other.
 
 =========  ====================================================================
 View       Contents

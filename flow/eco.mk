@@ -120,8 +120,10 @@ eco-scan-flush: eco
 # Instances that the ECO added, removed, resized or moved, against the limit
 eco-count: eco
 	@cat $(ECO_DIR)/eco.rpt
-	@sed -n 's/^Instances disturbed *//p' $(ECO_DIR)/eco.rpt | \
-	    awk '{ if ($$1 == "" || $$1 > 1000) { print "eco-count: " ($$1 == "" ? "no count in eco.rpt" : $$1 " instances disturbed, over 1000"); exit 1 } }'
+	@awk '/^Instances disturbed/ { count = $$3; seen = 1 } \
+	    END { if (!seen || count !~ /^[0-9]+$$/) { print "eco-count: no count in " FILENAME; exit 1 } \
+	          if (count > 1000) { print "eco-count: " count " instances disturbed, over 1000"; exit 1 } \
+	          print "eco-count: " count " instances disturbed, at most 1000" }' $(ECO_DIR)/eco.rpt
 
 ECO_PICTURE := doc/images/$(ECO_TOP)_layout.png
 
