@@ -20,3 +20,8 @@ route-02,commit-b6783ae,route (448 router shorts),,,,0,448,,,signoff_01.rst
 route-03,commit-16abd51,finish,0.711,0.000,0.111,0,0,,,signoff_01.rst
 logic-01,commit-b778f75,signoff (logic and power checks),,,,,,,,signoff_01.rst
 signoff-02,commit-ae23eb1,signoff (SIGNOFF PASS),0.667,0.000,0.077,0,0,798249,0.583,signoff_02.rst
+eco-01,base-ae23eb1,eco (port cells displaced up to 476 um),0.102,0.000,0.111,,0,,,eco_revision.rst
+eco-02,base-ae23eb1,eco,0.131,0.000,0.111,,0,,,eco_revision.rst
+eco-03,base-ae23eb1,eco (sign-off slack +0.051 ns),0.199,0.000,0.111,,0,798254,0.583,eco_revision.rst
+eco-04,base-ae23eb1,eco (dropped),0.188,0.000,0.111,,0,,,eco_revision.rst
+eco-signoff-01,commit-58e9f46,signoff of eco-03 (SIGNOFF PASS),0.051,0.000,0.077,0,0,798254,0.583,eco_revision.rst

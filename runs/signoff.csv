@@ -14,3 +14,18 @@ tarqeq_gdc,setup_slack_ns,0.667495
 tarqeq_gdc,synth_cells,32842
 tarqeq_gdc,timed_endpoints,34210
 tarqeq_gdc,wire_length_um,3.19878e+06
+tarqeq_gdc_eco,bench_cycles,32715
+tarqeq_gdc_eco,bench_samples_per_cycle,1.5024
+tarqeq_gdc_eco,cell_area_um2,798254
+tarqeq_gdc_eco,core_area_um2,3.32025e+06
+tarqeq_gdc_eco,die_area_um2,3.40203e+06
+tarqeq_gdc_eco,excepted_endpoints,5806
+tarqeq_gdc_eco,exceptions,8
+tarqeq_gdc_eco,hold_slack_ns,0.077347
+tarqeq_gdc_eco,max_delays_ns,7.407
+tarqeq_gdc_eco,period_ns,7.407
+tarqeq_gdc_eco,power_mw,65.165
+tarqeq_gdc_eco,setup_slack_ns,0.051044
+tarqeq_gdc_eco,synth_cells,32842
+tarqeq_gdc_eco,timed_endpoints,34210
+tarqeq_gdc_eco,wire_length_um,3.25845e+06
