@@ -44,7 +44,9 @@ Sizing parameter               ``MISS_DEPTH``, outstanding line fills, 8 as
 The RTL is frozen at the revision that passed sign-off run signoff-02. A
 later change to it needs a reason from a report, a review or a failing test,
 named in its commit, and the core outline of section `Core size`_ is fixed
-with it.
+with it. The one change since then is in the release assertion of the cache
+core, which simulation alone reads, and synthesis gives the same netlist
+with it (Tarqeq-GDC Design Review, section Further cases).
 
 Function
 ========
@@ -1198,14 +1200,14 @@ half of the tree levels use a non-default rule.
 Insertion delay must be at most 3.0 ns and skew at most 0.6 ns over all
 core_clk registers and macro clock pins. A project script measures both on
 the extracted layout at the slow and fast corners, taking each sink's arrival
-at the midpoint of its early and late arrival. On the first routed layout,
-which is not yet the sign-off run of record, it gave the figures below.
+at the midpoint of its early and late arrival. In sign-off run signoff-02 it
+gave the figures below, and the late revision keeps the same tree.
 
 ======  ======  =================  ===========  ===========
 Corner  Sinks   Insertion (ns)     Skew (ns)    Limit (ns)
 ======  ======  =================  ===========  ===========
-Slow    6,979   1.709              0.420        3.0, 0.6
-Fast    6,979   0.804              0.226        3.0, 0.6
+Slow    6,979   1.875              0.450        3.0, 0.6
+Fast    6,979   0.857              0.233        3.0, 0.6
 ======  ======  =================  ===========  ===========
 
 The first estimate was 2.5 to 2.8 ns of insertion delay to the corners of
@@ -1246,7 +1248,7 @@ After the 0.22 ns uncertainty, an input path keeps 3.854 ns (3.113 ns in the
 late revision) from the clock at the pin to the capture flop, plus that flop's
 insertion delay. An output path keeps 4.595 ns (3.854 ns), and the launch
 flop's insertion delay comes out of it. At the slow corner's insertion of
-1.709 ns on the first routed layout, about 2.9 ns (2.1 ns in the late
+1.875 ns (sign-off run signoff-02), about 2.7 ns (2.0 ns in the late
 revision) is left for the flop's clock to output and the wire to the pin.
 This is why every AXI port has its own flop in the north band.
 
