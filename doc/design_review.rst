@@ -68,8 +68,8 @@ R10   Spine F at 133 um would be 75 to 85%      Medium  Spines sized from their 
                                                                                                   assertion
 ====  ========================================  ======  ========================================  ================================  ======
 
-The rows marked closed are closed by sign-off run signoff-02 (commit
-ae23eb1), in which every testbench run named in them passed on the RTL and on
+The rows marked closed are closed by sign-off run signoff-03 (commit
+d471980), in which every testbench run named in them passed on the RTL and on
 both netlists, the cycle-limit assertions held in every RTL run, and the
 protocol models passed under ``make model``. R9 also rests on
 ``scripts/run_bench_depth.sh``, which runs the missheavy and workload runs at

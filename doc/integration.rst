@@ -181,16 +181,18 @@ SDC        The block's constraints for the functional and shift modes
 Status
 ======
 
-The table below records what has been run for each item.
+The table below records what has been run for each item, in the runs of
+record signoff-03 and eco-signoff-02 (commit d471980).
 
-============================  ==================================  ==============
+============================  ==================================  ==========================================
 Item                          Base revision                       Late revision
-============================  ==================================  ==============
-Synthesis, cell count         32,842 cells at ``MISS_DEPTH`` 8    not run
-Core outline at RTL freeze    2,305.44 um by 1,440.18 um          not run
-Clock insertion and skew      1.875 ns and 0.450 ns at slow       not run
-Port budgets met              yes, both modes, every corner       not run
-IR drop                       0.20% per rail                      not run
-Sign-off                      SIGNOFF PASS, run signoff-02        not run
-Hand-off views built          yes (``make views``, ``make gds``)  not run
-============================  ==================================  ==============
+============================  ==================================  ==========================================
+Synthesis, cell count         32,842 cells at ``MISS_DEPTH`` 8    same netlist
+Core outline at RTL freeze    2,305.44 um by 1,440.18 um          same outline
+Clock insertion and skew      1.875 ns and 0.450 ns at slow       1.875 ns and 0.450 ns at slow
+Port budgets met              45% in, 35% out, every corner       55% in, 45% out, every corner
+Instances changed by the ECO  none                                216 (8 resized, 211 moved)
+IR drop                       0.20% per rail                      0.20% per rail
+Sign-off                      SIGNOFF PASS, run signoff-03        SIGNOFF PASS, run eco-signoff-02
+Hand-off views built          yes (``make views``, ``make gds``)  yes (``make eco-views``, ``make eco-gds``)
+============================  ==================================  ==========================================

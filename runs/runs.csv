@@ -25,3 +25,5 @@ eco-02,base-ae23eb1,eco,0.131,0.000,0.111,,0,,,eco_revision.rst
 eco-03,base-ae23eb1,eco (sign-off slack +0.051 ns),0.199,0.000,0.111,,0,798254,0.583,eco_revision.rst
 eco-04,base-ae23eb1,eco (dropped),0.188,0.000,0.111,,0,,,eco_revision.rst
 eco-signoff-01,commit-58e9f46,signoff of eco-03 (SIGNOFF PASS),0.051,0.000,0.077,0,0,798254,0.583,eco_revision.rst
+signoff-03,commit-d471980,signoff (SIGNOFF PASS),0.667,0.000,0.077,0,0,798249,0.583,signoff_03.rst
+eco-signoff-02,commit-d471980,signoff of the late revision (SIGNOFF PASS),0.051,0.000,0.077,0,0,798254,0.583,signoff_03.rst
