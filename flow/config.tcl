@@ -19,9 +19,11 @@ set site_name          CoreSite
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core outline from the synthesized cell area plus the macros
-set core_utilization   0.52
-set core_aspect        1.6
+# Core outline fixed at RTL freeze, so that later changes cannot move it.
+# It holds the frozen RTL's cells and macros at 52% utilization with an
+# aspect of 1.6, on the site and row grid.
+set core_width         2305.44
+set core_height        1440.18
 set core_margin_x      10.08
 set core_margin_y      11.34
 

@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Width and height at the target utilization, on the site and row grid
+# Site and row grid of the fixed outline
 foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite $site_name]
     if {$site ne "NULL"} {
@@ -53,9 +53,6 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_target_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {round(sqrt($core_target_area * $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $core_aspect / $row_height) * $row_height}]
 
 set core_lx $core_margin_x
 set core_ly $core_margin_y

@@ -17,6 +17,8 @@ UTILIZATION_TOLERANCE = 0.01
 PLACED_UTILIZATION_MAX = 0.62
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.01
+CORE_SIZE = (2305.44, 1440.18)
+DIE_SIZE = (2325.60, 1462.86)
 HALO = 20.0
 MACRO_GAP_MIN = 14.0
 CHANNEL = 180.0
@@ -61,7 +63,7 @@ WEST_PORTS = ["reg_clk", "reg_rst_n", "reg_req", "reg_we", "reg_addr", "reg_wdat
 SOUTH_CENTRE_PORTS = ["core_clk", "core_rst_n"]
 SOUTH_PORTS = ["scan_en", "scan_mode", "scan_in", "scan_out"]
 
-CHECKS = ["config", "utilization", "aspect", "macros", "channel", "halos", "spines", "pins", "layers", "scan"]
+CHECKS = ["config", "outline", "utilization", "aspect", "macros", "channel", "halos", "spines", "pins", "layers", "scan"]
 
 
 class CheckError(Exception):
@@ -505,11 +507,11 @@ class Report:
 
 
 def check_config(settings, library, report):
-    pairs = [("core_utilization", UTILIZATION), ("core_aspect", ASPECT)]
+    pairs = [("core_width", CORE_SIZE[0]), ("core_height", CORE_SIZE[1])]
     for name, target in pairs:
         value = float(setting(settings, name))
         if abs(value - target) > 1e-9:
-            report.fail("config", f"{name} is {value}, the target is {target}")
+            report.fail("config", f"{name} is {value}, the fixed outline has {target}")
     if float(setting(settings, "macro_halo")) < HALO:
         report.fail("config", f"macro_halo is under {HALO} um")
     if float(setting(settings, "spine_density")) > SPINE_DENSITY_MAX:
@@ -561,6 +563,21 @@ def check_utilization(start, placed, report):
         if value > PLACED_UTILIZATION_MAX:
             report.fail("utilization", f"{value:.4f} after placement, above {PLACED_UTILIZATION_MAX}")
         report.note("utilization", f"{value:.4f} after placement")
+
+
+def check_outline(floorplan, settings, report):
+    dlx, dly, dux, duy = floorplan.design.die
+    die = (floorplan.um(dux - dlx), floorplan.um(duy - dly))
+    if (dlx, dly) != (0, 0) or any(abs(value - target) > 0.001 for value, target in zip(die, DIE_SIZE)):
+        report.fail("outline", f"die {die[0]:.2f} by {die[1]:.2f} um, the fixed outline is "
+                               f"{DIE_SIZE[0]:.2f} by {DIE_SIZE[1]:.2f} um")
+    margin_x = float(setting(settings, "core_margin_x"))
+    margin_y = float(setting(settings, "core_margin_y"))
+    expected = (margin_x, margin_y, margin_x + CORE_SIZE[0], margin_y + CORE_SIZE[1])
+    core = tuple(floorplan.um(value) for value in floorplan.core)
+    if any(abs(value - target) > 0.001 for value, target in zip(core, expected)):
+        report.fail("outline", "core ({:.2f} {:.2f}) to ({:.2f} {:.2f}) um is not the fixed outline's".format(*core))
+    report.note("outline", f"die {die[0]:.2f} by {die[1]:.2f} um, {die[0] * die[1]:.0f} um2")
 
 
 def check_aspect(floorplan, report):
@@ -983,6 +1000,8 @@ def run_checks(checks, settings, library, start_design, placed_design, report):
     for check in checks:
         if check == "config":
             check_config(settings, library, report)
+        elif check == "outline":
+            check_outline(start or final, settings, report)
         elif check == "utilization":
             check_utilization(start, placed, report)
         elif check == "aspect":

@@ -62,3 +62,8 @@ min = 1.4
 [[goal]]
 figure = "macro_area_um2"            # the 14 SRAM macros
 min = 1138900
+
+[[goal]]
+figure = "die_area_um2"              # 1.6:1 outline at 52% starting utilization, fixed at RTL freeze
+min = 3370000
+max = 3403000

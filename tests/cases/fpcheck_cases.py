@@ -273,12 +273,17 @@ def write_cases(directory):
     square = (CORE[0], CORE[1], CORE[0] + 1455300 - 1455300 % SITE_WIDTH, CORE[3])
     case("bad_aspect", "aspect", "aspect: target 1.6:1", rows=square, die=(0, 0, square[2] + 10080, DIE[3]))
     case("bad_utilization", "utilization", "utilization: at the floorplan", macros=MACROS)
+    fixed_die = (0, 0, 2325600, 1462860)
+    fixed_core = (10080, 11340, 2315520, 1451520)
+    case("good_outline", "outline", "pass", rows=fixed_core, die=fixed_die)
+    case("bad_outline", "outline", "outline: die 2335.68 by 1462.86 um",
+         rows=(10080, 11340, 2325600, 1451520), die=(0, 0, 2335680, 1462860))
 
     # Settings above the signal layers, with the macro slots of the base
     slots = "\n".join(f"    {slot} {master} {{^{re.escape(name.replace(chr(92), ''))}$}}"
                       for slot, (name, master, *_) in MACROS.items())
     settings = [
-        ("core_utilization", "0.52"), ("core_aspect", "1.6"), ("macro_halo", "20.0"), ("spine_density", "0.60"),
+        ("core_width", "2305.44"), ("core_height", "1440.18"), ("macro_halo", "20.0"), ("spine_density", "0.60"),
         ("channel_width", "180.0"), ("signal_layers", "Metal1-TopMetal1"), ("signal_layer_max", "Metal5"),
         ("pin_layer_vertical", "Metal4"), ("pin_layer_horizontal", "Metal3"), ("scan_chains_core", "8"),
         ("scan_chain_reg", "8"), ("scan_sync_pattern", "{sync[^.]*\\.stage1}"),
