@@ -38,6 +38,7 @@ module gdc_bank_array (
 
     reg  [3:0] in_flight;
     reg        read_priority;
+    reg        head_waited;
     reg        credit_ok;
 
     // Sample fields: [24] present, [23:15] ix[8:0], [14:10] ax,
@@ -51,7 +52,14 @@ module gdc_bank_array (
     wire candidate = head_valid & head_ready & (~present0 | credit_ok);
     wire conflict  = write_valid & (|(write_banks & need));
 
-    assign issue       = candidate & (~conflict | read_priority);
+    // A head released by a fill, and the second slot of a split pair after
+    // its first, take the banks ahead of later lines' fill writes, so that
+    // both slots of a released pair are read within the release limit.
+    // Their lines are complete, and rready holds the delayed fill beats.
+    wire released    = head_valid & head_ready & head_waited;
+    wire split_first = present0 & ~present1;
+
+    assign issue       = candidate & (~conflict | read_priority | released);
     assign write_grant = write_valid & ~(issue & conflict);
 
     // The credit test is registered on the room of the previous cycle. That
@@ -66,10 +74,12 @@ module gdc_bank_array (
         if (!rst_n) begin
             in_flight     <= 4'd0;
             read_priority <= 1'b0;
+            head_waited   <= 1'b0;
             credit_ok     <= 1'b0;
         end else begin
             in_flight     <= flight_next;
-            read_priority <= ~issue & (read_priority | (candidate & conflict));
+            read_priority <= issue ? split_first : (read_priority | released | (candidate & conflict));
+            head_waited   <= head_valid & ~head_ready;
             credit_ok     <= (issue & present0) ? room_grown : room_kept;
         end
     end

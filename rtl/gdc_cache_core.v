@@ -418,7 +418,6 @@ module gdc_cache_core #(
     integer   slots_committed;
     integer   slots_issued;
     integer   credit_hold_cycle;
-    integer   release_start;
     integer   pair_entry [0:511];
     reg       pair_timed [0:511];
     reg [8:0] pairs_entered;
@@ -426,7 +425,13 @@ module gdc_cache_core #(
     reg [8:0] pairs_delivered;
     reg       coord_taken;
     reg       coord_ready_q;
-    reg       release_open;
+
+    integer         slot_start  [0:511];
+    reg             slot_timed  [0:511];
+    reg [SEQW-1:0]  slot_seq    [0:511];
+    reg             slot_first  [0:511];
+    integer         release_worst_first;
+    integer         release_worst_second;
 
     // A pair is in the coordinate register from the cycle after its
     // handshake, or from the cycle after the skid register empties
@@ -446,18 +451,28 @@ module gdc_cache_core #(
     wire last_beat     = fill_beat_valid & rd_axi_rlast;
     wire head_waiting  = head_valid0 & ~head_ready0;
 
+    // Slots are numbered in FIFO order, so the head is slot slots_issued and
+    // the second slot of a split head pair is the one behind it
+    wire [8:0] head_slot    = slots_issued[8:0];
+    wire [8:0] behind_slot  = head_slot + 9'd1;
+    wire       head_split   = head_valid0 & slot_first[head_slot] & (slots_committed > slots_issued + 1);
+    wire       behind_waits = (slot_seq[behind_slot] == oldest_seq) & (outstanding != {SEQW{1'b0}});
+    wire       second_slot  = ~head_sample0[24];
+    integer    release_delay;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cycle             <= 0;
             slots_committed   <= 0;
             slots_issued      <= 0;
             credit_hold_cycle <= -1;
+            release_worst_first  <= 0;
+            release_worst_second <= 0;
             pairs_entered     <= 9'd0;
             pairs_committed   <= 9'd0;
             pairs_delivered   <= 9'd0;
             coord_taken       <= 1'b0;
             coord_ready_q     <= 1'b1;
-            release_open      <= 1'b0;
         end else begin
             cycle         <= cycle + 1;
             coord_taken   <= coord_valid & coord_ready;
@@ -492,25 +507,50 @@ module gdc_cache_core #(
                 pairs_delivered <= pairs_delivered + 9'd1;
             end
 
-            // Release limit: the slot waiting at the FIFO head in the cycle
-            // of a fill's last-beat handshake has its bank read, two cycles
-            // after its issue, within RELEASE_LIMIT cycles of that handshake.
-            // A cycle of credit hold ends the measurement without a check. A
-            // head that waits on a later fill is timed again from that
+            // Release limit: both slots of the pair at the FIFO head in the
+            // cycle of a fill's last-beat handshake have their bank reads,
+            // two cycles after issue, within RELEASE_LIMIT cycles of that
+            // handshake. The head slot is timed while it waits, and the
+            // second slot of a split pair while it waits on this fill. A
+            // cycle of credit hold ends the measurement without a check. A
+            // slot that waits on a later fill is timed again from that
             // fill's last beat.
-            if (release_open) begin
-                if (issue) begin
-                    assert (cycle + 2 - release_start <= RELEASE_LIMIT)
-                    else $error("release limit: head slot read %0d cycles after its last beat",
-                                cycle + 2 - release_start);
-                    release_open <= 1'b0;
-                end else if (credit_hold) begin
-                    release_open <= 1'b0;
+            if (push) begin
+                slot_timed[slots_committed[8:0]] <= 1'b0;
+                slot_seq[slots_committed[8:0]]   <= push_record0[SEQW-1:0];
+                slot_first[slots_committed[8:0]] <= push_record0[31] & ~push_record1[31];
+            end
+            if (issue & slot_timed[head_slot]) begin
+                release_delay = cycle + 2 - slot_start[head_slot];
+                assert (release_delay <= RELEASE_LIMIT)
+                else $error("release limit: %s slot read %0d cycles after its last beat",
+                            second_slot ? "second" : "first", release_delay);
+                if (second_slot) begin
+                    assert (release_delay <= release_worst_second)
+                    else $info("release figure: second slot read %0d cycles after its last beat, worst so far",
+                               release_delay);
+                    if (release_delay > release_worst_second)
+                        release_worst_second <= release_delay;
+                end else begin
+                    assert (release_delay <= release_worst_first)
+                    else $info("release figure: first slot read %0d cycles after its last beat, worst so far",
+                               release_delay);
+                    if (release_delay > release_worst_first)
+                        release_worst_first <= release_delay;
                 end
+                slot_timed[head_slot] <= 1'b0;
             end
             if (last_beat & head_waiting) begin
-                release_open  <= 1'b1;
-                release_start <= cycle;
+                slot_timed[head_slot] <= 1'b1;
+                slot_start[head_slot] <= cycle;
+            end
+            if (last_beat & head_split & behind_waits) begin
+                slot_timed[behind_slot] <= 1'b1;
+                slot_start[behind_slot] <= cycle;
+            end
+            if (credit_hold) begin
+                slot_timed[head_slot]   <= 1'b0;
+                slot_timed[behind_slot] <= 1'b0;
             end
         end
     end

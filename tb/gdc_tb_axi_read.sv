@@ -110,15 +110,16 @@ module gdc_tb_axi_read (
             since_release++;
 
             // rready stays low only while a beat waits its turn: a fill beat for
-            // one cycle, a mesh beat for three, and a fill beat behind a mesh
-            // beat until the staging register is free
+            // two cycles (a released split pair's two reads), a mesh beat for
+            // three, and a fill beat behind a mesh beat until the staging
+            // register is free
             if (since_release > 4) begin
                 ready_low = (rready !== 1'b1) ? ready_low + 1 : 0;
                 beat_wait = (rvalid && rready !== 1'b1) ? beat_wait + 1 : 0;
                 if (ready_low > 4) begin
                     bench::fail($sformatf("rd_axi_rready low for %0d cycles", ready_low));
                 end
-                if (bursts.size() > 0 && beat_wait > (!bursts[0].fill ? 3 : (since_mesh_beat <= 4) ? 4 : 1)) begin
+                if (bursts.size() > 0 && beat_wait > (!bursts[0].fill ? 3 : (since_mesh_beat <= 4) ? 4 : 2)) begin
                     bench::fail($sformatf("%s beat held by rd_axi_rready for %0d cycles",
                                           bursts[0].fill ? "fill" : "mesh", beat_wait));
                 end
