@@ -217,18 +217,35 @@ SIGNOFF_STAGES := synth floorplan place cts route gds eco-gds
 
 # The sign-off command on each revision, then the project's own checks of
 # what it does not measure
-# SIGNOFF_RECORD=--record renews runs/signoff.csv
+# SIGNOFF_RECORD=--record renews runs/signoff.csv, and
+# SIGNOFF_RELEASE=--release applies the release bars, which allow nothing open
 SIGNOFF_RECORD ?=
+SIGNOFF_RELEASE ?=
+
+# SIGNOFF_JOBS=2 runs both revisions side by side. Recording runs keep to
+# one at a time, since both write runs/signoff.csv.
+SIGNOFF_JOBS ?= 1
+
+ifneq ($(SIGNOFF_RECORD),)
+ifneq ($(SIGNOFF_JOBS),1)
+$(error a recording run needs SIGNOFF_JOBS=1)
+endif
+endif
+
+signoff-base-run:
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(BUILD)/signoff/$(TOP)
+
+signoff-eco-run:
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(BUILD)/signoff/$(ECO_TOP)
 
 signoff: $(SIGNOFF_STAGES)
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(TOP)
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(ECO_TOP)
-	$(MAKE) --no-print-directory backend-checks eco-backend-checks handoff
+	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) signoff-base-run signoff-eco-run
+	$(MAKE) --no-print-directory backend-checks eco-backend-checks eco-gap handoff
 
 # GDS and views of both revisions for chip integration
 handoff: gds views eco-gds eco-views
 
-.PHONY: signoff-fast configs-check early signoff handoff
+.PHONY: signoff-fast configs-check early signoff signoff-base-run signoff-eco-run handoff
 
 # =============================================================================
 # Continuous integration

@@ -23,6 +23,36 @@ proc flow_finish {stage} {
     puts "$stage: passed"
 }
 
+# The platform's RC settings store a tenth of the technology LEF's cut
+# resistance in the database, which extraction then uses, so every via read
+# 10 times too light against sign-off's extraction. Extraction runs after
+# this restores the LEF's values.
+proc restore_cut_resistances {tech_lef} {
+    set tech [ord::get_db_tech]
+    set layer ""
+    set cut 0
+    set restored 0
+    set stream [open $tech_lef]
+    foreach line [split [read $stream] "\n"] {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+            [$tech findLayer $layer] setResistance $ohms
+            incr restored
+        } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+            set layer ""
+        }
+    }
+    close $stream
+    if {$restored == 0} {
+        flow_fail "no cut resistance found in $tech_lef"
+    }
+    return $restored
+}
+
 # Instance name without the escapes that the netlist reader keeps
 proc plain_name {inst} {
     return [string map {\\ ""} [$inst getName]]

@@ -30,8 +30,11 @@ eco_FILES  = $(FINAL_ODB) flow/eco.tcl flow/eco_config.tcl $(BACKEND_SCRIPTS) \
              $(SDC_ECO_FUNC) $(SDC_ECO_PORTS) $(SDC_FUNC) $(SDC_COMMON) $(LIBS_SLOW) $(LIBS_FAST)
 eco_VALUES = THREADS=$(THREADS) $(PNR_VERSION)
 
+# The list of disturbed instances goes to the hand-off folder with the views
 $(ECO_ODB): $(BUILD)/eco.inputs
 	$(call BACKEND_RUN,eco,flow/eco.tcl,$(ECO_DIR),$(ECO_ENV))
+	@mkdir -p $(ECO_VIEWS_DIR)
+	@cp $(ECO_DIR)/disturbed.txt $(ECO_VIEWS_DIR)/$(ECO_TOP)_disturbed.txt
 	@cat $(ECO_DIR)/eco.rpt
 
 $(ECO_DEF) $(ECO_SPEF): $(ECO_ODB)
@@ -89,9 +92,20 @@ eco-views: eco
 # =============================================================================
 
 eco-signoff: eco-gds
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(ECO_TOP)
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(BUILD)/signoff/$(ECO_TOP)
 
-.PHONY: eco-signoff
+# Gap between the flow's extraction and sign-off's over the AXI input
+# endpoints, which sets the ECO's setup aim. It reads the parasitics of the
+# late revision's last sign-off run.
+ECO_GAP_DIR := $(BUILD)/eco_gap
+
+eco-gap: eco
+	$(call BACKEND_RUN,eco_gap,flow/eco_gap.tcl,$(ECO_GAP_DIR),GAP_DIR='$(ECO_GAP_DIR)' \
+	    GAP_ODB='$(ECO_ODB)' GAP_SDC='$(SDC_ECO_FUNC)' GAP_CUTS=lef \
+	    GAP_SIGNOFF_SPEF='$(BUILD)/signoff/$(ECO_TOP)/parasitics/slow_1p08V_125C.spef')
+	@cat $(ECO_GAP_DIR)/gap.rpt
+
+.PHONY: eco-signoff eco-gap
 
 # =============================================================================
 # Own checks of the late revision

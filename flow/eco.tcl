@@ -221,6 +221,7 @@ detailed_route -output_drc $result_dir/eco_drc.rpt -droute_end_iter 64 -verbose 
 # sizes and buffers only, so that no logic is rebuilt, no register is copied
 # and the clock tree is left alone.
 set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+restore_cut_resistances $tech_lef
 if {[info procs eco_repair_extracted] eq ""} {
     flow_fail "the router's hooks define no eco_repair_extracted"
     flow_finish eco
@@ -307,6 +308,9 @@ if {$disturbed > $eco_instance_limit} {
 }
 
 set stream [open $result_dir/disturbed.txt w]
+puts $stream "# Instances disturbed by the ECO of $eco_design_name: $disturbed"
+puts $stream [format "# added %d, removed %d, resized %d, moved %d" \
+                  [llength $added] [llength $removed] [llength $resized] [llength $moved]]
 foreach {kind names} [list added $added removed $removed resized $resized moved $moved] {
     foreach name [lsort $names] {
         puts $stream "$kind $name"

@@ -90,6 +90,7 @@ foreach {line length} [regexp -all -inline -line {^Metal[0-9]\s+([0-9.]+)um} $wi
 tee -variable design_area {report_design_area}
 
 # Extracted wires, read back as SPEF for the timer
+restore_cut_resistances $tech_lef
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $result_dir/$design_name.spef
 read_spef $result_dir/$design_name.spef
