@@ -27,8 +27,9 @@ so every simulation of the RTL checks them. The hit assertion times a pair
 that meets empty request FIFOs with no fill outstanding and no credit hold.
 The resident case of the gapless run makes such pairs after each band's mesh
 fetch, and a copy of the RTL with the limit cut by two cycles failed there.
-The release assertion times the pair at a FIFO head in the gapless,
-missheavy and other miss runs, where it measured 4 to 5 cycles.
+The release assertion times both slots of the pair at a FIFO head in the
+gapless, missheavy and other miss runs, and prints the worst figure of each
+slot in each run: at most 4 cycles for the first slot and 5 for the second.
 
 The findings are listed below.
 
@@ -121,10 +122,10 @@ F7    A record that waits behind more than      Medium  None. The record is rele
       2^SEQW - MISS_DEPTH allocations finds             that reuses its number, so it is delayed
       its completed number in the window                by up to one fill latency but never
       again                                             corrupted and never deadlocks
-F8    A split pair waits at the FIFO head on a  Medium  None in the design, since one slot        Release assertion for the head    open
-      fill, and each slot loses a cycle to a            issues per cycle. The bound is stated     slot; the probe is not kept
-      later line's fill write, so its second            for the slot at the head, and every
-      slot is read 7 cycles after the last              waiting record is ready at the release
+F8    A split pair waits at the FIFO head on a  Medium  A head in its first cycle after a        Release assertion on both slots   closed
+      fill, and each slot loses a cycle to a            release, and the second slot of a split   of the head pair, missheavy run
+      later line's fill write, so its second            pair, take the banks ahead of later
+      slot is read 7 cycles after the last              lines' fill writes
       beat, against the plan's 5 for the pair
 ====  ========================================  ======  ========================================  ================================  ======
 
@@ -135,6 +136,17 @@ head's ready flag, which delays every waiting head by one cycle, passed all
 twelve testbench runs. The assertion now times the head until it issues, and
 the same copy fails 11 of the 12 runs (6 cycles against 5), while the RTL
 passes all of them.
+
+For F8 the assertion was extended to time the second slot of a split head
+pair as well. On the arbitration of sign-off run signoff-03 it failed the
+missheavy run with a second slot read 7 cycles after the last beat. The fix
+gives a head its banks in its first cycle after a release, and keeps that
+priority for the second slot of a split pair until it issues. With the fix
+every run passes, with the first slot read at most 4 cycles and the second
+at most 5 cycles after the last beat, and the workload still gives 1.50
+samples per cycle. A copy without either of the two priorities fails the
+missheavy run at 6 cycles. The fill beats that wait behind the two reads can
+now be held for two cycles by ``rd_axi_rready``.
 
 The fix of F3 leaves a window of three reg_clk edges after core_rst_n falls
 in which an acknowledge already crossing from the core can still reach the

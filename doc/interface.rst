@@ -260,8 +260,8 @@ wait for the AR channel at the same time, the arbiter alternates between the
 two kinds, so neither waits behind more than one burst of the other.
 
 Read data returns in request order, as one ID requires. ``rd_axi_rready`` is
-driven from a register and can be low for a fill beat whose bank write slot is taken by a sample read, for
-one cycle at a time, and for a mesh beat while the staging register is full,
+driven from a register and can be low for a fill beat whose bank write slot is taken by sample reads, for
+at most two cycles at a time, and for a mesh beat while the staging register is full,
 for at most three cycles. It is otherwise high while the core is out of reset.
 A burst whose ``rd_axi_rlast`` does not match its length breaks AXI, and the
 block's behaviour is then not specified.
@@ -390,9 +390,10 @@ W1C of DONE in the cycle DONE is set      DONE is set
 W1C of an error bit as it is set          The bit is set
 Register access during core reset         Section `Core reset`_
 Register access during reg_rst_n          Not accepted, and the master is in reset too
-Fill write and sample read at one bank    The fill write wins. A sample read that has lost one
-                                          cycle wins the next, and ``rd_axi_rready`` holds the
-                                          fill beats behind it meanwhile
+Fill write and sample read at one bank    The fill write wins, except against a read that has
+                                          lost one cycle, a head in its first cycle after a
+                                          release, and the second slot of a split pair.
+                                          ``rd_axi_rready`` holds the fill beats meanwhile
 Fill write and sample read on one line    Cannot occur. A sample is ready only after the
                                           bank writes of its line's last beat are issued,
                                           and no fill replaces a line that a queued sample

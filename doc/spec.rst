@@ -44,9 +44,11 @@ Sizing parameter               ``MISS_DEPTH``, outstanding line fills, 8 as
 The RTL is frozen at the revision that passed sign-off run signoff-02. A
 later change to it needs a reason from a report, a review or a failing test,
 named in its commit, and the core outline of section `Core size`_ is fixed
-with it. The one change since then is in the release assertion of the cache
-core, which simulation alone reads, and synthesis gives the same netlist
-with it (Tarqeq-GDC Design Review, section Further cases).
+with it. Two changes have been made since then, both in the cache core. The
+release assertion times the head until it issues and times both slots of a
+split head pair, which simulation alone reads. The bank arbitration gives a
+released head pair priority over later lines' fill writes, so that both
+slots meet the release limit (Tarqeq-GDC Design Review, case F8).
 
 Function
 ========
@@ -414,31 +416,39 @@ current cycle, so it can count a beat in every cycle in which it is high.
 
 A fill writes each beat to its two banks from the fill buffer. A fill write
 normally has priority over a sample read at the same bank, so no read
-overtakes the line's last write. A sample read that has lost one cycle to a
-fill write gets priority in the next cycle, and the buffer holds the fill
-beats meanwhile. The read that wins is for a completed line, and the
-line-use table keeps every fill away from lines that queued samples still
-read, so the two never meet on one line.
+overtakes the line's last write. A sample read wins instead in three cases.
+A read that has lost one cycle to a fill write gets priority in the next
+cycle. A head that has waited on a fill gets priority in its first ready
+cycle. The second slot of a split pair gets priority from the cycle after its
+first slot issues until it issues itself. The fill buffer holds the fill
+beats meanwhile, so ``rd_axi_rready`` can hold a fill beat for up to two
+cycles. The read that wins is for a completed line, and the line-use table
+keeps every fill away from lines that queued samples still read, so the two
+never meet on one line.
 
 A fill is released when the bank writes of its last beat are issued, not at
 the handshake of that beat, so a sample that waits on it reads the banks at
 least one cycle later. The release goes straight to the FIFO heads in
-spine F, and every record that waits on the fill is ready from then on. The
-slot waiting at the FIFO head when the last beat is accepted must have its
-bank reads issued within 5 cycles of that handshake while the output FIFO has
-room. The release assertion of the cache core checks this bound in every RTL
-simulation. It times the head from each last beat at which the head waits
-until the head issues, and a head that waits on a later fill is timed again
-from that fill's last beat. The testbench's miss runs measured 4 to 5 cycles.
+spine F, and every record that waits on the fill is ready from then on. Both
+slots of the pair waiting at the FIFO head when the last beat is accepted
+must have their bank reads issued within 5 cycles of that handshake while
+the output FIFO has room. With the last beat written in the next cycle, the
+head issues two cycles after the handshake and the second slot of a split
+pair one cycle later, so their bank reads come 4 and 5 cycles after it.
 
-The slots behind the head follow at one slot per cycle, or at one slot in two
-cycles while the beats of later fills take the banks that they need, because
-each read can lose one cycle to a fill write before it takes priority. A
-split pair's second slot is therefore read up to 7 cycles after the last beat
-(a probe of the missheavy run). One slot issues per cycle, so whenever the
-first slot takes 5 cycles the second cannot, and the bound is kept for the
-slot at the head rather than for both slots of a split pair (Tarqeq-GDC
-Design Review, case F8).
+The release assertion of the cache core checks this bound in every RTL
+simulation and prints the worst figure of each slot in each run. It times
+the head slot from each last beat at which the head waits, and the second
+slot of a split head pair from each last beat of the fill that it waits on,
+until the slot issues. A slot that waits on a later fill is timed again from
+that fill's last beat, and a cycle of credit hold ends the measurement of
+the pair without a check. In every bench run the first slot was read at
+most 4 cycles and the second slot at most 5 cycles after the last beat. On
+the arbitration without the two new read priorities, the missheavy run
+failed with a second slot read 7 cycles after the last beat, and with either
+priority alone it failed at 6 cycles. The slots behind the head pair follow
+at one slot per cycle, or at one slot in two cycles while the beats of later
+fills take the banks that they need.
 
 Because fills never wait for the request FIFO, a plane whose fills need far
 less than the read bandwidth never runs its output dry for long. Within such
@@ -977,10 +987,13 @@ The first estimate of 0.55 mm2 of standard cells gave a core of 2,280 um by
     width  = sqrt(3,247,949 * 1.6)        = 2,280 um
     height = 2,280 / 1.6                  = 1,425 um
 
-The floorplan applies the same rule to the measured cell area of the netlist
-that it reads, with the sides rounded to the placement grid. For the frozen
-netlist (sign-off run signoff-02), with 588,250 um2 of cells counted as scan
-flops, it gave the outline below.
+The same rule, applied to the measured cell area of the frozen netlist
+(sign-off run signoff-02, 588,250 um2 of cells counted as scan flops) with
+the sides rounded to the placement grid, gave the outline below::
+
+    area   = (1,138,933 + 588,250) / 0.52 = 3,321,506 um2
+    width  = sqrt(3,321,506 * 1.6)        = 2,305.44 um (4,803 sites of 0.48 um)
+    height = 2,305.44 / 1.6               = 1,440.18 um (381 rows of 3.78 um)
 
 =========================  ======================================
 Item                       Value
@@ -992,7 +1005,11 @@ Margin to the die edge     10.08 um east and west, 11.34 um north
 Utilization, floorplan     0.52
 =========================  ======================================
 
-The outline above is fixed at RTL freeze, from the cell area of the frozen netlist.
+The outline is fixed at RTL freeze. The layout settings hold the core's
+width and height as constants, so a later change to the RTL cannot move it,
+and the floorplan check fails a die or core that differs from the table by
+more than 1 nm. The die area of 3,402,027 um2 lies within the goal of
+3,370,000 to 3,403,000 um2 that the sign-off limits hold.
 
 Macros block Metal1 to Metal4, and their signal pins lie on one long edge on
 Metal2. Metal5 is horizontal, so no signal can cross a macro from north to
