@@ -118,10 +118,10 @@ F6    "Nothing live" judged before the FIFO     High    Nothing live is judged a
       write of its cycle clears the live bits           FIFO write, and a live bit set in a       a miss into an empty FIFO, then
       of a miss decided into an empty FIFO,             cycle wins over a clear in that cycle     a miss of another tag at the
       and the next miss replaces its line                                                         same index
-F7    A record that waits behind more than      Medium  None. The record is released by the fill  Known weakness, not tested        open
-      2^SEQW - MISS_DEPTH allocations finds             that reuses its number, so it is delayed
-      its completed number in the window                by up to one fill latency but never
-      again                                             corrupted and never deadlocks
+F7    A record that waits behind more than      Medium  None. The record is released by the fill  seqwrap case in the missheavy     open
+      2^SEQW - MISS_DEPTH allocations finds             that reuses its number, so it is delayed  run: held write beats checked
+      its completed number in the window                by up to one fill latency but never       against the frame's longest fill,
+      again                                             corrupted and never deadlocks             also at MISS_DEPTH 24
 F8    A split pair waits at the FIFO head on a  Medium  A head in its first cycle after a        Release assertion on both slots   closed
       fill, and each slot loses a cycle to a            release, and the second slot of a split   of the head pair, missheavy run
       later line's fill write, so its second            pair, take the banks ahead of later
@@ -147,6 +147,22 @@ at most 5 cycles after the last beat, and the workload still gives 1.50
 samples per cycle. A copy without either of the two priorities fails the
 missheavy run at 6 cycles. The fill beats that wait behind the two reads can
 now be held for two cycles by ``rd_axi_rready``.
+
+F7 now has a run. The seqwrap case at the end of the missheavy run fills the
+request FIFO behind a 2,500-cycle write stall and then slows every fill to
+150 cycles (Tarqeq-GDC Specification, section Request FIFOs). A scratch
+probe of the RTL's internal signals, which is not kept, saw 256 records
+loaded from the FIFO's SRAM part with their completed number inside the
+window again, each behind 160 to 166 allocations, and held for at most 142
+cycles against fills of up to 184 cycles. The testbench measures from the
+ports only. It requires at least one write beat held by a reused number and
+bounds each hold by the frame's longest fill plus 41 cycles, and it checks
+the output. In the run 19 beats were held, for up to 160 cycles against a
+limit of 219. In scratch copies the check failed with the bound cut by 73
+cycles, and failed when the alias was forced off, since no beat was then
+held. The row stays open, because the delay is still there. Note that the
+holds repeat once the backlog is a multiple of 32 allocations, so a record
+far back waits through every hold ahead of it.
 
 The fix of F3 leaves a window of three reg_clk edges after core_rst_n falls
 in which an acknowledge already crossing from the core can still reach the

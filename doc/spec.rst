@@ -386,6 +386,24 @@ completes. That fill is outstanding, so the record is delayed but never
 corrupted and never deadlocks. The delay is a known weakness and is listed
 in the Tarqeq-GDC Design Review.
 
+The seqwrap case, run at the end of the missheavy run, reaches this state.
+The write side stalls for 2,500 cycles at the frame's first beat, so the
+request FIFO fills with 16 output rows whose slots all allocate, and the
+stall ends with no fill outstanding. Fills then take 150 cycles. A write
+beat whose samples were all committed before the stall ended, whose lines
+had all completed, and which still follows a silence of more than 32 cycles
+was held by a reused number. The run requires at least one such beat, and
+requires each hold to be no longer than the frame's longest fill, from AR
+to last beat at the port, plus 41 cycles for the allocation, the release
+and the other pairs of the beat. The 8 of those 41 cycles that cover
+allocation to AR are read from the RTL, not measured. In the run 19 beats
+were held, for up to 160 cycles against a limit of 219, and the output
+matched the model. At a ``MISS_DEPTH`` of 24 the same frame held 15 beats
+for up to 129 cycles against 273. The holds repeat: once the backlog is a
+multiple of 32 allocations, every record behind it is held in turn, so the
+records further back wait through all the holds ahead of them. In this case
+that cost the frame 135 cycles (1.7%).
+
 Line-use table
 --------------
 

@@ -30,9 +30,11 @@ Number  Change                                          Effect       Why no test
                                                                      before the first slot can read it
 7       ``gdc_req_fifo.v:55``: the release shortcut of  Timing only  The slot is the second of a split pair in
         slot 1 of request FIFO 0 is lost, so a slot                  nearly every case (156 times in 9 of the 12
-        that reaches the head by a pop in the cycle of               runs). No specified bound covers a slot behind
-        its fill's release is ready one cycle later                  the head (case F8 of the Tarqeq-GDC Design
-                                                                     Review). The workload keeps 32,715 cycles
+        that reaches the head by a pop in the cycle of               runs). Its first slot issued in the release
+        its fill's release is ready one cycle later                  cycle, so the delayed slot is still read 5
+                                                                     cycles after the last beat, within the limit
+                                                                     that case F8 of the Tarqeq-GDC Design Review
+                                                                     sets for it
 9       ``gdc_miss_tracker.v:152``: an empty first      Timing only  Fill AR requests leave 1 to 2 cycles later
         address stage no longer loads while the next                 after an AR stall (stalls and random runs).
         stage is held                                                Every frame's cycle count is unchanged, and
@@ -48,6 +50,19 @@ Number  Change                                          Effect       Why no test
         on a pop                                                     is empty, and a load overwrites the flag
                                                                      before entry 3 is valid again
 ======  ==============================================  ===========  ==============================================
+
+Survivor 103 appeared in sign-off run signoff-04, after the release
+priorities of case F8 changed the order of bank reads and fill writes. It
+holds bit 2 of the odd row decode of the line-use table at 0, so the lines
+of source rows 32k + 5 are never marked live, and a miss can replace such a
+line while queued samples still read it. The evict case guards only source
+rows 9, 10, 11, 30 and 31, and in scratch copies 27 of the 32 row-decode
+bits of both tag banks, held at 0 one at a time, passed the stalls run.
+The evictrows case, added to the stalls run, reads one source row pair per
+output row and steps 32.5 source rows from row to row, so every row pair of
+the window is replaced while the row ahead is still queued. With it all 32
+of those copies fail the stalls run on the output data, and the unchanged
+RTL passes all twelve runs.
 
 Survivors 0, 20 and 106 are equivalent at the ports, and the logic behind
 them (entry 34's reset, the idle term and entry 3's hold on a pop) is

@@ -333,7 +333,9 @@ package gdc_tb_pkg;
             return (geometry.dst_height + 31) / 32 + 1;
         endfunction
 
-        static function logic [7:0] reference_sample(plane_geometry_t geometry, int out_x, int out_y);
+        // Clamped source position of an output sample, five fraction bits
+        static function void source_position(plane_geometry_t geometry, int out_x, int out_y,
+                                             output longint pos_x, output longint pos_y);
             int          cell_x;
             int          cell_y;
             longint      frac_x;
@@ -345,19 +347,6 @@ package gdc_tb_pkg;
             longint      raw_y;
             longint      limit_x;
             longint      limit_y;
-            longint      pos_x;
-            longint      pos_y;
-            int          pixel_x;
-            int          pixel_y;
-            longint      weight_x;
-            longint      weight_y;
-            logic [31:0] row_address;
-            longint      p00;
-            longint      p10;
-            longint      p01;
-            longint      p11;
-            longint      upper;
-            longint      lower;
 
             // Mesh interpolation
             cell_x = out_x >> 5;
@@ -384,6 +373,24 @@ package gdc_tb_pkg;
             limit_y = 32 * longint'(geometry.src_height - 1) - 1;
             pos_x = (raw_x < limit_x) ? raw_x : limit_x;
             pos_y = (raw_y < limit_y) ? raw_y : limit_y;
+        endfunction
+
+        static function logic [7:0] reference_sample(plane_geometry_t geometry, int out_x, int out_y);
+            longint      pos_x;
+            longint      pos_y;
+            int          pixel_x;
+            int          pixel_y;
+            longint      weight_x;
+            longint      weight_y;
+            logic [31:0] row_address;
+            longint      p00;
+            longint      p10;
+            longint      p01;
+            longint      p11;
+            longint      upper;
+            longint      lower;
+
+            source_position(geometry, out_x, out_y, pos_x, pos_y);
 
             // Bilinear filter
             pixel_x = int'(pos_x >> 5);
@@ -399,6 +406,18 @@ package gdc_tb_pkg;
             upper = p00 * (32 - weight_x) + p10 * weight_x;
             lower = p01 * (32 - weight_x) + p11 * weight_x;
             return 8'((upper * (32 - weight_y) + lower * weight_y + 512) >> 10);
+        endfunction
+
+        // Address of line (row 0 or 1, column 0 or 1) of the 2x2 that an output sample reads
+        static function logic [31:0] sample_line(plane_geometry_t geometry, int out_x, int out_y, int row, int column);
+            longint pos_x;
+            longint pos_y;
+            int     pixel_x;
+            int     pixel_y;
+            source_position(geometry, out_x, out_y, pos_x, pos_y);
+            pixel_x = int'(pos_x >> 5) + column;
+            pixel_y = int'(pos_y >> 5) + row;
+            return geometry.src_base + 32'(pixel_y * geometry.src_stride + (pixel_x & ~63));
         endfunction
 
         // Builds the map of expected bytes for the enabled planes

@@ -24,6 +24,18 @@ module tarqeq_gdc_tb;
     localparam real     REQUIRED_RATE     = 1.4;
     localparam int      LINE_BEATS        = 4;
     localparam int      RELEASE_LIMIT     = 5;
+    localparam int      WRAP_STALL        = 2500;
+    localparam int      WRAP_LATENCY_MIN  = 20;
+    localparam int      WRAP_LATENCY_MAX  = 28;
+    localparam int      WRAP_HOLD_LATENCY = 150;
+    localparam int      WRAP_BEAT_PAIRS   = 8;
+    localparam int      WRAP_AR_DELAY     = 8;
+
+    // A beat's pairs take at most a line's beats each when nothing else holds
+    // them. A held beat may take one fill from allocation to its last beat,
+    // the release, and the line beats of the other pairs of the beat.
+    localparam int      WRAP_HOLD_MIN     = WRAP_BEAT_PAIRS * LINE_BEATS;
+    localparam int      WRAP_HOLD_MARGIN  = WRAP_AR_DELAY + RELEASE_LIMIT + (WRAP_BEAT_PAIRS - 1) * LINE_BEATS;
 
     // Edges the master waits for reg_ack, from the port's first sample of a
     // request (8 and one to see it) or from the rise of core_rst_n (12)
@@ -235,6 +247,170 @@ module tarqeq_gdc_tb;
             bench::fail($sformatf("frame not finished after %0d core cycles, %0d bytes missing",
                                   core_cycle - frame_start_cycle, bench::missing_bytes()));
             $finish;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Sequence wrap monitor
+    // ------------------------------------------------------------------------
+
+    // When the seqwrap frame's first write stall ends with no fill
+    // outstanding, every slot committed by then waits on a completed fill.
+    // A write beat of such samples that follows a long silence on the write
+    // data channel was held by a later fill that reuses a sequence number.
+    bit          wrap_watch         = 0;
+    bit          wrap_stalled       = 0;
+    longint      wrap_stall_end     = -1;
+    int          wrap_committed     = 0;
+    int          wrap_fills_open    = 0;
+    int          wrap_longest_fill  = 0;
+    int          wrap_held_beats    = 0;
+    int          wrap_longest_hold  = 0;
+    longint      wrap_last_beat     = -1;
+    logic [31:0] wrap_last_fill     = '0;
+    logic [31:0] wrap_read_address  [$];
+    longint      wrap_read_cycle    [$];
+    logic [31:0] wrap_write_address [$];
+    int          wrap_write_index   = 0;
+    longint      wrap_line_done     [logic [31:0]];
+
+    function automatic void wrap_clear();
+        wrap_stalled = 0;
+        wrap_stall_end = -1;
+        wrap_committed = 0;
+        wrap_fills_open = 0;
+        wrap_longest_fill = 0;
+        wrap_held_beats = 0;
+        wrap_longest_hold = 0;
+        wrap_last_beat = -1;
+        wrap_read_address.delete();
+        wrap_read_cycle.delete();
+        wrap_write_address.delete();
+        wrap_write_index = 0;
+        wrap_line_done.delete();
+    endfunction
+
+    function automatic bit is_fill(logic [31:0] address);
+        return address >= SOURCE_WINDOW_BASE && address <= SOURCE_WINDOW_LAST;
+    endfunction
+
+    // Slots commit in order, so every sample ahead of the first pair that
+    // reads the newest requested line has been committed
+    function automatic void wrap_stall_ended();
+        plane_geometry_t geometry;
+        int              index;
+        geometry = frame_geometry[0];
+        if (wrap_fills_open != 0) begin
+            bench::fail($sformatf("the first write stall ended with %0d line fills outstanding", wrap_fills_open));
+        end
+        wrap_committed = -1;
+        index = 0;
+        for (int out_y = 0; out_y < geometry.dst_height && wrap_committed < 0; out_y++) begin
+            for (int out_x = 0; out_x < geometry.dst_width && wrap_committed < 0; out_x++) begin
+                for (int line = 0; line < 4; line++) begin
+                    if (bench::sample_line(geometry, out_x, out_y, line / 2, line % 2) == wrap_last_fill) begin
+                        wrap_committed = index & ~1;
+                    end
+                end
+                index++;
+            end
+        end
+        if (wrap_committed < 0) begin
+            bench::fail($sformatf("no sample reads the line %08x fetched last before the write stall ended", wrap_last_fill));
+        end
+
+        // Slow fills from here on make a held beat stand out
+        read_latency_min = WRAP_HOLD_LATENCY;
+        read_latency_max = WRAP_HOLD_LATENCY;
+    endfunction
+
+    // A beat counts as held when all of its samples were committed before
+    // the stall ended and every line they read was complete before the silence
+    function automatic void wrap_judge_beat(logic [31:0] address, int gap);
+        plane_geometry_t geometry;
+        int              offset;
+        int              out_y;
+        int              first_x;
+        logic [31:0]     line;
+        geometry = frame_geometry[0];
+        offset = int'(address - geometry.dst_base);
+        out_y = offset / geometry.dst_stride;
+        first_x = offset % geometry.dst_stride;
+        for (int out_x = first_x; out_x < first_x + 16 && out_x < geometry.dst_width; out_x++) begin
+            if (out_y * geometry.dst_width + out_x >= wrap_committed) begin
+                return;
+            end
+            for (int index = 0; index < 4; index++) begin
+                line = bench::sample_line(geometry, out_x, out_y, index / 2, index % 2);
+                if (!wrap_line_done.exists(line) || wrap_line_done[line] >= core_cycle - longint'(gap)) begin
+                    return;
+                end
+            end
+        end
+        wrap_held_beats++;
+        if (gap > wrap_longest_hold) begin
+            wrap_longest_hold = gap;
+        end
+    endfunction
+
+    always @(posedge core_clk) begin
+        logic [31:0] address;
+        longint      requested;
+        int          gap;
+        if (!core_rst_n || !wrap_watch) begin
+            wrap_read_address.delete();
+            wrap_read_cycle.delete();
+            wrap_write_address.delete();
+            wrap_write_index = 0;
+        end else begin
+            // Read side
+            if (rd_axi_arvalid === 1'b1 && rd_axi_arready === 1'b1) begin
+                wrap_read_address.push_back(rd_axi_araddr);
+                wrap_read_cycle.push_back(core_cycle);
+                if (is_fill(rd_axi_araddr)) begin
+                    wrap_fills_open++;
+                    wrap_last_fill = rd_axi_araddr;
+                end
+            end
+            if (rd_axi_rvalid === 1'b1 && rd_axi_rready === 1'b1 && rd_axi_rlast === 1'b1 && wrap_read_address.size() > 0) begin
+                address = wrap_read_address.pop_front();
+                requested = wrap_read_cycle.pop_front();
+                if (is_fill(address)) begin
+                    wrap_fills_open--;
+                    wrap_line_done[address] = core_cycle;
+                    if (core_cycle - requested > longint'(wrap_longest_fill)) begin
+                        wrap_longest_fill = int'(core_cycle - requested);
+                    end
+                end
+            end
+
+            // First write stall
+            if (wrap_stall_end < 0 && wr_axi_wvalid === 1'b1 && wr_axi_wready !== 1'b1) begin
+                wrap_stalled = 1;
+            end
+            if (wrap_stalled && wr_axi_wready === 1'b1) begin
+                wrap_stalled = 0;
+                wrap_stall_end = core_cycle;
+                wrap_stall_ended();
+            end
+
+            // Write side, address ahead of data
+            if (wr_axi_awvalid === 1'b1 && wr_axi_awready === 1'b1) begin
+                wrap_write_address.push_back(wr_axi_awaddr);
+            end
+            if (wr_axi_wvalid === 1'b1 && wr_axi_wready === 1'b1 && wrap_write_address.size() > 0) begin
+                address = wrap_write_address[0] + 32'(16 * wrap_write_index);
+                wrap_write_index++;
+                if (wr_axi_wlast === 1'b1) begin
+                    void'(wrap_write_address.pop_front());
+                    wrap_write_index = 0;
+                end
+                gap = (wrap_last_beat < 0) ? 0 : int'(core_cycle - wrap_last_beat - 1);
+                wrap_last_beat = core_cycle;
+                if (wrap_stall_end >= 0 && gap >= WRAP_HOLD_MIN) begin
+                    wrap_judge_beat(address, gap);
+                end
+            end
         end
     end
 
@@ -812,6 +988,34 @@ module tarqeq_gdc_tb;
         if (peak_fills_open != miss_depth) begin
             bench::fail($sformatf("at most %0d line fills were outstanding, MISS_DEPTH is %0d", peak_fills_open, miss_depth));
         end
+        wrap_frame();
+    endtask
+
+    // The write side stalls at the frame's first beat, so the request FIFO
+    // fills up behind the output FIFO while every slot allocates new lines
+    task automatic wrap_frame();
+        int limit;
+        bench::fabric_defaults();
+        read_latency_min  = WRAP_LATENCY_MIN;
+        read_latency_max  = WRAP_LATENCY_MAX;
+        first_write_stall = WRAP_STALL;
+        write_order       = WRITE_ADDRESS_FIRST;
+        wrap_clear();
+        wrap_watch = 1;
+        run_case("seqwrap");
+        wrap_watch = 0;
+        limit = wrap_longest_fill + WRAP_HOLD_MARGIN;
+        $display("sequence wrap: stall ended at cycle %0d with %0d samples committed, %0d beats held, longest hold %0d cycles, longest fill %0d cycles, limit %0d",
+                 wrap_stall_end, wrap_committed, wrap_held_beats, wrap_longest_hold, wrap_longest_fill, limit);
+        if (wrap_stall_end < 0) begin
+            bench::fail("the seqwrap frame saw no first write stall");
+        end
+        if (wrap_held_beats == 0) begin
+            bench::fail("no write beat was held by a reused sequence number");
+        end
+        if (wrap_longest_hold > limit) begin
+            bench::fail($sformatf("a write beat was held %0d cycles, one fill takes at most %0d", wrap_longest_hold, limit));
+        end
     endtask
 
     task automatic test_stalls();
@@ -838,6 +1042,7 @@ module tarqeq_gdc_tb;
         read_latency_max = 20;
         wready_percent   = 5;
         run_case("evict");
+        run_case("evictrows");
     endtask
 
     task automatic test_errors();

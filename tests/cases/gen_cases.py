@@ -470,6 +470,45 @@ def case_evict():
 
 
 # -----------------------------------------------------------------------------
+# Evict rows: the evict pattern in every row word of both tag banks
+# -----------------------------------------------------------------------------
+
+# Line column and first source row of each plane. Each row reads one source
+# row pair, and rows step 32.5 source rows, so the next row needs one or
+# both lines of the row ahead with another tag while the row ahead is still
+# queued, and the row pair climbs one row every two rows.
+EVICT_ROWS_PLANES = ((3, 0), (5, 11), (6, 22))
+EVICT_ROWS_SIZE = (96, 24)
+
+
+def case_evictrows():
+    case = Case("evictrows")
+
+    width, height = EVICT_ROWS_SIZE
+    for plane, (column, first_row) in enumerate(EVICT_ROWS_PLANES):
+        u, v = vertex_grid(width, height)
+        mesh_x = 64.0 * column + 0.3 + 0.4 * u
+        mesh_y = first_row + 0.25 + 32.5 * v
+        case.add_plane(plane, plane_descriptor(0x2B00_0000 + 0x0010_0000 * plane, 512, (512, 1060),
+                                               0x4A00_0000 + 0x0001_0000 * plane, 128, (width, height),
+                                               0x0100_5400 + 0x100 * plane, 16), mesh_x, mesh_y)
+    case.finish()
+
+    rows = set()
+    for plane, (column, first_row) in enumerate(EVICT_ROWS_PLANES):
+        _, _, ix, iy = plane_positions(case, plane)
+        label = f"evictrows: {model.PLANE_NAMES[plane]}"
+        require(((ix >> 6) == column).all() and (((ix + 1) >> 6) == column).all(), f"{label} leaves line column {column}")
+        require((iy == iy[:, :1]).all(), f"{label} rows read more than one source row pair")
+        step = iy[1:, 0] - iy[:-1, 0]
+        require(((step == 32) | (step == 33)).all(), f"{label} rows do not step 32 or 33 source rows")
+        rows.update((iy[:, 0] % 32).tolist())
+        rows.update(((iy[:, 0] + 1) % 32).tolist())
+    require(rows == set(range(32)), f"evictrows: source rows {sorted(set(range(32)) - rows)} are not read")
+    return case
+
+
+# -----------------------------------------------------------------------------
 # Limits: tallest, widest and smallest destination planes
 # -----------------------------------------------------------------------------
 
@@ -592,12 +631,74 @@ def case_resident():
 
 
 # -----------------------------------------------------------------------------
+# Seqwrap: a deep request FIFO behind more fills than the sequence numbers span
+# -----------------------------------------------------------------------------
+
+# Slots that the SRAM part of a request FIFO holds, and the sequence numbers
+# at the default MISS_DEPTH
+FIFO_SLOTS       = 254
+SEQUENCE_NUMBERS = 32
+
+
+def case_seqwrap():
+    case = Case("seqwrap")
+
+    # A pair covers 16 source pixels of one line column and each output row
+    # steps two source rows, so an output row of 16 pairs reads 16 new lines
+    # in all eight line columns. Sixteen rows use every line index once, and
+    # row n + 16 replaces the lines of row n.
+    u, v = vertex_grid(32, 48)
+    mesh_x = 5.3 + 16.0 * u + 0.1 * v
+    mesh_y = 0.40625 + 2.0 * v + 0.01 * u
+    case.add_plane(0, plane_descriptor(0x2D00_0000, 512, (512, 100), 0x4C00_0000, 32, (32, 48),
+                                       0x0100_9000, 16), mesh_x, mesh_y)
+    case.finish()
+
+    _, _, ix, iy = plane_positions(case, 0)
+    require(((ix[:, 0::2] >> 6) == ((ix[:, 1::2] + 1) >> 6)).all(), "seqwrap: a pair leaves its line column")
+    require((iy[:, 0::2] == iy[:, 1::2]).all(), "seqwrap: the lanes of a pair read different source rows")
+    words = [ix[:, 0::2] >> 3, (ix[:, 0::2] + 1) >> 3, ix[:, 1::2] >> 3, (ix[:, 1::2] + 1) >> 3]
+    clashes = [((first & 3) == (second & 3)) & (first != second) for first in words[:2] for second in words[2:]]
+    require(not any(clash.any() for clash in clashes),
+            "seqwrap: the lanes of a pair need two words of one data bank, so the pair is split")
+    require((iy == 2 * np.arange(iy.shape[0])[:, None]).all(), "seqwrap: an output row does not step two source rows")
+    index, _ = line_keys(ix[:, 0::4], iy[:, 0::4])
+    require(all(len(set(index[row].tolist())) == 8 for row in range(index.shape[0])),
+            "seqwrap: an output row does not use all eight line columns")
+
+    # Every pair is one slot, so a record at the head of a full FIFO has the
+    # fills of the next FIFO_SLOTS pairs behind it
+    fills = pair_fills(case, 0)
+    behind = min(int(fills[first + 1:first + 1 + FIFO_SLOTS].sum()) for first in range(fills.size - FIFO_SLOTS))
+    require(behind > SEQUENCE_NUMBERS,
+            f"seqwrap: a full request FIFO holds only {behind} fills behind its head")
+    case.notes = f"at least {behind} fills behind the head of a full request FIFO"
+    return case
+
+
+def pair_fills(case, plane):
+    """Line fills that each pair of a plane allocates, in a direct-mapped cache cleared at plane start."""
+    result = case.results[plane]
+    indices, tags = model.line_lookups(result.source_x, result.source_y)
+    ix = (result.source_x >> 5).ravel()
+    lines = 2 * (1 + ((ix + 1) >> 6 != ix >> 6))
+    owner = np.repeat(np.arange(ix.size) // 2, lines)
+    stored = {}
+    fills = np.zeros(ix.size // 2, dtype=np.int64)
+    for pair, index, tag in zip(owner.tolist(), indices.tolist(), tags.tolist()):
+        if stored.get(index) != tag:
+            stored[index] = tag
+            fills[pair] += 1
+    return fills
+
+
+# -----------------------------------------------------------------------------
 # Output files
 # -----------------------------------------------------------------------------
 
 CASE_BUILDERS = (case_small, case_workload, case_edges, case_wide, case_rotate90,
-                 case_missheavy, case_gap15, case_hazards, case_evict, case_limits, case_random,
-                 case_resident)
+                 case_missheavy, case_gap15, case_hazards, case_evict, case_evictrows, case_limits, case_random,
+                 case_resident, case_seqwrap)
 
 
 def write_case(case, directory):
