@@ -215,31 +215,44 @@ proc port_net {name} {
     return $net
 }
 
-# Tie cells left without a load once a scan output is taken over
+# Synthesis drives each scan output from a tie cell through a buffer. Once
+# the output is taken over, the buffer and tie cell are left without a load
+# and are removed, along with their nets.
+proc release_dead_net {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return
+        }
+        lappend drivers [$iterm getInst]
+    }
+    foreach inst $drivers {
+        set master [[$inst getMaster] getName]
+        if {[regexp {_tie(lo|hi)$} $master]} {
+            odb::dbInst_destroy $inst
+        } elseif {[regexp {_buf_[0-9]+$} $master]} {
+            set input [[$inst findITerm A] getNet]
+            odb::dbInst_destroy $inst
+            if {$input ne "NULL"} {
+                release_dead_net $input
+            }
+        }
+    }
+    if {[llength [$net getITerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
+
 proc release_scan_output {bterm} {
     set old [$bterm getNet]
     if {$old eq "NULL"} {
         return
     }
     $bterm disconnect
-    if {[llength [$old getBTerms]] > 0} {
-        return
-    }
-    set loads 0
-    set ties {}
-    foreach iterm [$old getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr loads
-        } elseif {[regexp {_tie(lo|hi)$} [[[$iterm getInst] getMaster] getName]]} {
-            lappend ties [$iterm getInst]
-        }
-    }
-    if {$loads == 0} {
-        foreach tie $ties {
-            odb::dbInst_destroy $tie
-        }
-        odb::dbNet_destroy $old
-    }
+    release_dead_net $old
 }
 
 set chain_table [format "%-6s %-9s %7s  %-40s %s" Chain Clock Length First Last]
