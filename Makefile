@@ -134,6 +134,7 @@ synth: $(NETLIST)
 include flow/layout.mk
 include flow/backend.mk
 include flow/eco.mk
+include flow/handoff.mk
 
 fpcheck: place
 	$(if $(FPCHECK),,$(error flow/layout.mk gives no FPCHECK command))
@@ -241,6 +242,7 @@ signoff-eco-run:
 signoff: $(SIGNOFF_STAGES)
 	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) signoff-base-run signoff-eco-run
 	$(MAKE) --no-print-directory backend-checks eco-backend-checks eco-gap handoff
+	$(MAKE) --no-print-directory -k handoff-readback eco-handoff-readback
 
 # GDS and views of both revisions for chip integration
 handoff: gds views eco-gds eco-views

@@ -127,21 +127,40 @@ gds: finish
 # =============================================================================
 
 # One session for each corner's timing model, one for the abstract with its
-# parasitics, netlists and functional constraints, one for the shift mode's
-VIEW_FILES := $(foreach corner,slow typ fast,$(VIEWS_DIR)/$(TOP)_$(corner).lib) \
+# netlists and functional constraints, one for the shift mode's
+VIEW_FILES := $(foreach corner,slow typ fast,$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef) \
               $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_shift.sdc
+
+# Corner parasitics: the nominal extraction with its capacitance unit scaled
+# by 1.12 at the slow corner and 0.88 at the fast one, as sign-off takes its
+# max and min RC corners from the nominal rules
+SPEF_CAP_SCALE_slow := 1.12
+SPEF_CAP_SCALE_typ  := 1
+SPEF_CAP_SCALE_fast := 0.88
+
+# $(1): nominal SPEF, $(2): corner
+define SPEF_CORNER_RUN
+@mkdir -p $(@D)
+@grep -q -x '\*C_UNIT 1 PF' $(1) || { echo "$(1): no '*C_UNIT 1 PF' line to scale"; exit 1; }
+@sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(SPEF_CAP_SCALE_$(2)) PF/' $(1) > $@.new
+@grep -q -x '\*C_UNIT $(SPEF_CAP_SCALE_$(2)) PF' $@.new || { echo "$@: capacitance unit not written"; exit 1; }
+@mv -f $@.new $@
+endef
 
 views_FILES  = $(FINAL_ODB) flow/views.tcl $(BACKEND_SCRIPTS) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON) \
                $(LIBS_SLOW) $(LIBS_TYP) $(LIBS_FAST)
 views_VALUES = THREADS=$(THREADS) $(PNR_VERSION)
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(BUILD)/views.inputs
+$(VIEWS_DIR)/$(TOP)_%.spef: $(BUILD)/views.inputs
+	$(call SPEF_CORNER_RUN,$(FINAL_SPEF),$*)
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)_%.spef $(BUILD)/views.inputs
 	$(call BACKEND_RUN,views_$*,flow/views.tcl,$(VIEWS_DIR),VIEW=$*)
 
-$(VIEWS_DIR)/$(TOP).lef: $(BUILD)/views.inputs
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/$(TOP)_typ.spef $(BUILD)/views.inputs
 	$(call BACKEND_RUN,views_abstract,flow/views.tcl,$(VIEWS_DIR),VIEW=abstract)
 
-$(VIEWS_DIR)/$(TOP)_shift.sdc: $(BUILD)/views.inputs
+$(VIEWS_DIR)/$(TOP)_shift.sdc: $(VIEWS_DIR)/$(TOP)_typ.spef $(BUILD)/views.inputs
 	$(call BACKEND_RUN,views_shift,flow/views.tcl,$(VIEWS_DIR),VIEW=shift)
 
 views: finish

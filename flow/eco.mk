@@ -62,7 +62,7 @@ $(ECO_GDS): $(BUILD)/eco-gds.inputs
 eco-gds: eco
 	@$(MAKE) --no-print-directory $(ECO_GDS)
 
-ECO_VIEW_FILES := $(foreach corner,slow typ fast,$(ECO_VIEWS_DIR)/$(TOP)_$(corner).lib) \
+ECO_VIEW_FILES := $(foreach corner,slow typ fast,$(ECO_VIEWS_DIR)/$(TOP)_$(corner).lib $(ECO_VIEWS_DIR)/$(TOP)_$(corner).spef) \
                   $(ECO_VIEWS_DIR)/$(TOP).lef $(ECO_VIEWS_DIR)/$(TOP)_shift.sdc
 
 ECO_VIEWS_ENV = FINAL_ODB='$(ECO_ODB)' FINAL_SPEF='$(ECO_SPEF)' VIEWS_DIR='$(ECO_VIEWS_DIR)' \
@@ -72,13 +72,16 @@ eco-views_FILES  = $(ECO_ODB) flow/views.tcl $(BACKEND_SCRIPTS) $(SDC_ECO_FUNC) 
                    $(SDC_ECO_PORTS) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON) $(LIBS_SLOW) $(LIBS_TYP) $(LIBS_FAST)
 eco-views_VALUES = THREADS=$(THREADS) $(PNR_VERSION)
 
-$(ECO_VIEWS_DIR)/$(TOP)_%.lib: $(BUILD)/eco-views.inputs
+$(ECO_VIEWS_DIR)/$(TOP)_%.spef: $(BUILD)/eco-views.inputs
+	$(call SPEF_CORNER_RUN,$(ECO_SPEF),$*)
+
+$(ECO_VIEWS_DIR)/$(TOP)_%.lib: $(ECO_VIEWS_DIR)/$(TOP)_%.spef $(BUILD)/eco-views.inputs
 	$(call BACKEND_RUN,views_$*,flow/views.tcl,$(ECO_VIEWS_DIR),$(ECO_VIEWS_ENV) VIEW=$*)
 
-$(ECO_VIEWS_DIR)/$(TOP).lef: $(BUILD)/eco-views.inputs
+$(ECO_VIEWS_DIR)/$(TOP).lef: $(ECO_VIEWS_DIR)/$(TOP)_typ.spef $(BUILD)/eco-views.inputs
 	$(call BACKEND_RUN,views_abstract,flow/views.tcl,$(ECO_VIEWS_DIR),$(ECO_VIEWS_ENV) VIEW=abstract)
 
-$(ECO_VIEWS_DIR)/$(TOP)_shift.sdc: $(BUILD)/eco-views.inputs
+$(ECO_VIEWS_DIR)/$(TOP)_shift.sdc: $(ECO_VIEWS_DIR)/$(TOP)_typ.spef $(BUILD)/eco-views.inputs
 	$(call BACKEND_RUN,views_shift,flow/views.tcl,$(ECO_VIEWS_DIR),$(ECO_VIEWS_ENV) VIEW=shift)
 
 eco-views: eco

@@ -24,7 +24,7 @@ foreach library $::env(LIBS_[string toupper $corner]) {
     read_liberty $library
 }
 read_db $::env(FINAL_ODB)
-read_spef $::env(FINAL_SPEF)
+read_spef $result_dir/$design_name\_$corner.spef
 
 # ----------------------------------------------------------------------------
 # Timing model of one corner
@@ -63,14 +63,12 @@ if {$view eq "shift"} {
 }
 
 # ----------------------------------------------------------------------------
-# Abstract, parasitics, constraints and netlists
+# Abstract, constraints and netlists
 # ----------------------------------------------------------------------------
 
 # Every layer in use is blocked over the whole die, so a parent reaches the
 # block only at its pins
 write_abstract_lef -bloat_occupied_layers $result_dir/$design_name.lef
-
-file copy -force $::env(FINAL_SPEF) $result_dir/$design_name.spef
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
