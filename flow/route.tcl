@@ -72,9 +72,11 @@ if {[file exists $result_dir/congestion.rpt]} {
 
 # Extracted wires read up to 0.2 ns slower than the global-route estimate,
 # and sign-off times the fast corner with less wire capacitance, so both
-# repairs keep a margin in hand
+# repairs keep a margin in hand. Hold on the fill data into the SRAMs read
+# 0.14 ns better at global route than at sign-off's fast corner, which a
+# margin of 0.15 ns left at 1 ps.
 set setup_margin 0.15
-set hold_margin  0.15
+set hold_margin  0.25
 
 estimate_parasitics -global_routing
 puts "on global routes, before repair"
