@@ -14,19 +14,20 @@ foreach library $::env(LIBS_SLOW) {
     read_liberty $library
 }
 read_db $::env(GAP_ODB)
-
-set ::clock_tree_built 1
-read_sdc $::env(GAP_SDC)
-set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 
 # ----------------------------------------------------------------------------
 # Setup slack of every endpoint that an AXI input reaches
 # ----------------------------------------------------------------------------
 
-set axi_inputs [get_ports -filter "direction == input" {rd_axi_* wr_axi_*}]
-
-proc endpoint_slacks {inputs} {
+# The constraints take the mean clock arrival when they are read, so they
+# are read again after each SPEF, as sign-off reads them
+proc endpoint_slacks {spef} {
+    read_spef $spef
+    set ::clock_tree_built 1
+    read_sdc $::env(GAP_SDC)
+    set_propagated_clock [all_clocks]
+    set inputs [get_ports -filter "direction == input" {rd_axi_* wr_axi_*}]
     set slacks [dict create]
     foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
                           -endpoint_path_count 1 -unique_paths_to_endpoint] {
@@ -41,11 +42,8 @@ if {$::env(GAP_CUTS) eq "lef"} {
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set flow_spef $result_dir/flow.spef
 write_spef $flow_spef
-read_spef $flow_spef
-set flow_slacks [endpoint_slacks $axi_inputs]
-
-read_spef $::env(GAP_SIGNOFF_SPEF)
-set signoff_slacks [endpoint_slacks $axi_inputs]
+set flow_slacks [endpoint_slacks $flow_spef]
+set signoff_slacks [endpoint_slacks $::env(GAP_SIGNOFF_SPEF)]
 
 # ----------------------------------------------------------------------------
 # Gap per endpoint: flow slack minus sign-off slack

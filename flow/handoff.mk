@@ -12,9 +12,8 @@ ECO_READBACK_DIR := $(BUILD)/eco_readback
 # SPEF, libraries and constraints, differs only by its table lookup
 READBACK_MODEL_TOLERANCE := 0.010
 
-# The SPEF against sign-off's own extraction of the same layout. The
-# smallest hold slack at sign-off is 0.077 ns, so a larger gap would hide
-# most of it.
+# The SPEF against sign-off's own extraction of the same layout, less than
+# the hold slack that sign-off leaves (0.09 ns in both revisions)
 READBACK_SIGNOFF_TOLERANCE := 0.050
 
 READBACK_SESSIONS := pins_abstract pins_netlist pins_def \
