@@ -69,13 +69,13 @@ R10   Spine F at 133 um would be 75 to 85%      Medium  Spines sized from their 
                                                                                                   assertion
 ====  ========================================  ======  ========================================  ================================  ======
 
-The rows marked closed are closed by sign-off run signoff-03 (commit
-d471980), in which every testbench run named in them passed on the RTL and on
-both netlists, the cycle-limit assertions held in every RTL run, and the
-protocol models passed under ``make model``. R9 also rests on
+The rows marked closed are closed by sign-off run signoff-04 (commit
+7cb29cb), in which every testbench run named in them passed on the RTL and on
+both netlists and the cycle-limit assertions held in every RTL run. The
+protocol models passed under ``make model`` on the same RTL. R9 also rests on
 ``scripts/run_bench_depth.sh``, which runs the missheavy and workload runs at
-``MISS_DEPTH`` 24 and passed, with 24 fills outstanding. F7 and F8 stay open
-as known weaknesses.
+``MISS_DEPTH`` 24 and passed, with 24 fills outstanding. F7 stays open as a
+known weakness.
 
 R1 is closed because the floorplan check passes with both tag banks aligned
 with the bank columns and the centre channel open. R10 is closed by the
@@ -120,9 +120,9 @@ F6    "Nothing live" judged before the FIFO     High    Nothing live is judged a
       and the next miss replaces its line                                                         same index
 F7    A record that waits behind more than      Medium  None. The record is released by the fill  seqwrap case in the missheavy     open
       2^SEQW - MISS_DEPTH allocations finds             that reuses its number, so it is delayed  run: held write beats checked
-      its completed number in the window                by up to one fill latency but never       against the frame's longest fill,
-      again                                             corrupted and never deadlocks             also at MISS_DEPTH 24
-F8    A split pair waits at the FIFO head on a  Medium  A head in its first cycle after a        Release assertion on both slots   closed
+      its completed number in the window                by up to one fill latency but never       against the frame's longest
+      again                                             corrupted and never deadlocks             fill, also at MISS_DEPTH 24
+F8    A split pair waits at the FIFO head on a  Medium  A head in its first cycle after a         Release assertion on both slots   closed
       fill, and each slot loses a cycle to a            release, and the second slot of a split   of the head pair, missheavy run
       later line's fill write, so its second            pair, take the banks ahead of later
       slot is read 7 cycles after the last              lines' fill writes

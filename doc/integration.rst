@@ -47,9 +47,11 @@ macro clock pin. The late revision keeps the same tree. The top-level tree must 
 block's timing view when it balances the fabric port's registers against the
 block.
 
-Timing views assume that every input is driven by an ``sg13g2_buf_4`` cell
-and that every output drives 20 fF. Inside the block every switching port
-meets an ``sg13g2_buf_4`` port buffer.
+The constraints assume that every input is driven by an ``sg13g2_buf_4``
+cell and that every output drives 20 fF, and sign-off timed the block so. The
+Liberty views give the port arcs as tables of input slew and output load, so
+the parent's own drivers and loads apply to them. Inside the block every
+switching port meets an ``sg13g2_buf_4`` port buffer.
 
 Resets
 ======
@@ -121,6 +123,42 @@ North and south edge pins are on Metal4, west edge pins on Metal3.
 The block uses Metal1 to Metal5 for signals and TopMetal1 and TopMetal2 for
 its power grid. Top-level signal wires must not cross the block.
 
+Halo and routing blockage
+-------------------------
+
+The abstract blocks every layer from Metal1 to TopMetal2 over the whole die,
+pins included, so the parent places nothing inside the die outline and routes
+no signal wire across it. Parent signal wires reach the block only at its pins
+on the die edge. The parent's supply reaches it only at the TopMetal2 straps of
+section `Supply pins`_, which end 10.08 um inside the east and west die edges.
+TopMetal2 is the kit's top metal, so the parent must draw its supply wires on
+TopMetal2 inside the die outline, over the straps or from the die edge to
+their ends, although the abstract blocks that layer there. The parent's
+router must therefore be allowed to connect VDD and VSS to the straps through
+the obstruction. Inside the die the block keeps its cell rows and its
+supply wires more than 10 um from every edge. That is more than the widest
+metal spacing of the technology LEF (2 um on TopMetal2) and the 1.8 um between
+N-wells of rule NW.b1, so the parent keeps no halo of its own outside the die
+outline. The figures are listed below (run record Hand-off read-back of both
+revisions, section Halo and routing blockage).
+
+=============================  ==============================================
+Item                           Both revisions
+=============================  ==============================================
+Die outline                    2,325.60 um by 1,462.86 um
+Routing blockage               Metal1 to TopMetal2, whole die
+Placement blockage             Whole die
+Cell rows to the die edge      10.08 um east and west, 11.34 um north and
+                               south
+Supply wires to the die edge   10.08 um east and west, 10.71 um north and
+                               south
+Halo kept by the parent        None outside the die outline
+=============================  ==============================================
+
+No parent floorplan has been routed to the abstract, so it is not known
+whether a parent's router reaches pins and straps that lie under the
+abstract's obstructions.
+
 Late revision
 -------------
 
@@ -145,54 +183,243 @@ comes with the count of instances that the ECO added, resized or moved.
 Power
 =====
 
-The block's supply pins are its TopMetal2 straps, VDD and VSS, 2.2 um wide
-at a pitch of 75.6 um, which run horizontally across the core. The top-level
-grid connects to these straps. The macros' ``VDD!`` and ``VDDARRAY!`` pins are joined to VDD
-inside the block, so the block has one supply and one ground.
+Supply pins
+-----------
 
-Static IR drop inside the block is held within 3% on each rail, measured from
-its supply pins. That 3% is the block's own share. The drop of the top-level
-grid down to the block's straps adds to it, so the chip's budget must leave
-its own share for the top level.
+The block's supply pins are its TopMetal2 straps, VDD and VSS, which run
+horizontally across the core. The top-level grid connects to these straps.
+The macros' ``VDD!`` and ``VDDARRAY!`` pins are joined to VDD inside the block,
+so the block has one supply and one ground. Both revisions have the same
+straps, as listed below with positions in um (run record Hand-off read-back of
+both revisions, section Supply pins and currents).
+
+=====  =========  ======  =====  =====  =================  =================
+Rail   Layer      Straps  Width  Pitch  Centres, y         Extent, x
+=====  =========  ======  =====  =====  =================  =================
+VDD    TopMetal2  19      2.20   75.60  62.74 to 1,423.54  10.08 to 2,315.52
+VSS    TopMetal2  19      2.20   75.60  24.94 to 1,385.74  10.08 to 2,315.52
+=====  =========  ======  =====  =====  =================  =================
+
+The currents below come from sign-off's static IR analysis, at the power of
+the workload run at the typical corner (1.2 V, 25 C). A strap's current is the
+sum over the TopVia2 vias below it.
+
+======================  ====================  ====================
+Current                 Base, signoff-04      Late, eco-signoff-03
+======================  ====================  ====================
+Workload power          65.57 mW              65.62 mW
+Each rail, total        54.64 mA              54.68 mA
+Largest VDD strap       4.99 mA               4.99 mA
+Largest VSS strap       4.35 mA               4.35 mA
+======================  ====================  ====================
+
+The workload power leaves out glitches, because its activity comes from a
+simulation without cell delays.
+
+Static IR drop
+--------------
+
+Static IR drop inside the block must stay within 3% on each rail, measured
+from its supply pins. That 3% is the block's share of the chip's budget
+(Tarqeq-GDC Specification, section Power grid). Sign-off held every strap at
+the ideal supply over its whole length and drew the workload power. The drop
+it found is listed below.
+
+====  =====  =========================  =========================
+Rail  Share  Base, signoff-04           Late, eco-signoff-03
+====  =====  =========================  =========================
+VDD   3%     0.145% (1.74 mV)           0.145% (1.74 mV)
+VSS   3%     0.178% (2.14 mV)           0.177% (2.13 mV)
+====  =====  =========================  =========================
+
+The drop of the levels above, from the chip's supply down to every point of
+each strap, adds to the block's. The chip's budget must keep its own share for
+that drop after the block's 3%. Because the analysis held each strap at the
+supply along its whole length, a parent grid that feeds the straps only at
+their ends must count the drop along the straps in its own share.
 
 Hand-off views
 ==============
 
-The views below are delivered for each revision. For the base revision the
-Makefile's ``views`` target builds them from the routed database into
-``build/views/``, and its ``gds`` target writes ``build/gds/tarqeq_gdc.gds``.
-For the late revision the ``eco-views`` target builds them into
-``build/eco_views/`` and the ``eco-gds`` target writes
-``build/eco_gds/tarqeq_gdc_eco.gds``. Both revisions keep the module name
-``tarqeq_gdc`` and the same ports, so the views of one replace those of the
-other.
+Views
+-----
 
-=========  ====================================================================
-View       Contents
-=========  ====================================================================
-GDS        Layout with the cells and macros merged
-LEF        Abstract with pins on their edges and layers, and obstructions
-Liberty    Timing views at the slow, typical and fast corners, functional mode
-Netlist    Routed Verilog netlist, with and without supply pins
-SPEF       Parasitics of the routed block from the nominal extraction rules
-SDC        The block's constraints for the functional and shift modes
-=========  ====================================================================
+The views below are delivered for each revision. For the base revision the
+Makefile's ``views`` target builds them from the finish stage's final
+database into ``build/views/``, and its ``gds`` target writes
+``build/gds/tarqeq_gdc.gds``. For the late revision the ``eco-views`` target
+builds them from the ECO's final database into ``build/eco_views/``, and the
+``eco-gds`` target writes ``build/eco_gds/tarqeq_gdc_eco.gds``. Both
+revisions keep the module name ``tarqeq_gdc``, the GDS top cell
+``tarqeq_gdc`` and the same ports, so the views of one replace those of the
+other. The late revision's views are timed with its own constraints, which
+carry the AXI budgets of section `Late revision`_.
+
+==========================  ==========================  ==========================================  ==================
+View                        File                        Made from                                   Corner and mode
+==========================  ==========================  ==========================================  ==================
+GDS                         As above                    Final DEF, streamed with the kit's cell     -
+                                                        and SRAM layouts
+Abstract LEF                ``tarqeq_gdc.lef``          Final database, every layer in use          -
+                                                        blocked over the whole die
+Liberty                     ``tarqeq_gdc_slow.lib``     Final database and the slow SPEF, clocks    Slow, 1.08 V,
+                                                        propagated                                  125 C, func
+Liberty                     ``tarqeq_gdc_typ.lib``      Final database and the typical SPEF         Typical, 1.2 V,
+                                                                                                    25 C, func
+Liberty                     ``tarqeq_gdc_fast.lib``     Final database and the fast SPEF, SRAMs     Fast, 1.32 V,
+                                                        at their -55 C view                         -40 C, func
+Netlist                     ``tarqeq_gdc.v``            Final database, fill cells left out         -
+Netlist with supply pins    ``tarqeq_gdc_pg.v``         Final database, fill cells and the VDD      -
+                                                        and VSS ports included
+SPEF                        ``tarqeq_gdc_typ.spef``     Extraction of the routed layout with the    Typical, nominal
+                                                        kit's nominal rules and the technology      RC
+                                                        LEF's via resistance
+SPEF                        ``tarqeq_gdc_slow.spef``    The same, capacitance unit 1.12 pF          Slow, max RC
+SPEF                        ``tarqeq_gdc_fast.spef``    The same, capacitance unit 0.88 pF          Fast, min RC
+SDC                         ``tarqeq_gdc_func.sdc``     Functional constraints, read on the final   Typical, func
+                                                        database with the tree built
+SDC                         ``tarqeq_gdc_shift.sdc``    Shift constraints, read likewise            Typical, shift
+Disturbed instances         ``*_disturbed.txt``         The ECO's list of added, removed, resized   Late revision
+                                                        and moved instances, with their counts      only
+==========================  ==========================  ==========================================  ==================
+
+The base revision's folder has every view but the list of disturbed
+instances, ``tarqeq_gdc_eco_disturbed.txt``, which ``make eco`` writes into
+the late revision's folder.
+
+Each Liberty view holds one cell, ``tarqeq_gdc``, in a library named for its
+corner (``tarqeq_gdc_slow`` and so on), marked as a macro, with the insertion
+delay of core_clk and reg_clk as clock tree path arcs. The eight outputs that
+are constant 0 (``wr_axi_awaddr[3:0]`` and ``wr_axi_awlen[7:4]``) have no
+timing arc.
+
+Timing views and constraints
+----------------------------
+
+Each corner's timing view is written from that corner's SPEF. Sign-off
+takes its max and min RC corners from the nominal extraction with the wire
+capacitance scaled by 1.12 and 0.88, and the corner SPEFs are scaled alike,
+so the views time each corner as sign-off does (section `Read-back`_).
+
+The port budgets count from the mean clock arrival at the block's registers.
+The delivered SDC files express this with a register clock pin inside the
+block as the reference of every port delay, so they apply to the netlist with
+the SPEF, not to the Liberty view. A Liberty view has no registers, and with
+port delays counted from the clock edge at its clock pin its input hold slack
+is negative by about the insertion delay, for example -0.691 ns on the AXI
+read inputs at the typical corner in the read-back of signoff-04. The parent's
+tree must therefore deliver the clock to its fabric port registers as late as
+the block's insertion delay, which the Liberty views give as clock tree path
+arcs.
+
+The SPEF is the finish stage's extraction, and the late revision's is the
+ECO stage's. It is not sign-off's own extraction. At the typical corner it
+gives a mean core_clk arrival 0.056 ns earlier than sign-off's in both
+revisions, so figures that rest on the SPEF or on the timing views made from
+it are estimates until the two extractions agree (section `Read-back`_).
+
+GDS fill and density
+--------------------
+
+Neither GDS contains fill. The finish stage places only the kit's filler cells
+(``sg13g2_fill_1`` to ``sg13g2_fill_8``) into the free sites of the cell
+rows, and leaves out the decap cells because they break rule M1.b. No metal or
+active fill is inserted, and the GDS merge adds nothing to the routed DEF and
+the kit's cell and SRAM layouts. The read-back counts no shape on any of the
+kit's filler or no-fill layers in either GDS, the SRAM layouts included (run
+record Hand-off read-back of both revisions, section GDS). Sign-off did not
+run the density rules.
+
+The chip's fill step must therefore fill the block's area, and the chip's
+density check must cover it. Fill over the block adds wire capacitance that
+the SPEF and the timing views do not include.
+
+SRAM macros in DRC and LVS
+--------------------------
+
+The 14 SRAM macros are instances of the kit's four SRAM masters, and the GDS
+holds the kit's layouts of them unchanged. The sign-off configuration names
+each master as a macro without a layout or netlist of its own, so sign-off
+treats them as the kit's black boxes in DRC and LVS. The inside of each macro
+is not checked. Its pins are compared, and the spacing and shorts of the
+block's metal to the macro's metal are checked. In signoff-04 and
+eco-signoff-03, LVS found every macro equal to its own GDS file and no fault
+at any macro's edge, and DRC found no violation of the 862 rules that it ran.
+Some cells of the kit's SRAM layouts are empty on purpose, and the GDS merge
+accepts them by name.
+
+At chip level the SRAMs stay unchecked inside unless the chip's DRC and LVS
+check the kit's SRAM layouts by their own means.
+
+Read-back
+=========
+
+The views of both revisions were read back with ``make handoff-readback`` and
+``make eco-handoff-readback``, which rebuild nothing and fail when a view is
+missing, a report cannot be read or a comparison is off by more than its
+tolerance. Each check runs in a session of its own and each timing session
+loads one corner. The checks are listed below.
+
+==============================  ===========================================  ==========
+Check                           Compared with                                Tolerance
+==============================  ===========================================  ==========
+Abstract pins: names,           Ports of the routed netlist                  Exact
+directions, count
+Abstract pins: layers, shapes   Pins of the routed DEF                       1 nm
+Liberty view, worst slack of    Routed netlist and SPEF at the same corner,  0.010 ns
+each port group                 with the same constraints
+SPEF annotation                 Every driver that has a load                 None left
+SPEF timing at each corner      Sign-off's worst slacks, mean clock          0.050 ns
+                                arrivals and its input paths of that corner
+==============================  ===========================================  ==========
+
+The tolerance of the Liberty views covers only their table lookup, because
+both sides use the same parasitics, libraries and constraints. The tolerance
+against sign-off is less than the hold slack that sign-off leaves, 0.092 ns
+in both revisions. Sign-off's items on output ports are reported but not held
+to the tolerance, because they read 0.05 to 0.15 ns more slack than the same
+paths timed from the constraints, also on sign-off's own parasitics. The
+results are listed below (run record Hand-off read-back of both revisions).
+
+===========================  ===========================  ===========================
+Result                       Base, signoff-04             Late, eco-signoff-03
+===========================  ===========================  ===========================
+Abstract against netlist     438 of 438 signal pins       438 of 438 signal pins
+                             equal                        equal
+Abstract against DEF         440 of 440 pins equal        440 of 440 pins equal
+Liberty against netlist      36 group slacks, largest     36 group slacks, largest
+                             difference 0.005 ns          difference 0.005 ns
+SPEF annotation              No loaded driver left out    No loaded driver left out
+Worst setup, slow            -0.005 ns against sign-off   -0.033 ns against sign-off
+Worst hold, fast             +0.002 ns                    +0.002 ns
+Mean core_clk arrival        +0.013 ns at slow, +0.004    +0.013 ns at slow, +0.004
+                             ns at fast                   ns at fast
+Output-port items            up to -0.115 ns (reported)   up to -0.144 ns (reported)
+Read-back                    passed, 71 comparisons       passed, 72 comparisons
+===========================  ===========================  ===========================
+
+The SPEF leaves 73 drivers without parasitics, none of which has a load. They
+are data outputs of the two request FIFO macros, whose nets have no load.
+
+The read-back does not route a parent to the pins or straps, and does not read
+the netlist with supply pins or the shift SDC.
 
 Status
 ======
 
 The table below records what has been run for each item, in the runs of
-record signoff-03 and eco-signoff-02 (commit d471980).
+record signoff-04 and eco-signoff-03 (commit 7cb29cb).
 
 ============================  ==================================  ==========================================
 Item                          Base revision                       Late revision
 ============================  ==================================  ==========================================
-Synthesis, cell count         32,842 cells at ``MISS_DEPTH`` 8    same netlist
+Synthesis, cell count         32,894 cells at ``MISS_DEPTH`` 8    same netlist
 Core outline at RTL freeze    2,305.44 um by 1,440.18 um          same outline
-Clock insertion and skew      1.875 ns and 0.450 ns at slow       1.875 ns and 0.450 ns at slow
+Clock insertion and skew      1.844 ns and 0.393 ns at slow       1.844 ns and 0.392 ns at slow
 Port budgets met              45% in, 35% out, every corner       55% in, 45% out, every corner
-Instances changed by the ECO  none                                216 (8 resized, 211 moved)
-IR drop                       0.20% per rail                      0.20% per rail
-Sign-off                      SIGNOFF PASS, run signoff-03        SIGNOFF PASS, run eco-signoff-02
+Instances changed by the ECO  none                                288 (2 added, 16 resized, 274 moved)
+IR drop, VDD and VSS          0.145% and 0.178%                   0.145% and 0.177%
+Sign-off                      SIGNOFF PASS, run signoff-04        SIGNOFF PASS, run eco-signoff-03
 Hand-off views built          yes (``make views``, ``make gds``)  yes (``make eco-views``, ``make eco-gds``)
+Hand-off read-back            passed, 71 comparisons              passed, 72 comparisons
 ============================  ==================================  ==========================================

@@ -1235,14 +1235,14 @@ half of the tree levels use a non-default rule.
 Insertion delay must be at most 3.0 ns and skew at most 0.6 ns over all
 core_clk registers and macro clock pins. A project script measures both on
 the extracted layout at the slow and fast corners, taking each sink's arrival
-at the midpoint of its early and late arrival. In sign-off run signoff-02 it
+at the midpoint of its early and late arrival. In sign-off run signoff-04 it
 gave the figures below, and the late revision keeps the same tree.
 
 ======  ======  =================  ===========  ===========
 Corner  Sinks   Insertion (ns)     Skew (ns)    Limit (ns)
 ======  ======  =================  ===========  ===========
-Slow    6,979   1.875              0.450        3.0, 0.6
-Fast    6,979   0.857              0.233        3.0, 0.6
+Slow    6,980   1.844              0.393        3.0, 0.6
+Fast    6,980   0.879              0.194        3.0, 0.6
 ======  ======  =================  ===========  ===========
 
 The first estimate was 2.5 to 2.8 ns of insertion delay to the corners of
@@ -1283,7 +1283,7 @@ After the 0.22 ns uncertainty, an input path keeps 3.854 ns (3.113 ns in the
 late revision) from the clock at the pin to the capture flop, plus that flop's
 insertion delay. An output path keeps 4.595 ns (3.854 ns), and the launch
 flop's insertion delay comes out of it. At the slow corner's insertion of
-1.875 ns (sign-off run signoff-02), about 2.7 ns (2.0 ns in the late
+1.844 ns (sign-off run signoff-04), about 2.7 ns (2.0 ns in the late
 revision) is left for the flop's clock to output and the wire to the pin.
 This is why every AXI port has its own flop in the north band.
 
@@ -1297,10 +1297,14 @@ the root of their tree instead, and outputs driven by a tie cell get none.
 Hold and corners
 ----------------
 
-Hold repair keeps a margin of 0.15 ns. With 0.10 ns, an SRAM data input of
-the first routed layout was 20 ps short of hold at the fast corner at
-sign-off, because the extracted wires and the fast corner's lower wire
-capacitance differ from the estimate that the repair works on.
+Hold repair keeps a margin of 0.15 ns after the clock tree and 0.25 ns on
+global routes. With 0.10 ns, an SRAM data input of the first routed layout
+was 20 ps short of hold at the fast corner at sign-off, and with 0.15 ns on
+global routes the fill data into an SRAM's ``A_DIN`` read +0.144 ns there and
++0.001 ns at sign-off, because the extracted wires and the fast corner's
+lower wire capacitance differ from the estimate that the repair works on.
+The margin of 0.25 ns left +0.092 ns at sign-off (run signoff-04) and adds
+about 6,000 hold cells.
 
 The kit has no fast view of the SRAMs at -40 C, so their fastest view, at
 -55 C, is used for the fast corner together with the cells' -40 C view.
@@ -1360,8 +1364,12 @@ Step  Change
       disturbed instances are checked
 ====  ========================================================================
 
-The repair aims at 0.25 ns of setup slack. On an AXI input path of the base
-layout (``rd_axi_arready`` to ``u_cache_core.u_rd_arbiter.rd_axi_araddr[19]``)
-the router's extraction read 0.19 ns more slack than sign-off's, so a smaller
-aim would leave that path short at sign-off. The figures of the late revision
+The repair aims at 0.22 ns of setup slack. ``make eco-gap`` times every
+endpoint that an AXI input reaches with the flow's extraction and with
+sign-off's slow-corner parasitics. On the late revision of run
+eco-signoff-02, over the endpoints within 0.5 ns of failing, the flow's
+extraction read at most 0.113 ns more slack than sign-off's, once both use
+the technology LEF's via resistance. The aim is that gap, rounded up to
+0.12 ns, plus 0.10 ns wanted at sign-off. In run eco-signoff-03 the gap was
+at most 0.088 ns and the late revision closed at +0.170 ns. The figures of the late revision
 are given in the run record Late revision ECO.

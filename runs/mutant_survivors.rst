@@ -51,8 +51,9 @@ Number  Change                                          Effect       Why no test
                                                                      before entry 3 is valid again
 ======  ==============================================  ===========  ==============================================
 
-Survivor 103 appeared in sign-off run signoff-04, after the release
-priorities of case F8 changed the order of bank reads and fill writes. It
+Survivor 103 appeared in a sign-off run on commit e067d67, which was stopped
+before its end, after the release priorities of case F8 changed the order
+of bank reads and fill writes. It
 holds bit 2 of the odd row decode of the line-use table at 0, so the lines
 of source rows 32k + 5 are never marked live, and a miss can replace such a
 line while queued samples still read it. The evict case guards only source
@@ -62,7 +63,8 @@ The evictrows case, added to the stalls run, reads one source row pair per
 output row and steps 32.5 source rows from row to row, so every row pair of
 the window is replaced while the row ahead is still queued. With it all 32
 of those copies fail the stalls run on the output data, and the unchanged
-RTL passes all twelve runs.
+RTL passes all twelve runs. Sign-off run signoff-04 caught 19 of 20 control
+mutants again, with only survivor 106 left.
 
 Survivors 0, 20 and 106 are equivalent at the ports, and the logic behind
 them (entry 34's reset, the idle term and entry 3's hold on a pop) is

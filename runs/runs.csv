@@ -27,3 +27,11 @@ eco-04,base-ae23eb1,eco (dropped),0.188,0.000,0.111,,0,,,eco_revision.rst
 eco-signoff-01,commit-58e9f46,signoff of eco-03 (SIGNOFF PASS),0.051,0.000,0.077,0,0,798254,0.583,eco_revision.rst
 signoff-03,commit-d471980,signoff (SIGNOFF PASS),0.667,0.000,0.077,0,0,798249,0.583,signoff_03.rst
 eco-signoff-02,commit-d471980,signoff of the late revision (SIGNOFF PASS),0.051,0.000,0.077,0,0,798254,0.583,signoff_03.rst
+trial-01,commit-646216b,slack and frozen checks of both revisions (base),0.298,0.000,0.024,0,,,,signoff_04.rst
+trial-01-eco,commit-646216b,slack and frozen checks of both revisions (late),0.148,0.000,0.075,,,,,signoff_04.rst
+trial-02,commit-cd6cd8f,slack and clock checks (base; dead scan buffers removed),0.738,0.000,0.001,0,,,,signoff_04.rst
+trial-02-eco,commit-cd6cd8f,slack and clock checks (late),0.184,0.000,0.067,,,,,signoff_04.rst
+trial-03,commit-e11f52b,slack and clock checks (base; hold margin 0.25 ns at global route),0.559,0.000,0.092,0,,,,signoff_04.rst
+trial-03-eco,commit-e11f52b,slack and clock checks (late),0.170,0.000,0.092,,,,,signoff_04.rst
+signoff-04,commit-7cb29cb,signoff (SIGNOFF PASS),0.559,0.000,0.092,0,0,877444,0.607,signoff_04.rst
+eco-signoff-03,commit-7cb29cb,signoff of the late revision (SIGNOFF PASS),0.170,0.000,0.092,0,0,877500,0.607,signoff_04.rst

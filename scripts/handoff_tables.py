@@ -682,9 +682,10 @@ def build_record(arguments):
     out.append(heading("Not checked", "="))
     out.append("")
     out.append(
-        "The read-back does not route a parent to the block's pins or supply straps, does not read the netlist "
-        "with supply pins or the SDC of the shift mode, and does not compare the slow and fast timing views "
-        "with sign-off's wire scaling. The GDS was not checked for density.")
+        "The read-back does not route a parent to the block's pins or supply straps, and does not read the "
+        "netlist with supply pins or the SDC of the shift mode. Sign-off's output-port items are reported and "
+        "not held to the tolerance, because they read 0.05 to 0.15 ns more slack than the same paths timed from "
+        "the constraints, also on sign-off's own parasitics. The GDS was not checked for density.")
     out.append("")
     out = [paragraph(text) if "\n" not in text and not text.startswith("..") else text for text in out]
     return "\n".join(out)
