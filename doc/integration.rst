@@ -12,10 +12,11 @@ SG13G2. It has an AXI4 read master and an AXI4 write master to the memory
 fabric on core_clk, a register port and a level interrupt on reg_clk, and
 full scan. The core is 2,305.44 um by 1,440.18 um and the die 2,325.60 um
 by 1,462.86 um, with margins of 10.08 um east and west and 11.34 um north and
-south (sign-off run signoff-02). The outline follows the cell area of the
-frozen netlist. The ports,
-registers and protocols are given in the Tarqeq-GDC Interface Specification,
-and the architecture in the Tarqeq-GDC Specification.
+south. The outline is fixed at RTL freeze, at 52% utilization of the frozen
+netlist, and both revisions keep it (sign-off runs signoff-04 and
+eco-signoff-03). The ports, registers and protocols are given in the
+Tarqeq-GDC Interface Specification, and the architecture in the Tarqeq-GDC
+Specification.
 
 Two revisions are delivered. The base revision fits today's top-level
 floorplan. The late revision moves the write channels' pins as described in
@@ -41,11 +42,11 @@ the chip needs no phase relation between them. In the shift mode both clocks
 come from the tester at 50 MHz.
 
 The block's core_clk tree has an insertion delay of at most 3.0 ns. In
-sign-off run signoff-02 it was 1.875 ns at the slow corner and 0.857 ns at
-the fast corner, with skews of 0.450 ns and 0.233 ns over every register and
-macro clock pin. The late revision keeps the same tree. The top-level tree must take this delay from the
-block's timing view when it balances the fabric port's registers against the
-block.
+sign-off run signoff-04 it was 1.844 ns at the slow corner and 0.879 ns at
+the fast corner, with skews of 0.393 ns and 0.194 ns over every register and
+macro clock pin. The late revision keeps the same tree. The top-level tree
+must take this delay from the block's timing view when it balances the
+fabric port's registers against the block.
 
 The constraints assume that every input is driven by an ``sg13g2_buf_4``
 cell and that every output drives 20 fF, and sign-off timed the block so. The
@@ -118,7 +119,10 @@ exact positions are given in the Tarqeq-GDC Specification, section Pins.
   ``scan_mode`` at the centre and the scan inputs and outputs in its west
   part.
 
-North and south edge pins are on Metal4, west edge pins on Metal3.
+North and south edge pins are on Metal4, west edge pins on Metal3. The
+positions of every pin of both revisions, in die coordinates, are listed in
+the run record Hand-off read-back of both revisions, section Pins. The
+specification gives them in core coordinates, 10.08 um less in x.
 
 The block uses Metal1 to Metal5 for signals and TopMetal1 and TopMetal2 for
 its power grid. Top-level signal wires must not cross the block.
@@ -178,7 +182,31 @@ The register port and ``irq`` keep 8 ns of input and output delay against
 reg_clk in both revisions. The late revision keeps the base revision's clock
 tree, clock gates, macros and west-edge pins, changes at most 1,000
 instances, adds no flops and stays equivalent to the same RTL. Its hand-off
-comes with the count of instances that the ECO added, resized or moved.
+comes with the list of instances that the ECO added, resized or moved, 288
+in run eco-signoff-03.
+
+The 193 pins that move are the whole write group, on Metal4 at the north
+edge. Their positions in both revisions are listed below in um along the
+north edge, die coordinates, from the abstracts of runs signoff-04 and
+eco-signoff-03 (run record Hand-off read-back of both revisions, section
+Difference between the revisions). No other pin moves.
+
+=======================  ==================  ==================
+Pin or bus               Base revision       Late revision
+=======================  ==================  ==================
+``wr_axi_awaddr[31:0]``  465.12 to 546.72    20.16 to 92.16
+``wr_axi_awlen[7:0]``    549.60 to 567.84    94.56 to 110.40
+``wr_axi_awvalid``       570.24              112.80
+``wr_axi_awready``       573.12              115.20
+``wr_axi_wdata[127:0]``  575.52 to 910.08    117.60 to 411.84
+``wr_axi_wstrb[15:0]``   912.96 to 952.32    414.24 to 448.80
+``wr_axi_wlast``         954.72              451.20
+``wr_axi_wvalid``        957.60              453.60
+``wr_axi_wready``        960.00              456.00
+``wr_axi_bresp[1:0]``    962.88 to 965.28    457.92 to 460.32
+``wr_axi_bvalid``        968.16              462.72
+``wr_axi_bready``        970.56              465.12
+=======================  ==================  ==================
 
 Power
 =====

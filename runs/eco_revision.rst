@@ -112,3 +112,25 @@ pass: the same clock tree figures, 58.34% utilization, all nine scan chains
 flushed with no mismatch and 216 disturbed instances against the limit of
 1,000. That count check was seen to fail on a report with 1,200 and on one
 with no count.
+
+Rerun on the rebuilt base
+=========================
+
+After the RTL change of case F8 the base revision was rebuilt, and the ECO
+ran again on its final database in run eco-signoff-03 (run record Sign-off
+runs of record with the fixed outline). Two changes to the ECO stage came
+first. Extraction now uses the technology LEF's via resistance, which the
+platform's settings had cut to a tenth. The setup aim comes from ``make
+eco-gap``, which times every endpoint that an AXI input reaches with the
+flow's extraction and with sign-off's slow parasitics. On the layout of
+eco-03 the gap over the endpoints within 0.5 ns of failing was 0.133 ns at
+most (mean 0.077 ns) with the platform's via resistance and 0.113 ns (mean
+0.049 ns) with the LEF's. The aim is 0.12 ns plus 0.10 ns wanted at
+sign-off, so 0.22 ns.
+
+The ECO then disturbed 288 instances (2 added, 16 resized, 274 moved), and
+sign-off found +0.170 ns of setup slack on the path from ``rd_axi_arready``
+to ``u_cache_core.u_miss_tracker.request_pending[4]``, against +0.051 ns
+before. The gap measured after that run was 0.088 ns at most over 184
+endpoints. The list of disturbed instances is written by ``make eco`` into
+the late revision's hand-off folder as ``tarqeq_gdc_eco_disturbed.txt``.
