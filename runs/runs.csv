@@ -35,3 +35,5 @@ trial-03,commit-e11f52b,slack and clock checks (base; hold margin 0.25 ns at glo
 trial-03-eco,commit-e11f52b,slack and clock checks (late),0.170,0.000,0.092,,,,,signoff_04.rst
 signoff-04,commit-7cb29cb,signoff (SIGNOFF PASS),0.559,0.000,0.092,0,0,877444,0.607,signoff_04.rst
 eco-signoff-03,commit-7cb29cb,signoff of the late revision (SIGNOFF PASS),0.170,0.000,0.092,0,0,877500,0.607,signoff_04.rst
+release-1.0,commit-8c0a644,release signoff (SIGNOFF PASS),0.559,0.000,0.092,0,0,877444,0.607,release_1_0.rst
+release-1.0-eco,commit-8c0a644,release signoff of the late revision (SIGNOFF PASS),0.170,0.000,0.092,0,0,877500,0.607,release_1_0.rst
