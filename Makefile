@@ -28,6 +28,26 @@ view = $(firstword $(wildcard $(PLATFORM)/$(1)/$(2)) $(KIT)/$(3)/$(1)/$(2))
 CELL_LIB_SLOW   := $(call view,lib,sg13g2_stdcell_slow_1p08V_125C.lib,sg13g2_stdcell)
 SRAM_LIBS_SLOW  := $(foreach master,$(SRAM_MASTERS),$(call view,lib,$(master)_slow_1p08V_125C.lib,sg13g2_sram))
 SYNTH_LIB_FILES := $(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)
+SRAM_LIBS_TYP   := $(foreach master,$(SRAM_MASTERS),$(call view,lib,$(master)_typ_1p20V_25C.lib,sg13g2_sram))
+SRAM_LIBS_FAST  := $(foreach master,$(SRAM_MASTERS),$(call view,lib,$(master)_fast_1p32V_m55C.lib,sg13g2_sram))
+
+# The layout stages read run-time copies of the SRAM views whose capacitance
+# limits are in the library's unit (scripts/liberty_units.py), as sign-off
+# reads them. Synthesis reads the views as they are.
+LAYOUT_LIB_DIR := $(BUILD)/liberty
+layout_libs     = $(addprefix $(LAYOUT_LIB_DIR)/,$(notdir $(1)))
+LAYOUT_SRAM_LIBS := $(call layout_libs,$(SRAM_LIBS_SLOW) $(SRAM_LIBS_TYP) $(SRAM_LIBS_FAST))
+
+define LAYOUT_LIB_RULE
+$(LAYOUT_LIB_DIR)/$(notdir $(1)): $(1) scripts/liberty_units.py
+	@mkdir -p $(LAYOUT_LIB_DIR)
+	@python3 scripts/liberty_units.py $(1) $$@ > /dev/null
+endef
+$(foreach lib,$(SRAM_LIBS_SLOW) $(SRAM_LIBS_TYP) $(SRAM_LIBS_FAST),$(eval $(call LAYOUT_LIB_RULE,$(lib))))
+
+layout-libs: $(LAYOUT_SRAM_LIBS)
+
+.PHONY: layout-libs
 
 TECH_LEF  := $(call view,lef,sg13g2_tech.lef,sg13g2_stdcell)
 CELL_LEF  := $(call view,lef,sg13g2_stdcell.lef,sg13g2_stdcell)
@@ -72,7 +92,7 @@ include tools/tools.mk
 # A stage is redone when the content of its inputs changes, not their dates.
 # STAGE_FILES lists the files that a stage reads and STAGE_VALUES its
 # settings; $(BUILD)/STAGE.inputs is rewritten only when their sums change.
-$(BUILD)/%.inputs: FORCE
+$(BUILD)/%.inputs: FORCE | $(LAYOUT_SRAM_LIBS)
 	@mkdir -p $(@D)
 	@{ sha256sum /dev/null $(sort $($*_FILES)) && echo '$($*_VALUES)'; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$*: inputs changed"; fi
@@ -101,7 +121,27 @@ model:
 cases-check:
 	python3 tests/cases/gen_cases.py --check
 
-.PHONY: lint bench model cases-check
+# The layout's helper scripts on their good and bad test inputs: each must
+# pass on the good one and fail on the bad one
+SCRIPT_CHECK_DIR := $(BUILD)/script_checks
+define EXPECT_FAIL
+@if $(1) > $(SCRIPT_CHECK_DIR)/last.log 2>&1; then echo "FAIL: passed on a bad input: $(1)"; exit 1; \
+    else echo "PASS: failed on a bad input: $$(tail -1 $(SCRIPT_CHECK_DIR)/last.log)"; fi
+endef
+
+script-checks:
+	@mkdir -p $(SCRIPT_CHECK_DIR)
+	python3 scripts/liberty_units.py tests/cases/libunits_good.lib $(SCRIPT_CHECK_DIR)/good.lib
+	@grep -q 'max_capacitance : 0.064 ;' $(SCRIPT_CHECK_DIR)/good.lib
+	$(call EXPECT_FAIL,python3 scripts/liberty_units.py tests/cases/libunits_bad.lib $(SCRIPT_CHECK_DIR)/bad.lib)
+	python3 scripts/hold_gap.py --rows tests/cases/holdgap_rows.tsv \
+	    --signoff tests/cases/holdgap_signoff_good.tsv --out $(SCRIPT_CHECK_DIR)/gap_good.rpt > /dev/null
+	$(call EXPECT_FAIL,python3 scripts/hold_gap.py --rows tests/cases/holdgap_rows.tsv \
+	    --signoff tests/cases/holdgap_signoff_bad.tsv --out $(SCRIPT_CHECK_DIR)/gap_bad.rpt)
+	python3 scripts/cell_classes.py tests/cases/cellclass_good.def > /dev/null
+	$(call EXPECT_FAIL,python3 scripts/cell_classes.py tests/cases/cellclass_bad.def)
+
+.PHONY: lint bench model cases-check script-checks
 
 # =============================================================================
 # Synthesis
@@ -253,7 +293,7 @@ handoff: gds views eco-gds eco-views
 # Continuous integration
 # =============================================================================
 
-CI_STEPS := tools-check lint cases-check configs-check signoff-fast synth equiv-synth place equiv-place early fpcheck
+CI_STEPS := tools-check lint cases-check script-checks configs-check signoff-fast synth equiv-synth place equiv-place tie-check early fpcheck
 
 ci: $(CI_STEPS)
 

@@ -24,11 +24,11 @@ FINAL_GDS     := $(GDS_DIR)/$(TOP).gds
 # =============================================================================
 
 # The SRAMs have no fast view at -40 C, so their -55 C view stands in
-LIBS_SLOW := $(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)
+LIBS_SLOW := $(CELL_LIB_SLOW) $(call layout_libs,$(SRAM_LIBS_SLOW))
 LIBS_TYP  := $(call view,lib,sg13g2_stdcell_typ_1p20V_25C.lib,sg13g2_stdcell) \
-             $(foreach master,$(SRAM_MASTERS),$(call view,lib,$(master)_typ_1p20V_25C.lib,sg13g2_sram))
+             $(call layout_libs,$(SRAM_LIBS_TYP))
 LIBS_FAST := $(call view,lib,sg13g2_stdcell_fast_1p32V_m40C.lib,sg13g2_stdcell) \
-             $(foreach master,$(SRAM_MASTERS),$(call view,lib,$(master)_fast_1p32V_m55C.lib,sg13g2_sram))
+             $(call layout_libs,$(SRAM_LIBS_FAST))
 
 CELL_GDS := $(call view,gds,sg13g2_stdcell.gds,sg13g2_stdcell)
 SRAM_GDS := $(foreach master,$(SRAM_MASTERS),$(call view,gds,$(master).gds,sg13g2_sram))
@@ -46,12 +46,13 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 BACKEND_ENV = THREADS='$(THREADS)' SDC_FUNC='$(SDC_FUNC)' SDC_SHIFT='$(SDC_SHIFT)' \
               LIBS_SLOW='$(LIBS_SLOW)' LIBS_TYP='$(LIBS_TYP)' LIBS_FAST='$(LIBS_FAST)' \
+              LAYOUT_LIB_DIR='$(LAYOUT_LIB_DIR)' \
               PLACED_ODB='$(PLACED_ODB)' CTS_DIR='$(CTS_DIR)' CTS_ODB='$(CTS_ODB)' \
               ROUTE_DIR='$(ROUTE_DIR)' ROUTE_ODB='$(ROUTE_ODB)' FINISH_DIR='$(FINISH_DIR)' \
               FINAL_ODB='$(FINAL_ODB)' FINAL_SPEF='$(FINAL_SPEF)' VIEWS_DIR='$(VIEWS_DIR)' \
               PNR_HOOKS='$(PNR_HOOKS)'
 
-BACKEND_SCRIPTS := flow/config.tcl flow/checks.tcl tools/tools.mk $(PNR_HOOKS)
+BACKEND_SCRIPTS := flow/config.tcl flow/checks.tcl flow/wire_rc.tcl tools/tools.mk $(PNR_HOOKS)
 
 # A failed stage removes its database, so that no later stage reads an old one.
 # $(1): stage, $(2): script, $(3): folder, $(4): more variables
@@ -211,3 +212,36 @@ slack-check: finish
 backend-checks: clock-report utilization scan-flush xcheck
 
 .PHONY: clock-report utilization scan-flush xcheck picture slack-check backend-checks
+
+# =============================================================================
+# Hold gap and wire settings, from a signed-off layout
+# =============================================================================
+
+# Hold slack of every endpoint on global routes, with the platform's wire
+# settings and with the fitted ones, against sign-off's at the fast corner,
+# by endpoint class. It reads the last sign-off run of the base revision.
+HOLD_GAP_DIR    := $(BUILD)/hold_gap
+SIGNOFF_OUT     := $(BUILD)/signoff/$(TOP)
+SIGNOFF_FAST    := fast_1p32V_m40C
+
+hold-gap: finish
+	@test -f $(SIGNOFF_OUT)/parasitics/$(SIGNOFF_FAST).spef || { echo "hold-gap: no sign-off run in $(SIGNOFF_OUT)"; exit 1; }
+	$(call BACKEND_RUN,hold_gap,flow/hold_gap.tcl,$(HOLD_GAP_DIR),GAP_DIR='$(HOLD_GAP_DIR)' \
+	    GAP_ODB='$(FINAL_ODB)' GAP_SDC='$(SDC_FUNC)' GAP_CORNERS='slow fast' GAP_VARIANTS='cuts cap fitted' \
+	    GAP_SPEF='$(SIGNOFF_OUT)/parasitics/$(SIGNOFF_FAST).spef')
+	python3 scripts/hold_gap.py --rows $(HOLD_GAP_DIR)/hold_gap_slow_fast.tsv \
+	    --signoff $(SIGNOFF_OUT)/timing/func/$(SIGNOFF_FAST)/sta.tsv $(SIGNOFF_OUT)/timing/shift/$(SIGNOFF_FAST)/sta.tsv \
+	    --out $(HOLD_GAP_DIR)/gap.rpt
+
+# Fits the flow's wire settings to sign-off's nominal extraction of the
+# routed layout and rewrites flow/wire_rc.tcl, which is committed. Run on
+# request only: every layout stage reads the file.
+WIRE_RC_SOURCE ?= layout and typical extraction of the last sign-off run
+
+wire-rc: finish
+	@test -f $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef || { echo "wire-rc: no sign-off run in $(SIGNOFF_OUT)"; exit 1; }
+	python3 scripts/rc_fit.py --def $(FINAL_DEF) --spef $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
+	    --lef $(TECH_LEF) --corner-cap slow=1.12 typ=1 fast=0.88 --source '$(WIRE_RC_SOURCE)' \
+	    --tcl flow/wire_rc.tcl
+
+.PHONY: hold-gap wire-rc

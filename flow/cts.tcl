@@ -195,6 +195,11 @@ foreach clock [all_clocks] {
 }
 detailed_placement
 
+# The tree is built on the platform's wire settings, as in every run before,
+# so that its structure stays. The repairs from here on read the settings
+# fitted to sign-off's extraction.
+apply_wire_rc {slow fast}
+
 # Port budgets count from the mean arrival of the built tree, so the
 # constraints are read again now
 set ::clock_tree_built 1
@@ -213,10 +218,13 @@ report_worst_slack -min -digits 3
 # Timing repair
 # ----------------------------------------------------------------------------
 
-# The SRAM inputs need about 0.9 ns of hold at the slow corner. The margin
-# covers the change from estimated to extracted wires and the lower wire
-# capacitance of the fast corner at sign-off.
-set hold_margin 0.15
+# Hold is repaired here only where it fails on placement estimates. The
+# margin that covers the gap to sign-off is given on global routes, where
+# the gap was measured (route.tcl). With the fitted wire settings and
+# 0.12 ns on global routes, a margin of 0.15 ns here gave 1,555 hold cells
+# in all and none gave 923 (trials C and A of the run record Hold repair
+# at the cause of the gap).
+set hold_margin 0.0
 
 repair_design
 repair_timing -setup

@@ -28,7 +28,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_ECO_FUNC)
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+apply_wire_rc {slow fast}
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
               sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*}

@@ -14,7 +14,7 @@ foreach library $::env(LIBS_SLOW) {
     read_liberty $library
 }
 read_db $::env(GAP_ODB)
-source $platform_dir/setRC.tcl
+apply_wire_rc {} slow
 
 # ----------------------------------------------------------------------------
 # Setup slack of every endpoint that an AXI input reaches

@@ -27,7 +27,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+apply_wire_rc {slow fast}
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -39,16 +39,17 @@ floorplan: $(FLOORPLAN_ODB)
 # Placement
 # =============================================================================
 
-place_FILES  = $(FLOORPLAN_ODB) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON) flow/config.tcl flow/checks.tcl \
-               flow/place.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/shift_check.tcl
+place_FILES  = $(FLOORPLAN_ODB) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON) flow/config.tcl flow/checks.tcl flow/wire_rc.tcl \
+               flow/place.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/shift_check.tcl flow/tie_merge.tcl \
+               $(call layout_libs,$(SRAM_LIBS_SLOW))
 place_VALUES = THREADS=$(THREADS) $(PNR_VERSION)
 
 $(PLACED_ODB): $(FLOORPLAN_ODB) $(BUILD)/place.inputs
 	@mkdir -p $(PLACE_DIR)
 	@echo "Placement of $(TOP), log in $(PLACE_DIR)/place.log"
-	@$(LAYOUT_ENV) $(PNR) flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 \
+	@$(LAYOUT_ENV) LAYOUT_LIB_DIR=$(LAYOUT_LIB_DIR) $(PNR) flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 \
 	    || { rm -f $@; tail -30 $(PLACE_DIR)/place.log; exit 1; }
-	@$(LAYOUT_ENV) $(PNR) flow/shift_check.tcl > $(PLACE_DIR)/shift_check.log 2>&1 \
+	@$(LAYOUT_ENV) LAYOUT_LIB_DIR=$(LAYOUT_LIB_DIR) $(PNR) flow/shift_check.tcl > $(PLACE_DIR)/shift_check.log 2>&1 \
 	    || { rm -f $@; tail -30 $(PLACE_DIR)/shift_check.log; exit 1; }
 	@cat $(PLACE_DIR)/place.rpt $(PLACE_DIR)/shift.rpt
 
@@ -67,6 +68,14 @@ route-trial: $(PLACED_ODB)
 	@grep -e GRT-9010 -e GRT-9011 $(PLACE_DIR)/route_trial.log || true
 
 .PHONY: route-trial
+
+# The tie-net check of the placement stage, on the placed layout and on a
+# bad copy of it
+tie-check: $(PLACED_ODB)
+	@$(LAYOUT_ENV) PLACED_ODB=$(PLACED_ODB) $(PNR) flow/tie_check.tcl > $(PLACE_DIR)/tie_check.log 2>&1; \
+	    status=$$?; grep -e '^PASS' -e '^FAIL' $(PLACE_DIR)/tie_check.log; exit $$status
+
+.PHONY: tie-check
 
 # =============================================================================
 # Picture and floorplan check

@@ -23,7 +23,7 @@ foreach master [lsort -unique [dict values [macro_slot_masters]]] {
 tee -variable sdc_messages [list read_sdc $::env(SDC_FUNC)]
 check_sdc_messages $sdc_messages func
 
-source $platform_dir/setRC.tcl
+apply_wire_rc {} slow
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use_cells
 
@@ -46,6 +46,7 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+source $flow_dir/tie_merge.tcl
 source $flow_dir/scan_enable.tcl
 global_connect
 detailed_placement

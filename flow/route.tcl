@@ -27,7 +27,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+apply_wire_rc {slow fast}
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
               sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*}
@@ -70,14 +70,25 @@ if {[file exists $result_dir/congestion.rpt]} {
 # Timing on global routes
 # ----------------------------------------------------------------------------
 
-# Extracted wires read up to 0.2 ns slower than the global-route estimate,
-# and sign-off times the fast corner with less wire capacitance, so both
-# repairs keep a margin in hand. Hold on the fill data into the SRAMs read
-# 0.14 ns better at global route than at sign-off's fast corner, which a
-# margin of 0.15 ns left at 1 ps.
-set setup_margin 0.15
-set hold_margin  0.25
+# Margins of the repairs on global routes. The estimates read the wire
+# settings fitted to sign-off's extraction (apply_wire_rc), and the hold
+# margins come from the gap between hold slack on global routes and at
+# sign-off's fast corner, measured by endpoint class (make hold-gap, run
+# record Hold repair at the cause of the gap). On the layout of signoff-04,
+# with the fitted settings, the gap of the endpoints within 0.3 ns of
+# failing was at most 0.089 ns on flop data pins and 0.117 ns on scan
+# inputs, but 0.111 ns on SRAM data, 0.103 ns on SRAM address and 0.073 ns
+# on SRAM control pins, whose 99th percentile (0.085 ns) is half as much
+# again as the flops' (0.058 ns). A trial with one margin of 0.12 ns left
+# the flops at +0.101 ns and the SRAM data pins at +0.063 ns at sign-off,
+# one of 0.15 ns left them at +0.130 and +0.062 ns: the SRAM inputs keep a
+# gap of up to 0.09 ns that the estimate does not model, at the long fill
+# nets that end on two banks. They get sram_hold_extra on top of hold_margin.
+set setup_margin    0.15
+set hold_margin     0.12
+set sram_hold_extra 0.08
 
+estimate_parasitics -global_routing
 estimate_parasitics -global_routing
 puts "on global routes, before repair"
 report_worst_slack -max -digits 3
@@ -86,7 +97,27 @@ report_worst_slack -min -digits 3
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# The SRAMs' extra margin is a larger hold uncertainty on their clock pins
+# while hold is repaired, taken off again after it. Each step is checked by
+# the change it makes to the worst hold slack at an SRAM input.
+set sram_clock_pins [sram_clock_pins]
+set sram_inputs [sram_input_pins]
+set clock_hold_uncertainty 0.05
+set before [worst_hold_slack $sram_inputs]
+set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $sram_hold_extra}] $sram_clock_pins
+set raised [worst_hold_slack $sram_inputs]
+if {abs($before - $raised - $sram_hold_extra) > 0.002} {
+    flow_fail "SRAM hold margin: worst SRAM hold slack went from $before to $raised, not down by $sram_hold_extra"
+}
 repair_timing -hold -hold_margin $hold_margin
+unset_clock_uncertainty -hold $sram_clock_pins
+set repaired [worst_hold_slack $sram_inputs]
+if {$repaired < $hold_margin + $sram_hold_extra - 0.002 && $repaired < $raised + $sram_hold_extra - 0.002} {
+    flow_fail "SRAM hold margin: worst SRAM hold slack $repaired after repair"
+}
+puts [format "SRAM inputs, worst hold slack: %.3f, with the extra margin %.3f, after repair %.3f ns" \
+          $before $raised $repaired]
 detailed_placement
 if {[catch {global_route -end_incremental} message]} {
     flow_fail "global route after repair: $message"

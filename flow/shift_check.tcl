@@ -19,7 +19,7 @@ foreach master [lsort -unique [dict values [macro_slot_masters]]] {
 tee -variable sdc_messages [list read_sdc $::env(SDC_SHIFT)]
 check_sdc_messages $sdc_messages shift
 
-source $platform_dir/setRC.tcl
+apply_wire_rc {} slow
 estimate_parasitics -placement
 check_unconstrained_endpoints $result_dir/unconstrained_shift.rpt shift
 
