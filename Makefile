@@ -281,7 +281,7 @@ signoff-eco-run:
 
 signoff: $(SIGNOFF_STAGES)
 	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) signoff-base-run signoff-eco-run
-	$(MAKE) --no-print-directory backend-checks eco-backend-checks eco-gap handoff
+	$(MAKE) --no-print-directory backend-checks eco-backend-checks eco-gap hold-gap handoff
 	$(MAKE) --no-print-directory -k handoff-readback eco-handoff-readback
 
 # GDS and views of both revisions for chip integration

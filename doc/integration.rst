@@ -288,6 +288,10 @@ View                        File                        Made from               
 ==========================  ==========================  ==========================================  ==================
 GDS                         As above                    Final DEF, streamed with the kit's cell     -
                                                         and SRAM layouts
+Routed database             See below                   The finish stage (base revision) or the     All corners
+                                                        ECO stage (late revision): routed, filled
+                                                        and connected to the supplies
+Routed DEF                  See below                   Written with the routed database            -
 Abstract LEF                ``tarqeq_gdc.lef``          Final database, every layer in use          -
                                                         blocked over the whole die
 Liberty                     ``tarqeq_gdc_slow.lib``     Final database and the slow SPEF, clocks    Slow, 1.08 V,
@@ -314,6 +318,20 @@ Disturbed instances         ``*_disturbed.txt``         The ECO's list of added,
 The base revision's folder has every view but the list of disturbed
 instances, ``tarqeq_gdc_eco_disturbed.txt``, which ``make eco`` writes into
 the late revision's folder.
+
+The routed databases and DEFs stay where their stages write them:
+
+==========  ========================================  ========================================  ============
+Revision    Routed database                           Routed DEF                                Stage
+==========  ========================================  ========================================  ============
+Base        ``build/finish/tarqeq_gdc_final.odb``     ``build/finish/tarqeq_gdc_final.def``     ``finish``
+Late        ``build/eco/tarqeq_gdc_eco_final.odb``    ``build/eco/tarqeq_gdc_eco_final.def``    ``eco``
+==========  ========================================  ========================================  ============
+
+The DEF is the one that the sign-off command reads, and the GDS is streamed
+from it. The database holds the same layout with the tool's own state
+(dont_touch marks and non-default rules); it is read by OpenROAD-based
+tools of the same database version.
 
 Each Liberty view holds one cell, ``tarqeq_gdc``, in a library named for its
 corner (``tarqeq_gdc_slow`` and so on), marked as a macro, with the insertion

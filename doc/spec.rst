@@ -1297,14 +1297,19 @@ the root of their tree instead, and outputs driven by a tie cell get none.
 Hold and corners
 ----------------
 
-Hold repair keeps a margin of 0.15 ns after the clock tree and 0.25 ns on
-global routes. With 0.10 ns, an SRAM data input of the first routed layout
-was 20 ps short of hold at the fast corner at sign-off, and with 0.15 ns on
-global routes the fill data into an SRAM's ``A_DIN`` read +0.144 ns there and
-+0.001 ns at sign-off, because the extracted wires and the fast corner's
-lower wire capacitance differ from the estimate that the repair works on.
-The margin of 0.25 ns left +0.092 ns at sign-off (run signoff-04) and adds
-about 6,000 hold cells.
+Every estimate of the layout flow reads wire settings fitted to sign-off's
+extraction (``flow/wire_rc.tcl``), with sign-off's capacitance scale of each
+corner. The platform's own settings had 5.7 and 3.5 times the extracted
+resistance on Metal2 and Metal3, so that long fill nets into the SRAMs read
+up to 0.25 ns better for hold on global routes than at sign-off, which a
+margin of 0.25 ns on every endpoint had covered at the cost of about 6,000
+hold cells (release 1.0).
+
+Hold repair now keeps no margin after the clock tree and 0.12 ns on global
+routes, and 0.20 ns on the SRAM inputs, which keep a gap of up to 0.11 ns
+between global routes and the detailed wires that no wire setting models.
+The margins come from the gap measured by endpoint class (run record Hold
+repair at the cause of the gap). They leave about 1,100 hold cells.
 
 The kit has no fast view of the SRAMs at -40 C, so their fastest view, at
 -55 C, is used for the fast corner together with the cells' -40 C view.

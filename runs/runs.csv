@@ -37,3 +37,10 @@ signoff-04,commit-7cb29cb,signoff (SIGNOFF PASS),0.559,0.000,0.092,0,0,877444,0.
 eco-signoff-03,commit-7cb29cb,signoff of the late revision (SIGNOFF PASS),0.170,0.000,0.092,0,0,877500,0.607,signoff_04.rst
 release-1.0,commit-8c0a644,release signoff (SIGNOFF PASS),0.559,0.000,0.092,0,0,877444,0.607,release_1_0.rst
 release-1.0-eco,commit-8c0a644,release signoff of the late revision (SIGNOFF PASS),0.170,0.000,0.092,0,0,877500,0.607,release_1_0.rst
+hold-A,variant-of-a61eafd,slack clock and electrical checks (fitted wire settings; route hold margin 0.12 ns),1.064,0.000,0.063,0,,,,hold_repair.rst
+hold-B,variant-of-a61eafd,slack clock and electrical checks (fitted; route hold margin 0.15 ns),1.078,0.000,0.062,0,,,,hold_repair.rst
+hold-C,variant-of-a61eafd,slack clock and electrical checks (fitted; 0.15 ns at the tree and 0.12 ns on global routes),0.978,0.000,0.116,0,,,,hold_repair.rst
+hold-E,variant-of-a61eafd,slack clock and electrical checks (SRAM views in their unit; 0.12 ns and 0.08 ns more on SRAM inputs),0.927,0.000,0.096,0,,,,hold_repair.rst
+hold-F,variant-of-a61eafd,slack clock and electrical checks (as hold-E with 0.10 ns),0.915,0.000,0.075,0,,,,hold_repair.rst
+hold-G,variant-of-a61eafd,slack clock electrical and antenna checks (as hold-E with tie cells merged),0.990,0.000,0.089,0,,,,hold_repair.rst
+hold-G-eco,variant-of-a61eafd,slack clock electrical and frozen checks of the late revision,0.335,0.000,0.089,,,,,hold_repair.rst
