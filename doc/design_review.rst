@@ -70,8 +70,9 @@ R10   Spine F at 133 um would be 75 to 85%      Medium  Spines sized from their 
 ====  ========================================  ======  ========================================  ================================  ======
 
 The rows marked closed are closed by sign-off run signoff-04 (commit
-7cb29cb), in which every testbench run named in them passed on the RTL and on
-both netlists and the cycle-limit assertions held in every RTL run. The
+7cb29cb), and again by signoff-05 (commit a61eafd, same RTL and testbench),
+in which every testbench run named in them passed on the RTL and on both
+netlists and the cycle-limit assertions held in every RTL run. The
 protocol models passed under ``make model`` on the same RTL. R9 also rests on
 ``scripts/run_bench_depth.sh``, which runs the missheavy and workload runs at
 ``MISS_DEPTH`` 24 and passed, with 24 fills outstanding. F7 stays open as a

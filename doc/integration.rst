@@ -13,8 +13,8 @@ fabric on core_clk, a register port and a level interrupt on reg_clk, and
 full scan. The core is 2,305.44 um by 1,440.18 um and the die 2,325.60 um
 by 1,462.86 um, with margins of 10.08 um east and west and 11.34 um north and
 south. The outline is fixed at RTL freeze, at 52% utilization of the frozen
-netlist, and both revisions keep it (sign-off runs signoff-04 and
-eco-signoff-03). The ports, registers and protocols are given in the
+netlist, and both revisions keep it (sign-off runs signoff-05 and
+eco-signoff-04). The ports, registers and protocols are given in the
 Tarqeq-GDC Interface Specification, and the architecture in the Tarqeq-GDC
 Specification.
 
@@ -42,8 +42,8 @@ the chip needs no phase relation between them. In the shift mode both clocks
 come from the tester at 50 MHz.
 
 The block's core_clk tree has an insertion delay of at most 3.0 ns. In
-sign-off run signoff-04 it was 1.844 ns at the slow corner and 0.879 ns at
-the fast corner, with skews of 0.393 ns and 0.194 ns over every register and
+sign-off run signoff-05 it was 1.751 ns at the slow corner and 0.869 ns at
+the fast corner, with skews of 0.370 ns and 0.237 ns over every register and
 macro clock pin. The late revision keeps the same tree. The top-level tree
 must take this delay from the block's timing view when it balances the
 fabric port's registers against the block.
@@ -182,13 +182,13 @@ The register port and ``irq`` keep 8 ns of input and output delay against
 reg_clk in both revisions. The late revision keeps the base revision's clock
 tree, clock gates, macros and west-edge pins, changes at most 1,000
 instances, adds no flops and stays equivalent to the same RTL. Its hand-off
-comes with the list of instances that the ECO added, resized or moved, 288
-in run eco-signoff-03.
+comes with the list of instances that the ECO added, resized or moved, 206
+in run eco-signoff-04.
 
 The 193 pins that move are the whole write group, on Metal4 at the north
 edge. Their positions in both revisions are listed below in um along the
-north edge, die coordinates, from the abstracts of runs signoff-04 and
-eco-signoff-03 (run record Hand-off read-back of both revisions, section
+north edge, die coordinates, from the abstracts of runs signoff-05 and
+eco-signoff-04 (run record Hand-off read-back of both revisions, section
 Difference between the revisions). No other pin moves.
 
 =======================  ==================  ==================
@@ -233,12 +233,12 @@ the workload run at the typical corner (1.2 V, 25 C). A strap's current is the
 sum over the TopVia2 vias below it.
 
 ======================  ====================  ====================
-Current                 Base, signoff-04      Late, eco-signoff-03
+Current                 Base, signoff-05      Late, eco-signoff-04
 ======================  ====================  ====================
-Workload power          65.57 mW              65.62 mW
-Each rail, total        54.64 mA              54.68 mA
-Largest VDD strap       4.99 mA               4.99 mA
-Largest VSS strap       4.35 mA               4.35 mA
+Workload power          64.82 mW              64.87 mW
+Each rail, total        54.01 mA              54.06 mA
+Largest VDD strap       4.94 mA               4.94 mA
+Largest VSS strap       4.30 mA               4.30 mA
 ======================  ====================  ====================
 
 The workload power leaves out glitches, because its activity comes from a
@@ -254,10 +254,10 @@ the ideal supply over its whole length and drew the workload power. The drop
 it found is listed below.
 
 ====  =====  =========================  =========================
-Rail  Share  Base, signoff-04           Late, eco-signoff-03
+Rail  Share  Base, signoff-05           Late, eco-signoff-04
 ====  =====  =========================  =========================
-VDD   3%     0.145% (1.74 mV)           0.145% (1.74 mV)
-VSS   3%     0.178% (2.14 mV)           0.177% (2.13 mV)
+VDD   3%     0.119% (1.43 mV)           0.120% (1.43 mV)
+VSS   3%     0.176% (2.11 mV)           0.179% (2.15 mV)
 ====  =====  =========================  =========================
 
 The drop of the levels above, from the chip's supply down to every point of
@@ -352,8 +352,8 @@ The delivered SDC files express this with a register clock pin inside the
 block as the reference of every port delay, so they apply to the netlist with
 the SPEF, not to the Liberty view. A Liberty view has no registers, and with
 port delays counted from the clock edge at its clock pin its input hold slack
-is negative by about the insertion delay, for example -0.691 ns on the AXI
-read inputs at the typical corner in the read-back of signoff-04. The parent's
+is negative by about the insertion delay, for example -0.870 ns on the AXI
+read inputs at the typical corner in the read-back of signoff-05. The parent's
 tree must therefore deliver the clock to its fabric port registers as late as
 the block's insertion delay, which the Liberty views give as clock tree path
 arcs.
@@ -388,8 +388,8 @@ holds the kit's layouts of them unchanged. The sign-off configuration names
 each master as a macro without a layout or netlist of its own, so sign-off
 treats them as the kit's black boxes in DRC and LVS. The inside of each macro
 is not checked. Its pins are compared, and the spacing and shorts of the
-block's metal to the macro's metal are checked. In signoff-04 and
-eco-signoff-03, LVS found every macro equal to its own GDS file and no fault
+block's metal to the macro's metal are checked. In signoff-05 and
+eco-signoff-04, LVS found every macro equal to its own GDS file and no fault
 at any macro's edge, and DRC found no violation of the 862 rules that it ran.
 Some cells of the kit's SRAM layouts are empty on purpose, and the GDS merge
 accepts them by name.
@@ -421,27 +421,27 @@ SPEF timing at each corner      Sign-off's worst slacks, mean clock          0.0
 
 The tolerance of the Liberty views covers only their table lookup, because
 both sides use the same parasitics, libraries and constraints. The tolerance
-against sign-off is less than the hold slack that sign-off leaves, 0.092 ns
+against sign-off is less than the hold slack that sign-off leaves, 0.089 ns
 in both revisions. Sign-off's items on output ports are reported but not held
 to the tolerance, because they read 0.05 to 0.15 ns more slack than the same
 paths timed from the constraints, also on sign-off's own parasitics. The
 results are listed below (run record Hand-off read-back of both revisions).
 
 ===========================  ===========================  ===========================
-Result                       Base, signoff-04             Late, eco-signoff-03
+Result                       Base, signoff-05             Late, eco-signoff-04
 ===========================  ===========================  ===========================
 Abstract against netlist     438 of 438 signal pins       438 of 438 signal pins
                              equal                        equal
 Abstract against DEF         440 of 440 pins equal        440 of 440 pins equal
 Liberty against netlist      36 group slacks, largest     36 group slacks, largest
-                             difference 0.005 ns          difference 0.005 ns
+                             difference 0.004 ns          difference 0.004 ns
 SPEF annotation              No loaded driver left out    No loaded driver left out
-Worst setup, slow            -0.005 ns against sign-off   -0.033 ns against sign-off
-Worst hold, fast             +0.002 ns                    +0.002 ns
-Mean core_clk arrival        +0.013 ns at slow, +0.004    +0.013 ns at slow, +0.004
+Worst setup, slow            -0.002 ns against sign-off   -0.030 ns against sign-off
+Worst hold, fast             -0.003 ns                    -0.001 ns
+Mean core_clk arrival        +0.008 ns at slow, +0.003    +0.008 ns at slow, +0.003
                              ns at fast                   ns at fast
-Output-port items            up to -0.115 ns (reported)   up to -0.144 ns (reported)
-Read-back                    passed, 71 comparisons       passed, 72 comparisons
+Output-port items            up to -0.127 ns (reported)   up to -0.128 ns (reported)
+Read-back                    passed, 74 comparisons       passed, 75 comparisons
 ===========================  ===========================  ===========================
 
 The SPEF leaves 73 drivers without parasitics, none of which has a load. They
@@ -454,18 +454,18 @@ Status
 ======
 
 The table below records what has been run for each item, in the runs of
-record signoff-04 and eco-signoff-03 (commit 7cb29cb).
+record signoff-05 and eco-signoff-04 (commit a61eafd).
 
 ============================  ==================================  ==========================================
 Item                          Base revision                       Late revision
 ============================  ==================================  ==========================================
 Synthesis, cell count         32,894 cells at ``MISS_DEPTH`` 8    same netlist
 Core outline at RTL freeze    2,305.44 um by 1,440.18 um          same outline
-Clock insertion and skew      1.844 ns and 0.393 ns at slow       1.844 ns and 0.392 ns at slow
+Clock insertion and skew      1.751 ns and 0.370 ns at slow       1.751 ns and 0.370 ns at slow
 Port budgets met              45% in, 35% out, every corner       55% in, 45% out, every corner
-Instances changed by the ECO  none                                288 (2 added, 16 resized, 274 moved)
-IR drop, VDD and VSS          0.145% and 0.178%                   0.145% and 0.177%
-Sign-off                      SIGNOFF PASS, run signoff-04        SIGNOFF PASS, run eco-signoff-03
+Instances changed by the ECO  none                                206 (13 added, 193 moved)
+IR drop, VDD and VSS          0.119% and 0.176%                   0.120% and 0.179%
+Sign-off                      SIGNOFF PASS, run signoff-05        SIGNOFF PASS, run eco-signoff-04
 Hand-off views built          yes (``make views``, ``make gds``)  yes (``make eco-views``, ``make eco-gds``)
-Hand-off read-back            passed, 71 comparisons              passed, 72 comparisons
+Hand-off read-back            passed, 74 comparisons              passed, 75 comparisons
 ============================  ==================================  ==========================================

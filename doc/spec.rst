@@ -1235,14 +1235,14 @@ half of the tree levels use a non-default rule.
 Insertion delay must be at most 3.0 ns and skew at most 0.6 ns over all
 core_clk registers and macro clock pins. A project script measures both on
 the extracted layout at the slow and fast corners, taking each sink's arrival
-at the midpoint of its early and late arrival. In sign-off run signoff-04 it
+at the midpoint of its early and late arrival. In sign-off run signoff-05 it
 gave the figures below, and the late revision keeps the same tree.
 
 ======  ======  =================  ===========  ===========
 Corner  Sinks   Insertion (ns)     Skew (ns)    Limit (ns)
 ======  ======  =================  ===========  ===========
-Slow    6,980   1.844              0.393        3.0, 0.6
-Fast    6,980   0.879              0.194        3.0, 0.6
+Slow    6,980   1.751              0.370        3.0, 0.6
+Fast    6,980   0.869              0.237        3.0, 0.6
 ======  ======  =================  ===========  ===========
 
 The first estimate was 2.5 to 2.8 ns of insertion delay to the corners of
@@ -1283,7 +1283,7 @@ After the 0.22 ns uncertainty, an input path keeps 3.854 ns (3.113 ns in the
 late revision) from the clock at the pin to the capture flop, plus that flop's
 insertion delay. An output path keeps 4.595 ns (3.854 ns), and the launch
 flop's insertion delay comes out of it. At the slow corner's insertion of
-1.844 ns (sign-off run signoff-04), about 2.7 ns (2.0 ns in the late
+1.751 ns (sign-off run signoff-05), about 2.8 ns (2.1 ns in the late
 revision) is left for the flop's clock to output and the wire to the pin.
 This is why every AXI port has its own flop in the north band.
 
@@ -1376,5 +1376,7 @@ eco-signoff-02, over the endpoints within 0.5 ns of failing, the flow's
 extraction read at most 0.113 ns more slack than sign-off's, once both use
 the technology LEF's via resistance. The aim is that gap, rounded up to
 0.12 ns, plus 0.10 ns wanted at sign-off. In run eco-signoff-03 the gap was
-at most 0.088 ns and the late revision closed at +0.170 ns. The figures of the late revision
+at most 0.088 ns and the late revision closed at +0.170 ns; on the base of
+release 1.1 (run eco-signoff-04) the gap was at most 0.081 ns and the late
+revision closed at +0.335 ns. The figures of the late revision
 are given in the run record Late revision ECO.

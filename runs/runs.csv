@@ -44,3 +44,5 @@ hold-E,variant-of-a61eafd,slack clock and electrical checks (SRAM views in their
 hold-F,variant-of-a61eafd,slack clock and electrical checks (as hold-E with 0.10 ns),0.915,0.000,0.075,0,,,,hold_repair.rst
 hold-G,variant-of-a61eafd,slack clock electrical and antenna checks (as hold-E with tie cells merged),0.990,0.000,0.089,0,,,,hold_repair.rst
 hold-G-eco,variant-of-a61eafd,slack clock electrical and frozen checks of the late revision,0.335,0.000,0.089,,,,,hold_repair.rst
+signoff-05,commit-a61eafd,signoff (SIGNOFF PASS),0.990,0.000,0.089,0,0,777960,0.577,signoff_05.rst
+eco-signoff-04,commit-a61eafd,signoff of the late revision (SIGNOFF PASS),0.335,0.000,0.089,0,0,778058,0.577,signoff_05.rst
