@@ -46,3 +46,5 @@ hold-G,variant-of-a61eafd,slack clock electrical and antenna checks (as hold-E w
 hold-G-eco,variant-of-a61eafd,slack clock electrical and frozen checks of the late revision,0.335,0.000,0.089,,,,,hold_repair.rst
 signoff-05,commit-a61eafd,signoff (SIGNOFF PASS),0.990,0.000,0.089,0,0,777960,0.577,signoff_05.rst
 eco-signoff-04,commit-a61eafd,signoff of the late revision (SIGNOFF PASS),0.335,0.000,0.089,0,0,778058,0.577,signoff_05.rst
+release-1.1,commit-8f763b7,release signoff (SIGNOFF PASS),0.990,0.000,0.089,0,0,777960,0.577,release_1_1.rst
+release-1.1-eco,commit-8f763b7,release signoff of the late revision (SIGNOFF PASS),0.335,0.000,0.089,0,0,778058,0.577,release_1_1.rst
