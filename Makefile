@@ -140,6 +140,10 @@ script-checks:
 	    --signoff tests/cases/holdgap_signoff_bad.tsv --out $(SCRIPT_CHECK_DIR)/gap_bad.rpt)
 	python3 scripts/cell_classes.py tests/cases/cellclass_good.def > /dev/null
 	$(call EXPECT_FAIL,python3 scripts/cell_classes.py tests/cases/cellclass_bad.def)
+	python3 scripts/spare_list.py tests/cases/sparelist_good.def --output $(SCRIPT_CHECK_DIR)/spares_good.txt > /dev/null
+	$(call EXPECT_FAIL,python3 scripts/spare_list.py tests/cases/sparelist_bad.def --output $(SCRIPT_CHECK_DIR)/spares_bad.txt)
+	python3 scripts/eco_count.py tests/cases/ecocount_good.rpt > /dev/null
+	$(call EXPECT_FAIL,python3 scripts/eco_count.py tests/cases/ecocount_bad.rpt)
 
 .PHONY: lint bench model cases-check script-checks
 

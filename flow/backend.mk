@@ -130,7 +130,7 @@ gds: finish
 # One session for each corner's timing model, one for the abstract with its
 # netlists and functional constraints, one for the shift mode's
 VIEW_FILES := $(foreach corner,slow typ fast,$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef) \
-              $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_shift.sdc
+              $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_shift.sdc $(VIEWS_DIR)/$(TOP)_spares.txt
 
 # Corner parasitics: the nominal extraction with its capacitance unit scaled
 # by 1.12 at the slow corner and 0.88 at the fast one, as sign-off takes its
@@ -163,6 +163,11 @@ $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/$(TOP)_typ.spef $(BUILD)/views.inputs
 
 $(VIEWS_DIR)/$(TOP)_shift.sdc: $(VIEWS_DIR)/$(TOP)_typ.spef $(BUILD)/views.inputs
 	$(call BACKEND_RUN,views_shift,flow/views.tcl,$(VIEWS_DIR),VIEW=shift)
+
+# Spare cells of the routed layout, free or in use, for a later change
+$(VIEWS_DIR)/$(TOP)_spares.txt: $(FINAL_DEF) scripts/spare_list.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_list.py $(FINAL_DEF) --revision base --output $@
 
 views: finish
 	@$(MAKE) --no-print-directory $(VIEW_FILES)

@@ -197,6 +197,105 @@ proc check_tie_nets {fanout span} {
 }
 
 # Instance name without the escapes that the netlist reader keeps
+# Spare cells (names spare_*): every one is FIXED and dont_touch; each spare
+# tie net has one tie cell as driver, at most fanout loads, all of them
+# spares, within span um of each other; and every spare whose outputs are
+# open has each input on such a net. A spare with a connected output is in
+# use and is left out. Returns the number of tie nets checked.
+proc check_spare_cells {fanout span} {
+    set block [ord::get_db_block]
+    set span_dbu [expr {round($span * [$block getDefUnits])}]
+    set tie_nets 0
+    set spares 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match spare_* $name]} {
+            continue
+        }
+        incr spares
+        if {[$inst getPlacementStatus] ne "FIRM" || ![$inst isDoNotTouch]} {
+            flow_fail "spare $name is not FIXED and dont_touch"
+        }
+        set master [$inst getMaster]
+        if {[regexp {^sg13g2_tie(hi|lo)$} [$master getName]]} {
+            set net ""
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set net [$iterm getNet]
+                }
+            }
+            if {$net eq "" || $net eq "NULL"} {
+                flow_fail "spare tie cell $name drives no net"
+                continue
+            }
+            incr tie_nets
+            set drivers 0
+            set xs {}
+            set ys {}
+            foreach pin [$net getITerms] {
+                if {[$pin isOutputSignal]} {
+                    incr drivers
+                    continue
+                }
+                if {![string match spare_* [[$pin getInst] getName]]} {
+                    flow_fail "spare tie net [$net getName] reaches [[$pin getInst] getName]"
+                }
+                set box [$pin getBBox]
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+            if {$drivers != 1 || [llength [$net getBTerms]] > 0} {
+                flow_fail "spare tie net [$net getName] has $drivers drivers or a port"
+            }
+            if {[llength $xs] > $fanout} {
+                flow_fail "spare tie net [$net getName] has [llength $xs] loads, over $fanout"
+            }
+            if {[llength $xs] > 1} {
+                set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                                  + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+                if {$extent > $span_dbu} {
+                    flow_fail "spare tie net [$net getName] spans [expr {$extent / double([$block getDefUnits])}] um, over $span"
+                }
+            }
+            continue
+        }
+        set in_use 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set in_use 1
+            }
+        }
+        if {$in_use} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+                continue
+            }
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            set tied 0
+            if {$net ne "NULL"} {
+                foreach pin [$net getITerms] {
+                    if {[$pin isOutputSignal] && [string match spare_* [[$pin getInst] getName]]
+                        && [regexp {^sg13g2_tie(hi|lo)$} [[[$pin getInst] getMaster] getName]]} {
+                        set tied 1
+                    }
+                }
+            }
+            if {!$tied} {
+                flow_fail "spare input $name/[[$iterm getMTerm] getName] is not on a spare tie net"
+            }
+        }
+    }
+    if {$spares == 0} {
+        flow_fail "no spare cell found"
+    }
+    return $tie_nets
+}
+
 proc plain_name {inst} {
     return [string map {\\ ""} [$inst getName]]
 }

@@ -166,3 +166,36 @@ set dont_use_cells        {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_df
 set place_density         0.60
 set place_seed            1
 set wns_target            -0.37
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Groups of spare cells on a staggered grid over the standard-cell rows, for a
+# change after the base layers are frozen (specification, section ECO
+# readiness). A grid point inside a macro or blockage takes the nearest free
+# row span within half a pitch up or down and a quarter pitch across, or is
+# dropped. Pitches are on the site and row grid: 800 sites, 30 rows.
+set spare_pitch_x        384.0
+set spare_pitch_y        113.4
+
+# Where the data flow puts a late change, the grid is twice as dense across:
+# bins of half a pitch by a pitch that hold at least spare_dense_cells cells
+# of these modules, and the rows within spare_north_depth um of the north
+# edge, where the AXI pins lie
+set spare_dense_modules  {u_wr_master.* u_packer.* u_cache_core.u_xbar.*}
+set spare_dense_cells    80
+set spare_north_depth    90.0
+
+# Cells of each group; dense groups add spare_dense_extra. Inputs are tied
+# low by tie cells of at most spare_tie_fanout pins each.
+set spare_group_cells    {sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd3_1 sg13g2_inv_2
+                          sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1
+                          sg13g2_xor2_1 sg13g2_mux2_1}
+set spare_dense_extra    {sg13g2_buf_4 sg13g2_dlygate4sd3_1 sg13g2_dfrbpq_1}
+set spare_tie_cell       sg13g2_tielo
+set spare_tie_fanout     8
+
+# Every standard-cell row lies within this Manhattan distance, in um, of the
+# centre of a group
+set spare_reach          250.0

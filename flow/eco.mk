@@ -2,8 +2,8 @@
 # eco.mk  Late pin revision: ECO, GDS, hand-off views and sign-off
 # =============================================================================
 
-# The ECO starts from the base revision's signed-off routed database, whose
-# RTL, constraints and scripts stay as they are
+# The ECO is a metal-only change on the base revision's signed-off routed
+# database, whose RTL, constraints and scripts stay as they are
 ECO_TOP       := $(TOP)_eco
 ECO_DIR       := $(BUILD)/eco
 ECO_GDS_DIR   := $(BUILD)/eco_gds
@@ -63,7 +63,7 @@ eco-gds: eco
 	@$(MAKE) --no-print-directory $(ECO_GDS)
 
 ECO_VIEW_FILES := $(foreach corner,slow typ fast,$(ECO_VIEWS_DIR)/$(TOP)_$(corner).lib $(ECO_VIEWS_DIR)/$(TOP)_$(corner).spef) \
-                  $(ECO_VIEWS_DIR)/$(TOP).lef $(ECO_VIEWS_DIR)/$(TOP)_shift.sdc
+                  $(ECO_VIEWS_DIR)/$(TOP).lef $(ECO_VIEWS_DIR)/$(TOP)_shift.sdc $(ECO_VIEWS_DIR)/$(TOP)_spares.txt
 
 ECO_VIEWS_ENV = FINAL_ODB='$(ECO_ODB)' FINAL_SPEF='$(ECO_SPEF)' VIEWS_DIR='$(ECO_VIEWS_DIR)' \
                 SDC_FUNC='$(SDC_ECO_FUNC)' SDC_SHIFT='$(SDC_ECO_SHIFT)'
@@ -83,6 +83,10 @@ $(ECO_VIEWS_DIR)/$(TOP).lef: $(ECO_VIEWS_DIR)/$(TOP)_typ.spef $(BUILD)/eco-views
 
 $(ECO_VIEWS_DIR)/$(TOP)_shift.sdc: $(ECO_VIEWS_DIR)/$(TOP)_typ.spef $(BUILD)/eco-views.inputs
 	$(call BACKEND_RUN,views_shift,flow/views.tcl,$(ECO_VIEWS_DIR),$(ECO_VIEWS_ENV) VIEW=shift)
+
+$(ECO_VIEWS_DIR)/$(TOP)_spares.txt: $(ECO_DEF) scripts/spare_list.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_list.py $(ECO_DEF) --revision late --output $@
 
 eco-views: eco
 	@$(MAKE) --no-print-directory $(ECO_VIEW_FILES)
@@ -134,13 +138,11 @@ eco-scan-flush: eco
 	    --liberty $(CELL_LIB_SLOW) --macro-models $(SRAM_MODELS) --chains $(SCAN_CHAINS) \
 	    --out $(ECO_CHECKS_DIR)/scan_flush
 
-# Instances that the ECO added, removed, resized or moved, against the limit
+# The metal-only bars: no instance added, removed, resized or moved, and the
+# spare cells reconnected counted
 eco-count: eco
 	@cat $(ECO_DIR)/eco.rpt
-	@awk '/^Instances disturbed/ { count = $$3; seen = 1 } \
-	    END { if (!seen || count !~ /^[0-9]+$$/) { print "eco-count: no count in " FILENAME; exit 1 } \
-	          if (count > 1000) { print "eco-count: " count " instances disturbed, over 1000"; exit 1 } \
-	          print "eco-count: " count " instances disturbed, at most 1000" }' $(ECO_DIR)/eco.rpt
+	python3 scripts/eco_count.py $(ECO_DIR)/eco.rpt
 
 ECO_PICTURE := doc/images/$(ECO_TOP)_layout.png
 

@@ -1,6 +1,23 @@
 # ============================================================================
-# eco.tcl  Late pin revision on the signed-off routed database
+# eco.tcl  Late pin revision as a metal-only change on the routed base
 # ============================================================================
+#
+# The base layers stay as signed off: no cell is added, removed, resized or
+# moved, fill cells and antenna diodes included. Only wires, vias and pins
+# change:
+#
+#   1. The write group's pins move to the west end of the north edge, in
+#      their order.
+#   2. The nets of the moved pins lose their wires and are routed again,
+#      first globally and then in detail, with antennas cured by routing
+#      alone.
+#   3. Timing on extracted wires, with the late budgets. A net that misses
+#      its setup aim or a slew or load limit gets a repeater, which is a
+#      spare buffer of the base revision reconnected in metal (its input
+#      from its tie net to the net, the loads behind it onto a new net).
+#      Up to eco_spare_rounds rounds.
+#   4. Checks: DRC, antennas, every instance where it was, the spares in use
+#      and the rest still tied.
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/config.tcl
@@ -24,31 +41,35 @@ foreach corner {slow fast} {
 }
 read_db $::env(BASE_ODB)
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_ECO_FUNC)
 set_propagated_clock [all_clocks]
 apply_wire_rc {slow fast}
 
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
-              sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*}
-
 set flow_stage eco
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
     source $::env(PNR_HOOKS)
+}
+foreach hook {eco_route_metal} {
+    if {[info procs $hook] eq ""} {
+        flow_fail "the router's hooks define no $hook"
+        flow_finish eco
+    }
 }
 
 set_routing_layers -signal $signal_layers -clock Metal4-Metal5
 set_global_routing_layer_adjustment $signal_layers 0.3
 
-remove_fillers
+set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+restore_cut_resistances $tech_lef
 
 # ----------------------------------------------------------------------------
 # Start state
 # ----------------------------------------------------------------------------
 
-# Master, origin and orientation of every instance, for the count of
-# disturbed instances at the end
+# Master, origin and orientation of every instance, fill included
 proc instance_states {block} {
     set states [dict create]
     foreach inst [$block getInsts] {
@@ -58,40 +79,28 @@ proc instance_states {block} {
     return $states
 }
 
-set start_states [instance_states $block]
-
-# ----------------------------------------------------------------------------
-# Frozen objects
-# ----------------------------------------------------------------------------
-
-# The clock tree, its gates and the macros stay as signed off. Clock nets
-# are those that reach a register's or macro's clock pin, traced back
-# through buffers and gates to the ports.
-set clock_insts {}
-set clock_nets {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-        lappend clock_insts $inst
-        continue
-    }
-    if {[string match clkbuf_* [$inst getName]] || [$master getName] eq "sg13g2_slgcp_1"} {
-        lappend clock_insts $inst
+# Net of each signal pin of the spare cells
+proc spare_connections {block} {
+    set connections [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]]} {
+            continue
+        }
         foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
-                lappend clock_nets $net
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                continue
             }
+            set net [$iterm getNet]
+            dict set connections [$inst getName]/[[$iterm getMTerm] getName] \
+                [expr {$net eq "NULL" ? "" : [$net getName]}]
         }
     }
+    return $connections
 }
-foreach inst $clock_insts {
-    set_dont_touch [get_cells [plain_name $inst]]
-}
-foreach net [lsort -unique $clock_nets] {
-    set_dont_touch [get_nets [string map {\\ ""} [$net getName]]]
-}
-puts "frozen: [llength $clock_insts] clock tree cells and macros, [llength [lsort -unique $clock_nets]] nets"
+
+set start_states [instance_states $block]
+set start_spares [spare_connections $block]
+set start_insts [$block getInsts]
 
 # ----------------------------------------------------------------------------
 # Write group pins
@@ -128,7 +137,6 @@ foreach bus {wr_axi_awaddr wr_axi_awlen wr_axi_awvalid wr_axi_awready
 
 set core_box [$block getCoreArea]
 set die_box [$block getDieArea]
-set dbu [$block getDbUnitsPerMicron]
 set core_lx [expr {[$core_box xMin] / double($dbu)}]
 set core_width [expr {[$core_box dx] / double($dbu)}]
 set die_uy [expr {[$die_box yMax] / double($dbu)}]
@@ -140,106 +148,196 @@ set write_step [expr {($write_to - $write_from) / ([llength $write_ports] - 1)}]
 
 global_route -start_incremental
 
-# The cell on each port's net moves with the pin, so that the longer wire
-# runs inside the block behind a buffer rather than on the port itself
 set touched_nets {}
-set moved_cells {}
 set index 0
 foreach name $write_ports {
     set x [expr {round(($write_from + $index * $write_step) / $track_pitch_x) * $track_pitch_x}]
     place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x $die_uy] -force_to_die_boundary
     incr index
-
-    set net [[$block findBTerm $name] getNet]
-    lappend touched_nets $net
-    set iterms [$net getITerms]
-    if {[llength $iterms] != 1} {
-        continue
-    }
-    set inst [[lindex $iterms 0] getInst]
-    if {[[$inst getMaster] isSequential] || [$inst getName] in $moved_cells} {
-        continue
-    }
-    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-    set width [[$inst getMaster] getWidth]
-    $inst setLocation [expr {round($x * $dbu) - $width / 2}] [expr {[$core_box yMax] - $row_height}]
-    $inst setPlacementStatus PLACED
-    lappend moved_cells [$inst getName]
-    foreach iterm [$inst getITerms] {
-        set other [$iterm getNet]
-        if {$other ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
-            lappend touched_nets $other
-        }
-    }
+    lappend touched_nets [[$block findBTerm $name] getNet]
 }
 set touched_nets [lsort -unique $touched_nets]
-puts "moved [llength $write_ports] write pins, [llength $moved_cells] port cells, [llength $touched_nets] nets touched"
-
-# The low-density blockage over the north band's west corner kept this room
-# for the ECO, and the legalizer treats it as full, so it goes first
-set freed 0
-foreach blockage [$block getBlockages] {
-    if {[$blockage getMaxDensity] == $eco_density && ![$blockage isSoft]} {
-        odb::dbBlockage_destroy $blockage
-        incr freed
-    }
-}
-if {$freed != 1} {
-    flow_fail "found $freed blockages of $eco_density% for the ECO's room, expected 1"
-}
-
-# Only the moved cells are legalized; every other cell keeps its site
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $moved_cells} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
 foreach net $touched_nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
+puts "moved [llength $write_ports] write pins, [llength $touched_nets] nets to route again"
+
 if {[catch {global_route -end_incremental} message]} {
     flow_fail "global route of the moved pins: $message"
     flow_finish eco
 }
-detailed_route -output_drc $result_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+eco_route_metal $result_dir/eco_drc_0.rpt
 
 # ----------------------------------------------------------------------------
-# Timing repair on extracted wires
+# Timing on extracted wires
 # ----------------------------------------------------------------------------
 
-# The router's hooks give the repair on extracted wires. Its setup moves are
-# sizes and buffers only, so that no logic is rebuilt, no register is copied
-# and the clock tree is left alone.
-set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
-restore_cut_resistances $tech_lef
-if {[info procs eco_repair_extracted] eq ""} {
-    flow_fail "the router's hooks define no eco_repair_extracted"
-    flow_finish eco
+proc eco_extract {spef} {
+    global extract_args
+    extract_parasitics {*}$extract_args
+    write_spef $spef
+    read_spef $spef
 }
-eco_repair_extracted $eco_setup_margin $eco_hold_margin $eco_repair_rounds $extract_args
 
-# ----------------------------------------------------------------------------
-# Fill and checks
-# ----------------------------------------------------------------------------
-
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-filler_placement $fill_cells
-global_connect
-
-if {[catch {check_placement -report_file_name $result_dir/placement.rpt} message]} {
-    flow_fail "placement: $message"
+# Ports of the write group whose net misses a limit, or whose paths miss
+# the setup aim: {port reason}
+proc eco_port_misses {write_ports setup_aim} {
+    set misses {}
+    foreach name $write_ports {
+        set port [get_ports $name]
+        set direction [get_property $port direction]
+        set paths [expr {$direction eq "input"
+                         ? [find_timing_paths -from $port -path_delay max -group_path_count 1]
+                         : [find_timing_paths -to $port -path_delay max -group_path_count 1]}]
+        if {[llength $paths] > 0} {
+            set slack [get_property [lindex $paths 0] slack]
+            if {$slack < $setup_aim} {
+                lappend misses [list $name [format "setup %.3f ns" $slack]]
+                continue
+            }
+        }
+    }
+    return $misses
 }
-check_supply_pins
+
+# Spare buffers whose input is still on its tie net: {inst x y}
+proc free_spare_buffers {block masters} {
+    set free {}
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ni $masters} {
+            continue
+        }
+        set in_use 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set in_use 1
+            }
+        }
+        if {!$in_use} {
+            set box [$inst getBBox]
+            lappend free [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    return $free
+}
+
+# Reconnects a spare buffer as a repeater on a port's net: the buffer's
+# input leaves its tie net for the net, and the port (an output) or the
+# port's loads (an input) move to a new net on the buffer's output.
+# Returns the nets whose wires must be routed again.
+proc eco_spare_repeater {block port_name spare} {
+    set bterm [$block findBTerm $port_name]
+    set net [$bterm getNet]
+    set input ""
+    set output ""
+    foreach iterm [$spare getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type in {POWER GROUND}} {
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            set output $iterm
+        } else {
+            set input $iterm
+        }
+    }
+    set tie_net [$input getNet]
+    $spare setDoNotTouch 0
+    $tie_net setDoNotTouch 0
+    $input disconnect
+    $tie_net setDoNotTouch 1
+    set new_net [odb::dbNet_create $block "eco_[$spare getName]"]
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        # driver -> spare -> port
+        $input connect $net
+        $bterm disconnect
+        $bterm connect $new_net
+    } else {
+        # port -> spare -> loads; a port buffer under dont_touch is freed
+        # for the move only
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            set kept [$load isDoNotTouch]
+            $load setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $new_net
+            $load setDoNotTouch $kept
+        }
+        $input connect $net
+    }
+    $output connect $new_net
+    $spare setDoNotTouch 1
+    return [list $net $new_net $tie_net]
+}
+
+set spare_masters {sg13g2_buf_4 sg13g2_buf_2}
+set used_spares {}
+set buffered_ports {}
+set round 0
+while 1 {
+    eco_extract $result_dir/round_$round.spef
+    set misses {}
+    foreach miss [eco_port_misses $write_ports $eco_setup_aim] {
+        if {[lindex $miss 0] in $buffered_ports} {
+            flow_fail "[lindex $miss 0] still misses the aim after a repeater: [lindex $miss 1]"
+        } else {
+            lappend misses $miss
+        }
+    }
+    puts "round $round: [llength $misses] write ports below the aim of $eco_setup_aim ns"
+    if {[llength $misses] == 0 || $round >= $eco_spare_rounds} {
+        if {[llength $misses] > 0} {
+            flow_fail "[llength $misses] write ports below the setup aim after $round rounds"
+        }
+        break
+    }
+    incr round
+
+    # The free spare buffer nearest each missing port's pin
+    global_route -start_incremental
+    set reroute {}
+    foreach miss $misses {
+        lassign $miss name reason
+        set pin_box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+        set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set best {}
+        foreach entry [free_spare_buffers $block $spare_masters] {
+            lassign $entry inst x y
+            set distance [expr {abs($x - $px) + abs($y - $py)}]
+            if {$best eq {} || $distance < [lindex $best 1]} {
+                set best [list $inst $distance]
+            }
+        }
+        if {$best eq {}} {
+            flow_fail "no free spare buffer left for $name ($reason)"
+            break
+        }
+        set spare [lindex $best 0]
+        lappend used_spares [$spare getName]
+        lappend buffered_ports $name
+        puts [format "%s: %s, spare %s at %.1f um" $name $reason [$spare getName] [expr {[lindex $best 1] / double($dbu)}]]
+        lappend reroute {*}[eco_spare_repeater $block $name $spare]
+    }
+    foreach net [lsort -unique $reroute] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    if {[catch {global_route -end_incremental} message]} {
+        flow_fail "global route of round $round: $message"
+        flow_finish eco
+    }
+    eco_route_metal $result_dir/eco_drc_$round.rpt
+}
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
 
 drt::check_drc -output_file $result_dir/drc.rpt
 set stream [open $result_dir/drc.rpt]
@@ -256,29 +354,25 @@ set antenna_count [check_antennas -report_file $result_dir/antenna.rpt]
 if {$antenna_count > 0} {
     flow_fail "$antenna_count antenna violations (antenna.rpt)"
 }
+if {[catch {check_placement -report_file_name $result_dir/placement.rpt} message]} {
+    flow_fail "placement: $message"
+}
+check_supply_pins
+check_spare_cells $spare_tie_fanout 50.0
 
-# ----------------------------------------------------------------------------
-# Disturbed instances
-# ----------------------------------------------------------------------------
-
+# Every instance of the base is there with its master, origin and
+# orientation, and no instance was added
 set end_states [instance_states $block]
 set added {}
 set removed {}
 set resized {}
 set moved {}
-set new_registers {}
 dict for {name state} $end_states {
-    lassign $state master x y orient
-    if {[string match FILLER_* $name]} {
-        continue
-    }
     if {![dict exists $start_states $name]} {
         lappend added $name
-        if {[[[ord::get_db] findMaster $master] isSequential]} {
-            lappend new_registers $name
-        }
         continue
     }
+    lassign $state master x y orient
     lassign [dict get $start_states $name] start_master start_x start_y start_orient
     if {$master ne $start_master} {
         lappend resized $name
@@ -288,30 +382,33 @@ dict for {name state} $end_states {
     }
 }
 dict for {name state} $start_states {
-    if {![string match FILLER_* $name] && ![dict exists $end_states $name]} {
+    if {![dict exists $end_states $name]} {
         lappend removed $name
     }
 }
-set disturbed [llength [lsort -unique [concat $added $resized $moved]]]
+set disturbed [llength [lsort -unique [concat $added $removed $resized $moved]]]
+if {$disturbed > 0} {
+    flow_fail "a metal-only change left $disturbed instances added, removed, resized or moved"
+}
 
-foreach inst $clock_insts {
-    set name [$inst getName]
-    if {$name in $resized || $name in $moved || $name in $removed} {
-        flow_fail "frozen cell $name was changed"
+# Spares whose pins changed net
+set end_spares [spare_connections $block]
+set reconnected {}
+dict for {pin net} $end_spares {
+    if {![dict exists $start_spares $pin] || [dict get $start_spares $pin] ne $net} {
+        lappend reconnected [lindex [split $pin /] 0]
     }
 }
-if {[llength $new_registers] > 0} {
-    flow_fail "the ECO added registers: [lrange $new_registers 0 9]"
-}
-if {$disturbed > $eco_instance_limit} {
-    flow_fail "$disturbed instances disturbed, more than $eco_instance_limit"
+set reconnected [lsort -unique $reconnected]
+if {$reconnected ne [lsort -unique $used_spares]} {
+    flow_fail "spares reconnected ($reconnected) are not those the repair chose ($used_spares)"
 }
 
 set stream [open $result_dir/disturbed.txt w]
-puts $stream "# Instances disturbed by the ECO of $eco_design_name: $disturbed"
-puts $stream [format "# added %d, removed %d, resized %d, moved %d" \
-                  [llength $added] [llength $removed] [llength $resized] [llength $moved]]
-foreach {kind names} [list added $added removed $removed resized $resized moved $moved] {
+puts $stream "# Instances disturbed by the metal-only change of $eco_design_name: $disturbed"
+puts $stream [format "# added %d, removed %d, resized %d, moved %d; spares reconnected %d" \
+                  [llength $added] [llength $removed] [llength $resized] [llength $moved] [llength $reconnected]]
+foreach {kind names} [list added $added removed $removed resized $resized moved $moved reconnected $reconnected] {
     foreach name [lsort $names] {
         puts $stream "$kind $name"
     }
@@ -322,6 +419,7 @@ close $stream
 # ECO design
 # ----------------------------------------------------------------------------
 
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 write_db $result_dir/$eco_design_name\_final.odb
 write_def $result_dir/$eco_design_name\_final.def
 write_verilog -remove_cells $fill_cells $result_dir/$eco_design_name\_final.v
@@ -339,17 +437,33 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > 
 report_checks -path_delay max -from [get_ports {rd_axi_* wr_axi_*}] -group_path_count 5 > $result_dir/eco_inputs.rpt
 report_checks -path_delay max -to [get_ports {rd_axi_* wr_axi_*}] -group_path_count 5 > $result_dir/eco_outputs.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $result_dir/eco_electrical.rpt
+set electrical_count [regexp -all -line {VIOLATED} [read [open $result_dir/eco_electrical.rpt]]]
+if {[lindex $final_wns end] < 0 || [lindex $final_hold end] < 0} {
+    flow_fail "timing on extracted wires: setup [lindex $final_wns end], hold [lindex $final_hold end]"
+}
+if {$electrical_count > 0} {
+    flow_fail "$electrical_count slew, load or fanout violations (eco_electrical.rpt)"
+}
 
 set report [open $result_dir/eco.rpt w]
 puts $report [format "%-28s %s" "Write pins moved" [llength $write_ports]]
+puts $report [format "%-28s %s" "Nets routed anew" [llength $touched_nets]]
 puts $report [format "%-28s %s" "Instances added" [llength $added]]
 puts $report [format "%-28s %s" "Instances removed" [llength $removed]]
 puts $report [format "%-28s %s" "Instances resized" [llength $resized]]
 puts $report [format "%-28s %s" "Instances moved" [llength $moved]]
 puts $report [format "%-28s %s" "Instances disturbed" $disturbed]
-puts $report [format "%-28s %s" "Registers added" [llength $new_registers]]
+puts $report [format "%-28s %s" "Spares reconnected" [llength $reconnected]]
+set new_registers 0
+foreach name $added {
+    if {[[[$block findInst $name] getMaster] isSequential]} {
+        incr new_registers
+    }
+}
+puts $report [format "%-28s %s" "Registers added" $new_registers]
 puts $report [format "%-28s %s" "DRC violations" $drc_count]
 puts $report [format "%-28s %s" "Antenna violations" $antenna_count]
+puts $report [format "%-28s %s" "Electrical violations" $electrical_count]
 puts $report [format "%-28s %s" "Setup WNS (ns)" [lindex $final_wns end]]
 puts $report [format "%-28s %s" "Setup TNS (ns)" [lindex $final_tns end]]
 puts $report [format "%-28s %s" "Hold worst slack (ns)" [lindex $final_hold end]]

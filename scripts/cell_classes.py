@@ -2,7 +2,8 @@
 """Standard cells of a placed or routed DEF by the step that added them.
 
 Counts the COMPONENTS of a DEF by class, from the instance name that each
-step gives its cells and from the master: hold cells (repair's hold*),
+step gives its cells and from the master: spare cells (spare_*, their tie
+cells included), hold cells (repair's hold*),
 setup and design repair (rebuffer*, fanout*, load_slew*, split* and clone*),
 clock tree (clkbuf*, clkload*), port buffers (*_port, *_portN), scan-enable
 buffers, tie cells, antenna diodes, filler, and the synthesized logic. Hold
@@ -16,6 +17,7 @@ import re
 import sys
 
 CLASSES = [
+    ("spare", lambda name, master: name.startswith("spare_")),
     ("hold", lambda name, master: name.startswith("hold")),
     ("filler", lambda name, master: master.startswith("sg13g2_fill") or master.startswith("sg13g2_decap")),
     ("tie", lambda name, master: re.match(r"sg13g2_tie(hi|lo)$", master) is not None),

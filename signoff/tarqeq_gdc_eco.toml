@@ -64,14 +64,16 @@ output_pct = [0.0, 40.0]
 # Frozen base
 # =============================================================================
 
-# The ECO starts from the signed-off routed base revision. Ports, logic,
-# clock tree and gates, the order of the pins on each edge and the outline
-# stay, and every pin keeps its shape but those of the moved write group.
+# The late revision is a metal-only change on the signed-off routed base
+# revision. Ports, logic, clock tree and gates, the base layers (every cell,
+# fill included, in its place), the order of the pins on each edge and the
+# outline stay, and every pin keeps its shape but those of the moved write
+# group.
 [frozen]
 start  = "build/finish/tarqeq_gdc_final.def"
-keep   = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+keep   = ["ports", "logic", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
 except = ["wr_axi_*"]
-reason = "the late revision moves the write group's pins to the west end of the north edge in their order, and its timing repair may add, resize or move up to 1,000 instances"
+reason = "the late revision moves the write group's pins to the west end of the north edge in their order, and routes their nets again; a repeater that timing needs is a spare buffer reconnected in metal"
 
 # =============================================================================
 # Macros
