@@ -144,6 +144,13 @@ script-checks:
 	$(call EXPECT_FAIL,python3 scripts/spare_list.py tests/cases/sparelist_bad.def --output $(SCRIPT_CHECK_DIR)/spares_bad.txt)
 	python3 scripts/eco_count.py tests/cases/ecocount_good.rpt > /dev/null
 	$(call EXPECT_FAIL,python3 scripts/eco_count.py tests/cases/ecocount_bad.rpt)
+	$(KLAYOUT_PYTHON) tests/cases/maskdiff_cases.py $(SCRIPT_CHECK_DIR)
+	$(KLAYOUT_PYTHON) scripts/mask_diff.py $(SCRIPT_CHECK_DIR)/maskdiff_base.gds $(SCRIPT_CHECK_DIR)/maskdiff_late_good.gds \
+	    --same 6/0 10/0 --output $(SCRIPT_CHECK_DIR)/maskdiff_good.txt > /dev/null
+	$(call EXPECT_FAIL,$(KLAYOUT_PYTHON) scripts/mask_diff.py $(SCRIPT_CHECK_DIR)/maskdiff_base.gds \
+	    $(SCRIPT_CHECK_DIR)/maskdiff_late_bad.gds --same 6/0 10/0 --output $(SCRIPT_CHECK_DIR)/maskdiff_bad.txt)
+	$(call EXPECT_FAIL,$(KLAYOUT_PYTHON) scripts/mask_diff.py $(SCRIPT_CHECK_DIR)/maskdiff_base.gds \
+	    $(SCRIPT_CHECK_DIR)/maskdiff_late_good.gds --same 30/0 --output $(SCRIPT_CHECK_DIR)/maskdiff_same.txt)
 
 .PHONY: lint bench model cases-check script-checks
 
@@ -297,7 +304,7 @@ handoff: gds views eco-gds eco-views
 # Continuous integration
 # =============================================================================
 
-CI_STEPS := tools-check lint cases-check script-checks configs-check signoff-fast synth equiv-synth place equiv-place tie-check early fpcheck
+CI_STEPS := tools-check lint cases-check script-checks configs-check signoff-fast synth equiv-synth place equiv-place tie-check early fpcheck spare-check
 
 ci: $(CI_STEPS)
 

@@ -95,12 +95,12 @@ route: cts
 # Fill, final checks and files
 # =============================================================================
 
-finish_FILES  = $(ROUTE_ODB) flow/finish.tcl $(BACKEND_SCRIPTS) $(SDC_FUNC) $(SDC_COMMON) $(LIBS_SLOW) $(LIBS_FAST)
+finish_FILES  = $(ROUTE_ODB) flow/finish.tcl flow/spares.tcl $(BACKEND_SCRIPTS) $(SDC_FUNC) $(SDC_COMMON) $(LIBS_SLOW) $(LIBS_FAST)
 finish_VALUES = THREADS=$(THREADS) $(PNR_VERSION)
 
 $(FINAL_ODB): $(BUILD)/finish.inputs
 	$(call BACKEND_RUN,finish,flow/finish.tcl,$(FINISH_DIR))
-	@cat $(FINISH_DIR)/finish.rpt
+	@cat $(FINISH_DIR)/spares.rpt $(FINISH_DIR)/finish.rpt
 
 finish: route
 	@$(MAKE) --no-print-directory $(FINAL_ODB)
@@ -214,9 +214,16 @@ picture: gds
 slack-check: finish
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out $(OWN_CHECKS_DIR)/so_slack
 
-backend-checks: clock-report utilization scan-flush xcheck
+# The spare-cell check of the finish stage, on the final layout and on a bad
+# copy of it
+spare-check: finish
+	@mkdir -p $(OWN_CHECKS_DIR)
+	@SPARE_CHECK_ODB='$(FINAL_ODB)' $(PNR) flow/spare_check.tcl > $(OWN_CHECKS_DIR)/spare_check.log 2>&1; \
+	    status=$$?; grep -e '^PASS' -e '^FAIL' $(OWN_CHECKS_DIR)/spare_check.log; exit $$status
 
-.PHONY: clock-report utilization scan-flush xcheck picture slack-check backend-checks
+backend-checks: clock-report utilization scan-flush xcheck spare-check
+
+.PHONY: clock-report utilization scan-flush xcheck picture slack-check spare-check backend-checks
 
 # =============================================================================
 # Hold gap and wire settings, from a signed-off layout

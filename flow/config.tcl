@@ -192,7 +192,7 @@ set spare_north_depth    90.0
 set spare_group_cells    {sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd3_1 sg13g2_inv_2
                           sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1
                           sg13g2_xor2_1 sg13g2_mux2_1}
-set spare_dense_extra    {sg13g2_buf_4 sg13g2_dlygate4sd3_1 sg13g2_dfrbpq_1}
+set spare_dense_extra    {sg13g2_buf_4 sg13g2_dlygate4sd3_1}
 set spare_tie_cell       sg13g2_tielo
 set spare_tie_fanout     8
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# finish.tcl  Fill, final checks and the routed design's files
+# finish.tcl  Spare cells, fill, final checks and the routed design's files
 # ============================================================================
 
 set flow_dir [file dirname [file normalize [info script]]]
@@ -28,6 +28,28 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 apply_wire_rc {slow fast}
+
+set flow_stage finish
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+    source $::env(PNR_HOOKS)
+}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Groups of spare cells in free sites of the routed rows, for a change after
+# the base layers are frozen (spares.tcl). No routed cell moves; the tie nets
+# of the spares are routed after them, as the route stage routes.
+set_routing_layers -signal $signal_layers -clock Metal4-Metal5
+set_global_routing_layer_adjustment $signal_layers 0.3
+global_route -start_incremental
+source $flow_dir/spares.tcl
+if {[catch {global_route -end_incremental} message]} {
+    flow_fail "global route of the spare cells' tie nets: $message"
+    flow_finish finish
+}
+detailed_route -output_drc $result_dir/spares_drc.rpt -droute_end_iter 64 -verbose 1
 
 # ----------------------------------------------------------------------------
 # Fill

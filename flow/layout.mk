@@ -40,7 +40,7 @@ floorplan: $(FLOORPLAN_ODB)
 # =============================================================================
 
 place_FILES  = $(FLOORPLAN_ODB) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON) flow/config.tcl flow/checks.tcl flow/wire_rc.tcl \
-               flow/place.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/shift_check.tcl flow/tie_merge.tcl flow/spares.tcl \
+               flow/place.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/shift_check.tcl flow/tie_merge.tcl \
                $(call layout_libs,$(SRAM_LIBS_SLOW))
 place_VALUES = THREADS=$(THREADS) $(PNR_VERSION)
 
@@ -51,7 +51,7 @@ $(PLACED_ODB): $(FLOORPLAN_ODB) $(BUILD)/place.inputs
 	    || { rm -f $@; tail -30 $(PLACE_DIR)/place.log; exit 1; }
 	@$(LAYOUT_ENV) LAYOUT_LIB_DIR=$(LAYOUT_LIB_DIR) $(PNR) flow/shift_check.tcl > $(PLACE_DIR)/shift_check.log 2>&1 \
 	    || { rm -f $@; tail -30 $(PLACE_DIR)/shift_check.log; exit 1; }
-	@cat $(PLACE_DIR)/place.rpt $(PLACE_DIR)/spares.rpt $(PLACE_DIR)/shift.rpt
+	@cat $(PLACE_DIR)/place.rpt $(PLACE_DIR)/shift.rpt
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(PLACED_ODB)
 	@test -f $@

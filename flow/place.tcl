@@ -48,10 +48,6 @@ repair_design
 repair_timing -setup
 source $flow_dir/tie_merge.tcl
 source $flow_dir/scan_enable.tcl
-
-# Spare cells for a change after the base layers are frozen, FIXED ahead of
-# detailed placement
-source $flow_dir/spares.tcl
 global_connect
 detailed_placement
 if {[catch {check_placement -verbose} message]} {

@@ -2,29 +2,30 @@
 # spares.tcl  Spare cells on a grid over the standard-cell rows
 # ============================================================================
 #
-# Sourced by place.tcl after global placement and its repairs, ahead of
-# detailed placement, which then legalizes the other cells around the spares.
-# The groups stand on a staggered grid (settings in config.tcl, derivation in
-# the specification, section ECO readiness):
+# Sourced by finish.tcl after detailed routing, ahead of fill, between
+# global_route -start_incremental and -end_incremental, so that the spares
+# take free sites among the routed cells and move none of them; only their
+# tie nets are routed after them. The groups stand on a staggered grid
+# (settings in config.tcl, derivation in the specification, section ECO
+# readiness):
 #
 #   1. Grid points: spare_pitch_x across and spare_pitch_y up, every second
 #      line shifted by half a pitch. Where the data flow puts a late change,
 #      the points halfway between are taken too.
-#   2. Sites by query: each point takes the nearest span of free sites that
-#      fits its group, on a row within half a pitch up or down and a quarter
-#      pitch across. Rows, sites, macros, full blockages and the groups
-#      already placed are read from the database; a point with no such span
-#      is dropped and counted.
-#   3. Cells: each group is one run of abutted cells on its row, FIXED and
-#      dont_touch, named spare_g<group>_<index>_<kind>. Inputs are tied low
-#      by tie cells of their own, at most spare_tie_fanout pins each; outputs
-#      stay open.
+#   2. Sites by query: a group is cut into runs of abutted cells, each led
+#      by the tie cell of its at most spare_tie_fanout input pins. Each run
+#      takes the nearest span of free sites that fits it, on a row within
+#      half a pitch up or down and a quarter pitch across. Rows, sites,
+#      placed cells, blockages and the runs already placed are read from the
+#      database; a point where a run finds no span is dropped and counted.
+#   3. Cells: FIXED and dont_touch, named spare_g<group>_<index>_<kind>.
+#      Inputs are tied low by the run's tie cell; outputs stay open.
 #   4. Checks: every row outside partial blockages lies within spare_reach
 #      um of a group (rows in them are reported apart), and
 #      check_spare_cells (checks.tcl) holds.
 #
 # It writes spares.rpt and the list of spare cells, tarqeq_gdc_spares.txt,
-# into the placement folder.
+# into the stage's folder.
 
 set spare_block [ord::get_db_block]
 set spare_dbu [$spare_block getDefUnits]
@@ -80,6 +81,23 @@ proc spare_layout_width {layout} {
     return $width
 }
 
+# A layout's runs: each tie cell with the cells it ties
+proc spare_layout_runs {layout} {
+    set runs {}
+    set run {}
+    foreach item $layout {
+        if {[lindex $item 0] eq "tie" && [llength $run] > 0} {
+            lappend runs $run
+            set run {}
+        }
+        lappend run $item
+    }
+    if {[llength $run] > 0} {
+        lappend runs $run
+    }
+    return $runs
+}
+
 set spare_layouts [dict create \
     base  [spare_group_layout $spare_group_cells] \
     dense [spare_group_layout [concat $spare_group_cells $spare_dense_extra]]]
@@ -88,9 +106,9 @@ set spare_layouts [dict create \
 # Obstacles: full blockages (hard or soft) by row
 # ----------------------------------------------------------------------------
 
-# Partial blockages count as full here: the detailed placer takes no fixed
-# cell under a blockage and moves a placed one out of it, so the late
-# change's room in the north-west holds no spares
+# Partial blockages count as full here: the placement check takes no fixed
+# cell under a blockage, so the late change's room in the north-west holds
+# no spares
 set spare_blocked {}
 set spare_partial {}
 foreach blockage [$spare_block getBlockages] {
@@ -118,6 +136,42 @@ foreach row [$spare_block getRows] {
     set box [$row getBBox]
     lappend spare_rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
                             [$row getOrient] [[$row getSite] getWidth] [lindex [$row getOrigin] 0]]
+}
+
+# Sites taken by placed cells: row bottom -> bin of 100 sites -> {x_low x_high}
+set spare_bin [expr {100 * [lindex $spare_rows 0 5]}]
+set spare_occupied [dict create]
+foreach inst [$spare_block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {NONE UNPLACED}} {
+        continue
+    }
+    set box [$inst getBBox]
+    set interval [list [$box xMin] [$box xMax]]
+    for {set bin [expr {[$box xMin] / $spare_bin}]} {$bin <= [expr {([$box xMax] - 1) / $spare_bin}]} {incr bin} {
+        dict lappend spare_occupied [list [$box yMin] $bin] $interval
+    }
+}
+
+# Free spans of a row between x_low and x_high: the row less the placed
+# cells, blockages and runs placed so far
+proc spare_window_spans {row x_low x_high} {
+    global spare_occupied spare_bin spare_blocked spare_taken
+    lassign $row row_lx row_ly row_ux row_uy
+    set a [expr {max($row_lx, $x_low)}]
+    set b [expr {min($row_ux, $x_high)}]
+    if {$b <= $a} {
+        return {}
+    }
+    set boxes {}
+    for {set bin [expr {$a / $spare_bin}]} {$bin <= [expr {($b - 1) / $spare_bin}]} {incr bin} {
+        set key [list $row_ly $bin]
+        if {[dict exists $spare_occupied $key]} {
+            foreach interval [dict get $spare_occupied $key] {
+                lappend boxes [list [lindex $interval 0] $row_ly [lindex $interval 1] $row_uy]
+            }
+        }
+    }
+    return [spare_free_spans [list $a $row_ly $b $row_uy] [concat $boxes $spare_blocked $spare_taken]]
 }
 
 # Free spans of a row: the row less the boxes that overlap it in y
@@ -221,7 +275,8 @@ proc spare_site {x y width} {
         if {$dy > $pitch_y / 2} {
             continue
         }
-        foreach span [spare_free_spans $row [concat $spare_blocked $spare_taken]] {
+        set reach [expr {$pitch_x / 4 + $width}]
+        foreach span [spare_window_spans $row [expr {$x - $reach}] [expr {$x + $reach}]] {
             lassign $span a b
             set low [expr {$origin + int(ceil(double($a - $origin) / $site)) * $site}]
             set high [expr {$origin + int(floor(double($b - $width - $origin) / $site)) * $site}]
@@ -247,66 +302,76 @@ set spare_taken {}
 set spare_groups {}
 set spare_dropped 0
 set spare_list {}
-set spare_tie_name [spare_master $spare_tie_cell]
 set group_index 0
 foreach point $spare_points {
     lassign $point x y kind
-    set layout [dict get $spare_layouts $kind]
-    set width [spare_layout_width $layout]
-    set site [spare_site $x $y $width]
-    if {$site eq {}} {
+    # A site for every run of the group, or none
+    set sites {}
+    set taken_before $spare_taken
+    foreach run [spare_layout_runs [dict get $spare_layouts $kind]] {
+        set width [spare_layout_width $run]
+        set site [spare_site $x $y $width]
+        if {$site eq {}} {
+            set sites {}
+            break
+        }
+        lassign $site row at
+        lappend spare_taken [list $at [lindex $row 1] [expr {$at + $width}] [lindex $row 3]]
+        lappend sites [list $run $row $at $width]
+    }
+    if {[llength $sites] == 0} {
+        set spare_taken $taken_before
         incr spare_dropped
         puts [format "spares: no site near (%.1f, %.1f) um for a %s group" [expr {$x / double($spare_dbu)}] [expr {$y / double($spare_dbu)}] $kind]
         continue
     }
-    lassign $site row at
-    lassign $row row_lx row_ly row_ux row_uy orient site_width
-    # One site of space on both sides keeps groups apart
-    lappend spare_taken [list [expr {$at - $site_width}] $row_ly [expr {$at + $width + $site_width}] $row_uy]
 
     set group [format "g%03d" $group_index]
     incr group_index
-    set cursor $at
-    set tie_net ""
     set tie_index 0
     set cell_index 0
-    foreach item $layout {
-        lassign $item role master_name
-        set master [spare_master $master_name]
-        if {$role eq "tie"} {
-            set inst_name "spare_${group}_t${tie_index}_[string map {sg13g2_ {}} $master_name]"
-            set tie_net [odb::dbNet_create $spare_block "spare_${group}_tie${tie_index}"]
-            incr tie_index
-        } else {
-            set inst_name [format "spare_%s_%02d_%s" $group $cell_index [string map {sg13g2_ {}} $master_name]]
-            incr cell_index
-        }
-        set inst [odb::dbInst_create $spare_block $master $inst_name]
-        $inst setOrient $orient
-        $inst setLocation $cursor $row_ly
-        $inst setPlacementStatus FIRM
-        if {$role eq "tie"} {
-            foreach iterm [$inst getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    $iterm connect $tie_net
+    set centre_x 0
+    set centre_y 0
+    foreach site $sites {
+        lassign $site run row at width
+        lassign $row row_lx row_ly row_ux row_uy orient
+        set cursor $at
+        foreach item $run {
+            lassign $item role master_name
+            set master [spare_master $master_name]
+            if {$role eq "tie"} {
+                set inst_name "spare_${group}_t${tie_index}_[string map {sg13g2_ {}} $master_name]"
+                set tie_net [odb::dbNet_create $spare_block "spare_${group}_tie${tie_index}"]
+                incr tie_index
+            } else {
+                set inst_name [format "spare_%s_%02d_%s" $group $cell_index [string map {sg13g2_ {}} $master_name]]
+                incr cell_index
+            }
+            set inst [odb::dbInst_create $spare_block $master $inst_name]
+            $inst setOrient $orient
+            $inst setLocation $cursor $row_ly
+            $inst setPlacementStatus FIRM
+            if {$role eq "tie"} {
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        $iterm connect $tie_net
+                    }
+                }
+            } else {
+                foreach pin [spare_input_pins $master] {
+                    [$inst findITerm $pin] connect $tie_net
                 }
             }
-        } else {
-            foreach pin [spare_input_pins $master] {
-                [$inst findITerm $pin] connect $tie_net
-            }
+            $inst setDoNotTouch 1
+            lappend spare_list [list $group $kind $inst_name $master_name \
+                                    [expr {$cursor / double($spare_dbu)}] [expr {$row_ly / double($spare_dbu)}] $orient]
+            incr cursor [$master getWidth]
         }
-        $inst setDoNotTouch 1
-        lappend spare_list [list $group $kind $inst_name $master_name \
-                                [expr {$cursor / double($spare_dbu)}] [expr {$row_ly / double($spare_dbu)}] $orient]
-        incr cursor [$master getWidth]
+        $tie_net setDoNotTouch 1
+        incr centre_x [expr {$at + $width / 2}]
+        incr centre_y [expr {($row_ly + $row_uy) / 2}]
     }
-    foreach net [$spare_block getNets] {
-        if {[string match "spare_${group}_tie*" [$net getName]]} {
-            $net setDoNotTouch 1
-        }
-    }
-    lappend spare_groups [list $group $kind [expr {$at + $width / 2}] [expr {($row_ly + $row_uy) / 2}]]
+    lappend spare_groups [list $group $kind [expr {$centre_x / [llength $sites]}] [expr {$centre_y / [llength $sites]}]]
 }
 if {[llength $spare_groups] == 0} {
     flow_fail "spares: no group placed"
