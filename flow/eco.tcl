@@ -1,23 +1,10 @@
 # ============================================================================
-# eco.tcl  Late pin revision as a metal-only change on the routed base
+# eco.tcl  Late pin revision as a metal-only change
 # ============================================================================
-#
-# The base layers stay as signed off: no cell is added, removed, resized or
-# moved, fill cells and antenna diodes included. Only wires, vias and pins
-# change:
-#
-#   1. The write group's pins move to the west end of the north edge, in
-#      their order.
-#   2. The nets of the moved pins lose their wires and are routed again,
-#      first globally and then in detail, with antennas cured by routing
-#      alone.
-#   3. Timing on extracted wires, with the late budgets. A net that misses
-#      its setup aim or a slew or load limit gets a repeater, which is a
-#      spare buffer of the base revision reconnected in metal (its input
-#      from its tie net to the net, the loads behind it onto a new net).
-#      Up to eco_spare_rounds rounds.
-#   4. Checks: DRC, antennas, every instance where it was, the spares in use
-#      and the rest still tied.
+
+# Every cell of the base stays, fill and antenna diodes included: only pins,
+# wires and vias change, and a repeater that timing needs is a spare buffer
+# reconnected in metal.
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/config.tcl

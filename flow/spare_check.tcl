@@ -1,5 +1,5 @@
 # ============================================================================
-# spare_check.tcl  The spare-cell check on the final layout and on a bad copy
+# spare_check.tcl  Spare-cell check on the final layout and a bad copy
 # ============================================================================
 #
 # check_spare_cells (checks.tcl) must pass on the final database, and fail

@@ -1,31 +1,11 @@
 # ============================================================================
-# spares.tcl  Spare cells on a grid over the standard-cell rows
+# spares.tcl  Spare cells in free sites of the routed rows
 # ============================================================================
-#
-# Sourced by finish.tcl after detailed routing, ahead of fill, between
-# global_route -start_incremental and -end_incremental, so that the spares
-# take free sites among the routed cells and move none of them; only their
-# tie nets are routed after them. The groups stand on a staggered grid
-# (settings in config.tcl, derivation in the specification, section ECO
-# readiness):
-#
-#   1. Grid points: spare_pitch_x across and spare_pitch_y up, every second
-#      line shifted by half a pitch. Where the data flow puts a late change,
-#      the points halfway between are taken too.
-#   2. Sites by query: a group is cut into runs of abutted cells, each led
-#      by the tie cell of its at most spare_tie_fanout input pins. Each run
-#      takes the nearest span of free sites that fits it, on a row within
-#      half a pitch up or down and a quarter pitch across. Rows, sites,
-#      placed cells, blockages and the runs already placed are read from the
-#      database; a point where a run finds no span is dropped and counted.
-#   3. Cells: FIXED and dont_touch, named spare_g<group>_<index>_<kind>.
-#      Inputs are tied low by the run's tie cell; outputs stay open.
-#   4. Checks: every row outside partial blockages lies within spare_reach
-#      um of a group (rows in them are reported apart), and
-#      check_spare_cells (checks.tcl) holds.
-#
-# It writes spares.rpt and the list of spare cells, tarqeq_gdc_spares.txt,
-# into the stage's folder.
+
+# Sourced by finish.tcl between global_route -start_incremental and
+# -end_incremental, so that only the spares' tie nets are routed after them.
+# Grid, mix and reach are derived in the specification, section ECO
+# readiness.
 
 set spare_block [ord::get_db_block]
 set spare_dbu [$spare_block getDefUnits]
@@ -106,9 +86,9 @@ set spare_layouts [dict create \
 # Obstacles: full blockages (hard or soft) by row
 # ----------------------------------------------------------------------------
 
-# Partial blockages count as full here: the placement check takes no fixed
-# cell under a blockage, so the late change's room in the north-west holds
-# no spares
+# Partial blockages count as full here: the placement check counts no cell
+# under a blockage as standing in a row, so the late change's room in the
+# north-west holds no spares
 set spare_blocked {}
 set spare_partial {}
 foreach blockage [$spare_block getBlockages] {
