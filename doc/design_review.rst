@@ -70,7 +70,8 @@ R10   Spine F at 133 um would be 75 to 85%      Medium  Spines sized from their 
 ====  ========================================  ======  ========================================  ================================  ======
 
 The rows marked closed are closed by sign-off run signoff-04 (commit
-7cb29cb), and again by signoff-05 (commit a61eafd, same RTL and testbench),
+7cb29cb), and again by signoff-05 (commit a61eafd) and signoff-06 (commit
+61129a2), with the same RTL and testbench,
 in which every testbench run named in them passed on the RTL and on both
 netlists and the cycle-limit assertions held in every RTL run. The
 protocol models passed under ``make model`` on the same RTL. R9 also rests on

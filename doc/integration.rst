@@ -13,15 +13,15 @@ fabric on core_clk, a register port and a level interrupt on reg_clk, and
 full scan. The core is 2,305.44 um by 1,440.18 um and the die 2,325.60 um
 by 1,462.86 um, with margins of 10.08 um east and west and 11.34 um north and
 south. The outline is fixed at RTL freeze, at 52% utilization of the frozen
-netlist, and both revisions keep it (sign-off runs signoff-05 and
-eco-signoff-04). The ports, registers and protocols are given in the
+netlist, and both revisions keep it (sign-off runs signoff-06 and
+eco-signoff-05). The ports, registers and protocols are given in the
 Tarqeq-GDC Interface Specification, and the architecture in the Tarqeq-GDC
 Specification.
 
 Two revisions are delivered. The base revision fits today's top-level
 floorplan. The late revision moves the write channels' pins as described in
-section `Late revision`_ and is built by ECO from the signed-off base
-database.
+section `Late revision`_ and is built by a metal-only ECO on the signed-off
+base database.
 
 Clocks
 ======
@@ -42,7 +42,7 @@ the chip needs no phase relation between them. In the shift mode both clocks
 come from the tester at 50 MHz.
 
 The block's core_clk tree has an insertion delay of at most 3.0 ns. In
-sign-off run signoff-05 it was 1.751 ns at the slow corner and 0.869 ns at
+sign-off run signoff-06 it was 1.751 ns at the slow corner and 0.869 ns at
 the fast corner, with skews of 0.370 ns and 0.237 ns over every register and
 macro clock pin. The late revision keeps the same tree. The top-level tree
 must take this delay from the block's timing view when it balances the
@@ -179,16 +179,19 @@ Output delay                     35%, 2.592 ns   45%, 3.333 ns
 ===============================  ==============  ==============
 
 The register port and ``irq`` keep 8 ns of input and output delay against
-reg_clk in both revisions. The late revision keeps the base revision's clock
-tree, clock gates, macros and west-edge pins, changes at most 1,000
-instances, adds no flops and stays equivalent to the same RTL. Its hand-off
-comes with the list of instances that the ECO added, resized or moved, 206
-in run eco-signoff-04.
+reg_clk in both revisions. The late revision is a metal-only change on the
+base revision's cells: no instance is added, removed, resized or moved, fill
+and antenna diodes included, so it can follow the base revision after its
+base layers are released (section `Spare cells and shared masks`_). It keeps
+the clock tree, clock gates, macros and every other pin, adds no flops and
+stays equivalent to the same RTL. Its hand-off comes with the list of
+instances that the ECO disturbed and of the spare cells that it reconnected,
+none of either in run eco-signoff-05.
 
 The 193 pins that move are the whole write group, on Metal4 at the north
 edge. Their positions in both revisions are listed below in um along the
-north edge, die coordinates, from the abstracts of runs signoff-05 and
-eco-signoff-04 (run record Hand-off read-back of both revisions, section
+north edge, die coordinates, from the abstracts of runs signoff-06 and
+eco-signoff-05 (run record Hand-off read-back of both revisions, section
 Difference between the revisions). No other pin moves.
 
 =======================  ==================  ==================
@@ -207,6 +210,63 @@ Pin or bus               Base revision       Late revision
 ``wr_axi_bvalid``        968.16              462.72
 ``wr_axi_bready``        970.56              465.12
 =======================  ==================  ==================
+
+Spare cells and shared masks
+============================
+
+The base revision carries 75 groups of spare cells for a later change that
+costs metal masks only: 798 gates and 225 tie cells, 10,810 um2 or 1.39% of
+the standard-cell area (run signoff-06). Each group holds the cells below,
+and the 24 dense groups along the north edge and at the write master,
+packer and crossbar add a second ``sg13g2_buf_4`` and a second
+``sg13g2_dlygate4sd3_1``. The grid and the mix are derived in the
+Tarqeq-GDC Specification, section ECO readiness.
+
+======================  ======  ==================================
+Spare cell              Count   Use
+======================  ======  ==================================
+sg13g2_buf_2            75      Repeater, load split
+sg13g2_buf_4            99      Repeater on a long or port wire
+sg13g2_dlygate4sd3_1    99      Hold repair
+sg13g2_inv_2            75      Inversion
+sg13g2_nand2_1          75      Gating
+sg13g2_nor2_1           75      Gating
+sg13g2_a21oi_1          75      AND-OR term
+sg13g2_o21ai_1          75      OR-AND term
+sg13g2_xor2_1           75      Compare or parity bit
+sg13g2_mux2_1           75      Select
+sg13g2_tielo            225     Ties the spares' inputs low
+======================  ======  ==================================
+
+The map below shows the spare cells (red) over the macros (grey), with the
+late change's room in yellow. It is drawn by ``make spare-picture`` from the
+base revision's final DEF.
+
+.. image:: images/tarqeq_gdc_spares.png
+   :width: 600
+   :alt: Spare cells of tarqeq_gdc over its macros
+
+The groups stand on a staggered grid of 384 um across and 113.4 um up,
+twice as dense across in the dense areas, and every row of standard cells
+lies within 250 um (Manhattan) of a group's centre, 244.1 um at most. The
+exception is the late change's room at the west end of the north band
+(x 10 to 465 um, y 1,244 to 1,452 um in die coordinates), whose blockage
+keeps every cell out of its rows at the placement check; its rows lie up to
+403.6 um from a group. There are no spare
+flip-flops. Every spare is fixed and dont_touch, its inputs are tied low by
+a tie cell of its own run of at most 8 pins, and its outputs are open. A
+later change reconnects a spare's inputs from its tie net to the design's
+nets and gives its output a net, on metal only. The list
+``tarqeq_gdc_spares.txt`` among the views of each revision gives every
+spare's group, instance, master, origin and orientation, and whether it is
+free or in use.
+
+The two revisions share every base layer. The 140,256 placed cells
+(standard cells, fill and macros) are the same instances in the same places
+in both GDS files, and so are TopVia1, TopMetal1, TopVia2 and TopMetal2. The
+late revision differs on nine masks, Metal1 to Metal5 and Via1 to Via4, and
+in the pin shapes and labels of the moved write group on Metal4
+(``make mask-diff``, on the GDS of runs signoff-06 and eco-signoff-05).
 
 Power
 =====
@@ -233,10 +293,10 @@ the workload run at the typical corner (1.2 V, 25 C). A strap's current is the
 sum over the TopVia2 vias below it.
 
 ======================  ====================  ====================
-Current                 Base, signoff-05      Late, eco-signoff-04
+Current                 Base, signoff-06      Late, eco-signoff-05
 ======================  ====================  ====================
-Workload power          64.82 mW              64.87 mW
-Each rail, total        54.01 mA              54.06 mA
+Workload power          64.82 mW              64.89 mW
+Each rail, total        54.02 mA              54.07 mA
 Largest VDD strap       4.94 mA               4.94 mA
 Largest VSS strap       4.30 mA               4.30 mA
 ======================  ====================  ====================
@@ -254,10 +314,10 @@ the ideal supply over its whole length and drew the workload power. The drop
 it found is listed below.
 
 ====  =====  =========================  =========================
-Rail  Share  Base, signoff-05           Late, eco-signoff-04
+Rail  Share  Base, signoff-06           Late, eco-signoff-05
 ====  =====  =========================  =========================
-VDD   3%     0.119% (1.43 mV)           0.120% (1.43 mV)
-VSS   3%     0.176% (2.11 mV)           0.179% (2.15 mV)
+VDD   3%     0.120% (1.44 mV)           0.120% (1.44 mV)
+VSS   3%     0.176% (2.11 mV)           0.176% (2.12 mV)
 ====  =====  =========================  =========================
 
 The drop of the levels above, from the chip's supply down to every point of
@@ -311,8 +371,11 @@ SPEF                        ``tarqeq_gdc_fast.spef``    The same, capacitance un
 SDC                         ``tarqeq_gdc_func.sdc``     Functional constraints, read on the final   Typical, func
                                                         database with the tree built
 SDC                         ``tarqeq_gdc_shift.sdc``    Shift constraints, read likewise            Typical, shift
+Spare cells                 ``tarqeq_gdc_spares.txt``   Final DEF: every spare's group, master,     -
+                                                        origin and orientation, free or in use
 Disturbed instances         ``*_disturbed.txt``         The ECO's list of added, removed, resized   Late revision
-                                                        and moved instances, with their counts      only
+                                                        and moved instances and of the spares it    only
+                                                        reconnected, with their counts
 ==========================  ==========================  ==========================================  ==================
 
 The base revision's folder has every view but the list of disturbed
@@ -353,7 +416,7 @@ block as the reference of every port delay, so they apply to the netlist with
 the SPEF, not to the Liberty view. A Liberty view has no registers, and with
 port delays counted from the clock edge at its clock pin its input hold slack
 is negative by about the insertion delay, for example -0.870 ns on the AXI
-read inputs at the typical corner in the read-back of signoff-05. The parent's
+read inputs at the typical corner in the read-back of signoff-06. The parent's
 tree must therefore deliver the clock to its fabric port registers as late as
 the block's insertion delay, which the Liberty views give as clock tree path
 arcs.
@@ -388,8 +451,8 @@ holds the kit's layouts of them unchanged. The sign-off configuration names
 each master as a macro without a layout or netlist of its own, so sign-off
 treats them as the kit's black boxes in DRC and LVS. The inside of each macro
 is not checked. Its pins are compared, and the spacing and shorts of the
-block's metal to the macro's metal are checked. In signoff-05 and
-eco-signoff-04, LVS found every macro equal to its own GDS file and no fault
+block's metal to the macro's metal are checked. In signoff-06 and
+eco-signoff-05, LVS found every macro equal to its own GDS file and no fault
 at any macro's edge, and DRC found no violation of the 862 rules that it ran.
 Some cells of the kit's SRAM layouts are empty on purpose, and the GDS merge
 accepts them by name.
@@ -428,24 +491,30 @@ paths timed from the constraints, also on sign-off's own parasitics. The
 results are listed below (run record Hand-off read-back of both revisions).
 
 ===========================  ===========================  ===========================
-Result                       Base, signoff-05             Late, eco-signoff-04
+Result                       Base, signoff-06             Late, eco-signoff-05
 ===========================  ===========================  ===========================
 Abstract against netlist     438 of 438 signal pins       438 of 438 signal pins
                              equal                        equal
 Abstract against DEF         440 of 440 pins equal        440 of 440 pins equal
 Liberty against netlist      36 group slacks, largest     36 group slacks, largest
-                             difference 0.004 ns          difference 0.004 ns
+                             difference 0.004 ns          difference 0.010 ns
 SPEF annotation              No loaded driver left out    No loaded driver left out
 Worst setup, slow            -0.002 ns against sign-off   -0.030 ns against sign-off
-Worst hold, fast             -0.003 ns                    -0.001 ns
+Worst hold, fast             -0.003 ns                    -0.003 ns
 Mean core_clk arrival        +0.008 ns at slow, +0.003    +0.008 ns at slow, +0.003
                              ns at fast                   ns at fast
-Output-port items            up to -0.127 ns (reported)   up to -0.128 ns (reported)
+Output-port items            up to -0.127 ns (reported)   up to -0.139 ns (reported)
 Read-back                    passed, 74 comparisons       passed, 75 comparisons
 ===========================  ===========================  ===========================
 
-The SPEF leaves 73 drivers without parasitics, none of which has a load. They
-are data outputs of the two request FIFO macros, whose nets have no load.
+The SPEF leaves 871 drivers without parasitics, none of which has a load:
+73 data outputs of the two request FIFO macros, whose nets have no load,
+and the 798 open outputs of the spare cells.
+
+In the late revision the write inputs drive their longer wires from the pin,
+with no cell between, and the Liberty view reads their hold slack at the slow
+corner 0.010 ns off the netlist's (-0.981 against -0.991 ns), at the
+tolerance of its table lookup.
 
 The read-back does not route a parent to the pins or straps, and does not read
 the netlist with supply pins or the shift SDC.
@@ -454,7 +523,7 @@ Status
 ======
 
 The table below records what has been run for each item, in the runs of
-record signoff-05 and eco-signoff-04 (commit a61eafd).
+record signoff-06 and eco-signoff-05 (commit 61129a2).
 
 ============================  ==================================  ==========================================
 Item                          Base revision                       Late revision
@@ -463,9 +532,12 @@ Synthesis, cell count         32,894 cells at ``MISS_DEPTH`` 8    same netlist
 Core outline at RTL freeze    2,305.44 um by 1,440.18 um          same outline
 Clock insertion and skew      1.751 ns and 0.370 ns at slow       1.751 ns and 0.370 ns at slow
 Port budgets met              45% in, 35% out, every corner       55% in, 45% out, every corner
-Instances changed by the ECO  none                                206 (13 added, 193 moved)
-IR drop, VDD and VSS          0.119% and 0.176%                   0.120% and 0.179%
-Sign-off                      SIGNOFF PASS, run signoff-05        SIGNOFF PASS, run eco-signoff-04
+Spare cells                   75 groups, 798 gates, 225 ties      same cells, none reconnected
+Instances changed by the ECO  none                                none added, removed, resized or moved;
+                                                                  227 nets routed again
+Masks shared                  -                                   all but Metal1 to Metal5 and Via1 to Via4
+IR drop, VDD and VSS          0.120% and 0.176%                   0.120% and 0.176%
+Sign-off                      SIGNOFF PASS, run signoff-06        SIGNOFF PASS, run eco-signoff-05
 Hand-off views built          yes (``make views``, ``make gds``)  yes (``make eco-views``, ``make eco-gds``)
 Hand-off read-back            passed, 74 comparisons              passed, 75 comparisons
 ============================  ==================================  ==========================================

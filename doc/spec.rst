@@ -1151,9 +1151,9 @@ Mouths of the centre       Cells packed where spines A and B meet     Soft
 channel in spines A and B  the channel left no horizontal tracks
 (spine height, channel     into it (run record Blockages at the
 edges plus 150 um)         channel mouths)
-North band west of         Kept free for the buffers of the late      30%
-x = 450 um                 revision (section `Sizing and late
-                           change`_)
+North band west of         Kept at low density as room for a late     30%
+x = 450 um                 change (section `ECO readiness`_); the
+                           metal-only late revision adds no cell
 =========================  =========================================  =========
 
 A 50% blockage over the channel mouths was tried and dropped, because the
@@ -1333,14 +1333,103 @@ the count at 8 on the frozen RTL. The design is therefore 6% over the first
 estimate at the smallest accepted depth. No logic was added or cut to approach the estimate. The workload rate
 of section `Throughput`_ was measured at this depth.
 
+ECO readiness
+-------------
+
+The base revision carries spare cells, so that a change found after the base
+layers are frozen costs metal masks only. The spares stand in groups on a
+staggered grid over the standard-cell rows. The finish stage places them in
+free sites among the routed cells, after detailed routing and ahead of fill,
+so that no routed cell moves and only the spares' tie nets are routed after
+them (``flow/spares.tcl``, settings in ``flow/config.tcl``).
+
+Each group holds the cells below. A late change on this block needs
+repeaters and load splitting on its longer port wires, delay for hold
+repair, and small logic fixes (an inversion, a gate, an AND-OR term, a
+compare bit, a select). The dense groups add a second buffer and a second
+delay cell.
+
+======================  ================  =====  =====  ================================
+Cell                    Width (um)        Base   Dense  Use
+======================  ================  =====  =====  ================================
+sg13g2_buf_2            2.40              1      1      Repeater, load split
+sg13g2_buf_4            3.84              1      2      Repeater on a long or port wire
+sg13g2_dlygate4sd3_1    4.32              1      2      Hold repair
+sg13g2_inv_2            1.92              1      1      Inversion
+sg13g2_nand2_1          1.92              1      1      Gating, AND with inversion
+sg13g2_nor2_1           1.92              1      1      Gating, OR with inversion
+sg13g2_a21oi_1          2.40              1      1      AND-OR term
+sg13g2_o21ai_1          2.40              1      1      OR-AND term
+sg13g2_xor2_1           3.84              1      1      Compare or parity bit
+sg13g2_mux2_1           4.80              1      1      Select
+sg13g2_tielo            1.92              3      3      Ties, at most 8 inputs each
+Group area                                134.3  165.1  um2, rows of 3.78 um
+======================  ================  =====  =====  ================================
+
+Every input is tied low by the tie rule of the SRAM pins: one tie cell for
+at most 8 input pins, all within 50 um. A group is cut into runs of abutted
+cells, each led by its own tie cell (a run is at most 19 um long), and every
+run takes the nearest free span of sites that fits it. Outputs stay open.
+The spares are fixed and dont_touch, and their names begin with
+``spare_``. The group's number and the cell's kind follow, for example
+``spare_g012_04_nand2_1``.
+
+The mix holds no flip-flop. The sign-off command's equivalence, structure,
+gate-level simulation, clock and constraint checks carried 25 spare
+``sg13g2_dfrbpq_1`` in a trial (run record Spare cells and the metal-only
+late revision), but the project's scan shift simulation holds every flop to
+a chain, and a spare flop off the chains would need an exception there. A
+late change that needs a register has to take it from the logic or cost a
+base layer.
+
+The area aim is 1 to 2% of the standard cells, 7,780 to 15,560 um2 of
+release 1.1's 777,960 um2. The grid has one point per 384 um across (800
+sites) and 113.4 um up (30 rows), and every second line is shifted by
+192 um. Over the core of 3,320,249 um2 that gives 76 points, about a third
+of them inside macros. The grid is twice as dense across where the data
+flow puts a late change: in the rows within 90 um of the north edge, which
+hold the AXI port flops and the write master's port buffers, and in bins of
+192 um by 113.4 um that hold at least 80 cells of the write master, the
+packer or the crossbar. A point where a run finds no free span within half
+a pitch up or down and a quarter pitch across is dropped. With the figures
+of the finish stage, listed below, the spares take 1.39% of the standard-cell
+area.
+
+============================  ==========================
+Item                          Value
+============================  ==========================
+Grid points                   97, of which 22 dropped
+Groups, base and dense        51 and 24
+Spare cells                   798, and 225 tie cells
+Area                          10,810 um2
+Farthest row from a group     244.1 um (limit 250 um)
+============================  ==========================
+
+In open rows no site is farther from a group centre than a quarter pitch
+across and half a pitch up, 96 + 56.7 = 152.7 um Manhattan. Where a macro
+takes a grid point, the rows along its edge take their group from a point a
+quarter pitch further away, so the stated distance is 152.7 + 96 = 248.7,
+rounded to 250 um. At that length a signal wire has 113 ohm and 43 fF at the
+slow corner (``flow/wire_rc.tcl``). The flow samples every row every 24 um,
+fails when a row is farther than 250 um from a group, and counts the rows
+of the late change's room apart. That room, the 30% blockage over the north
+band's west corner (section `Placement blockages`_), holds no spares,
+because the placement check counts no cell under a blockage as standing in
+a row, placed or fixed (run record Spare cells and the metal-only late
+revision). Its rows lie up to 403.6 um from a group. The write group's new pins lie above it,
+but their port buffers stay at x 455 to 961 um, beside the north band's
+groups.
+
 Late revision
 -------------
 
-The late I/O change is a second revision of the same level, built by ECO from
-the signed-off base database. The ECO keeps the clock tree, clock gates,
-macros and west-edge pins, changes at most 1,000 instances, adds no flops,
-stays equivalent to the unchanged RTL, and closes with inputs at 55% and
-outputs at 45% of the core_clk period (section `Port budgets`_).
+The late I/O change is a second revision of the same level, built by a
+metal-only ECO on the signed-off base database. Every cell of the base
+revision stays in its place, fill and antenna diodes included, so both
+revisions share every base layer. The ECO keeps the clock tree, clock gates,
+macros and every pin outside the write group, adds no flops, stays
+equivalent to the unchanged RTL, and closes with inputs at 55% and outputs
+at 45% of the core_clk period (section `Port budgets`_).
 
 The ECO is a stage of its own (``flow/eco.tcl``) that reads the base
 revision's final database and changes it in the steps below. The RTL, the
@@ -1351,32 +1440,33 @@ budgets, so both revisions share every other constraint.
 ====  ========================================================================
 Step  Change
 ====  ========================================================================
-1     The clock tree buffers, the clock gates, their nets and the macros are
-      set as not to be touched, and the fill cells are removed
-2     The 193 write group pins move to x 10 to 450 um at the reference width
+1     The 193 write group pins move to x 10 to 450 um at the reference width
       (20.2 to 465.1 um here) on Metal4, in the order of section `Pins`_
-3     The cell on each moved port's net (its ``sg13g2_buf_4`` port buffer, or
-      the cell that drives a constant output) moves beside its new pin, so
-      that the longer wire runs inside the block behind that cell
-4     The 30% blockage over the north band's west corner is removed, and only
-      the moved cells are legalized, with every other cell locked
-5     The wires of the 379 touched nets are removed and routed again, first
-      globally and then in detail
-6     Timing is repaired on extracted wires at both corners, with sizes and
-      buffers only, so that no logic is rebuilt, no register is copied and
-      the clock tree is left alone
-7     Fill cells are placed again, and DRC, antennas and the count of
-      disturbed instances are checked
+2     The wires of the 193 nets of the moved pins are removed and routed
+      again, first globally and then in detail, with antennas cured by metal
+      bridges alone; the router may move neighbouring wires to make way
+3     Timing is taken on extracted wires at both corners. A moved port whose
+      worst path has less setup slack than the aim gets the free spare
+      buffer nearest its pin as a repeater, reconnected in metal, in up to
+      three rounds
+4     DRC and antennas are checked, and the stage fails if any instance was
+      added, removed, resized or moved, or if a spare other than those
+      chosen changed its connections
 ====  ========================================================================
 
-The repair aims at 0.22 ns of setup slack. ``make eco-gap`` times every
-endpoint that an AXI input reaches with the flow's extraction and with
-sign-off's slow-corner parasitics. On the late revision of run
+The aim is 0.22 ns of setup slack on the flow's extraction. ``make eco-gap``
+times every endpoint that an AXI input reaches with the flow's extraction
+and with sign-off's slow-corner parasitics. On the late revision of run
 eco-signoff-02, over the endpoints within 0.5 ns of failing, the flow's
 extraction read at most 0.113 ns more slack than sign-off's, once both use
 the technology LEF's via resistance. The aim is that gap, rounded up to
-0.12 ns, plus 0.10 ns wanted at sign-off. In run eco-signoff-03 the gap was
-at most 0.088 ns and the late revision closed at +0.170 ns; on the base of
-release 1.1 (run eco-signoff-04) the gap was at most 0.081 ns and the late
-revision closed at +0.335 ns. The figures of the late revision
-are given in the run record Late revision ECO.
+0.12 ns, plus 0.10 ns wanted at sign-off.
+
+The port buffers stay beside the old pins, so the longer wire runs on the
+port's own net. On the layout of record the write ports' worst path had
++0.952 ns on the flow's extraction (``wr_axi_bvalid``), and no repeater was
+needed. The late revision closed at +0.335 ns of setup slack at sign-off
+(run eco-signoff-05), on a read path from ``rd_axi_rvalid``. Sign-off's
+frozen check keeps the base layers and counts 227 nets routed again, the
+193 of the moved pins and 34 that the router moved around them. The figures are given in the run record Spare cells and the
+metal-only late revision.

@@ -104,8 +104,8 @@ eco-handoff-readback:
 # =============================================================================
 
 # Run names of the sign-off runs that built the views, for the run record
-HANDOFF_BASE_RUN ?= signoff-05
-HANDOFF_LATE_RUN ?= eco-signoff-04
+HANDOFF_BASE_RUN ?= signoff-06
+HANDOFF_LATE_RUN ?= eco-signoff-05
 
 handoff-tables:
 	$(KLAYOUT_PYTHON) scripts/handoff_tables.py \

@@ -1,31 +1,31 @@
 name,figure,value
 tarqeq_gdc,bench_cycles,32727
 tarqeq_gdc,bench_samples_per_cycle,1.5019
-tarqeq_gdc,cell_area_um2,777960
+tarqeq_gdc,cell_area_um2,788770
 tarqeq_gdc,core_area_um2,3.32025e+06
 tarqeq_gdc,die_area_um2,3.40203e+06
 tarqeq_gdc,excepted_endpoints,5808
 tarqeq_gdc,exceptions,8
-tarqeq_gdc,hold_slack_ns,0.089018
+tarqeq_gdc,hold_slack_ns,0.089005
 tarqeq_gdc,max_delays_ns,7.407
 tarqeq_gdc,period_ns,7.407
-tarqeq_gdc,power_mw,64.8158
-tarqeq_gdc,setup_slack_ns,0.98989
+tarqeq_gdc,power_mw,64.8193
+tarqeq_gdc,setup_slack_ns,0.989906
 tarqeq_gdc,synth_cells,32894
 tarqeq_gdc,timed_endpoints,34216
-tarqeq_gdc,wire_length_um,3.26357e+06
+tarqeq_gdc,wire_length_um,3.2663e+06
 tarqeq_gdc_eco,bench_cycles,32727
 tarqeq_gdc_eco,bench_samples_per_cycle,1.5019
-tarqeq_gdc_eco,cell_area_um2,778058
+tarqeq_gdc_eco,cell_area_um2,788770
 tarqeq_gdc_eco,core_area_um2,3.32025e+06
 tarqeq_gdc_eco,die_area_um2,3.40203e+06
 tarqeq_gdc_eco,excepted_endpoints,5808
 tarqeq_gdc_eco,exceptions,8
-tarqeq_gdc_eco,hold_slack_ns,0.089154
+tarqeq_gdc_eco,hold_slack_ns,0.089176
 tarqeq_gdc_eco,max_delays_ns,7.407
 tarqeq_gdc_eco,period_ns,7.407
-tarqeq_gdc_eco,power_mw,64.8726
-tarqeq_gdc_eco,setup_slack_ns,0.334803
+tarqeq_gdc_eco,power_mw,64.8881
+tarqeq_gdc_eco,setup_slack_ns,0.33462
 tarqeq_gdc_eco,synth_cells,32894
 tarqeq_gdc_eco,timed_endpoints,34216
-tarqeq_gdc_eco,wire_length_um,3.32275e+06
+tarqeq_gdc_eco,wire_length_um,3.36788e+06
