@@ -58,3 +58,5 @@ eco-trial,variant-of-61129a2,eco stage failed as it must (setup aim 2.10 ns; 5 s
 spare-E,variant-of-61129a2,finish failed its placement check (spares also PLACED in the late change's room; 71 cells not in rows),,,,,,,,spare_cells.rst
 signoff-06,commit-61129a2,signoff (SIGNOFF PASS),0.990,0.000,0.089,0,0,788770,0.581,signoff_06.rst
 eco-signoff-05,commit-61129a2,signoff of the late revision (SIGNOFF PASS; metal-only),0.335,0.000,0.089,0,0,788770,0.581,signoff_06.rst
+release-1.2,commit-b5d9b78,release signoff (SIGNOFF PASS),0.990,0.000,0.089,0,0,788770,0.581,release_1_2.rst
+release-1.2-eco,commit-b5d9b78,release signoff of the late revision (SIGNOFF PASS; metal-only),0.335,0.000,0.089,0,0,788770,0.581,release_1_2.rst
