@@ -1416,9 +1416,9 @@ of the late change's room apart. That room, the 30% blockage over the north
 band's west corner (section `Placement blockages`_), holds no spares,
 because the placement check counts no cell under a blockage as standing in
 a row, placed or fixed (run record Spare cells and the metal-only late
-revision). Its rows lie up to 403.6 um from a group. The write group's new pins lie above it,
-but their port buffers stay at x 455 to 961 um, beside the north band's
-groups.
+revision). Its rows lie up to 403.6 um from a group. The write group's new
+pins lie above it, but their port buffers stay at x 455 to 961 um, beside
+the north band's groups.
 
 Late revision
 -------------
@@ -1468,5 +1468,6 @@ port's own net. On the layout of record the write ports' worst path had
 needed. The late revision closed at +0.335 ns of setup slack at sign-off
 (run eco-signoff-05), on a read path from ``rd_axi_rvalid``. Sign-off's
 frozen check keeps the base layers and counts 227 nets routed again, the
-193 of the moved pins and 34 that the router moved around them. The figures are given in the run record Spare cells and the
-metal-only late revision.
+193 of the moved pins and 34 that the router moved around them. After that
+run ``make eco-gap`` measured a gap of at most 0.080 ns. The figures are
+given in the run record Spare cells and the metal-only late revision.
