@@ -252,11 +252,14 @@ lies within 250 um (Manhattan) of a group's centre, 244.1 um at most. The
 exception is the late change's room at the west end of the north band
 (x 10 to 465 um, y 1,244 to 1,452 um in die coordinates), whose blockage
 keeps every cell out of its rows at the placement check; its rows lie up to
-403.6 um from a group. There are no spare
-flip-flops. Every spare is fixed and dont_touch, its inputs are tied low by
-a tie cell of its own run of at most 8 pins, and its outputs are open. A
-later change reconnects a spare's inputs from its tie net to the design's
-nets and gives its output a net, on metal only. The list
+403.6 um from a group. There are no spare flip-flops. Every spare is fixed
+and dont_touch, its inputs are tied low by a tie cell of its own run of at
+most 8 pins, and its outputs are open. A later change reconnects a spare's
+inputs from its tie net to the design's nets and gives its output a net, on
+metal only. A trial of that on the late revision, with five spare buffers
+reconnected as repeaters, passed every check of the sign-off command but
+the record, the frozen check with the base layers, DRC and LVS included
+(run record Spare cells and the metal-only late revision). The list
 ``tarqeq_gdc_spares.txt`` among the views of each revision gives every
 spare's group, instance, master, origin and orientation, and whether it is
 free or in use.

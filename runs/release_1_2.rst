@@ -26,7 +26,8 @@ held no changed file after the run.
 The final DEFs of both revisions and the synthesized netlist are byte for
 byte those of runs signoff-06 and eco-signoff-05. The GDS files differ from
 those runs' only in the time stamps of their library and cell records (463
-records, the same size). Sign-off's DRC, LVS and GDS checks passed on both
+records, the same size), and ``scripts/mask_diff.py`` found no placed cell
+and no layer different between them. Sign-off's DRC, LVS and GDS checks passed on both
 GDS files. In this release run the DRC check left out the kit's extra rules,
 as it does for a release of over 10,000 cells, and took about 10 minutes a
 revision; the runs of record ran the whole deck on the same layouts and

@@ -54,7 +54,7 @@ spare-B,variant-of-827ef9c,finish (spares ahead of the timing-driven global plac
 spare-C,variant-of-b5de50f,finish (as spare-A without flops; flow figures),0.860,0.000,0.098,0,0,,,spare_cells.rst
 spare-D,commit-61129a2,sign-off checks but DRC (spares in free sites after routing),0.990,0.000,0.089,0,,788770,0.581,spare_cells.rst
 eco-metal-D,commit-61129a2,sign-off checks of the late revision but DRC (metal-only on spare-D; no spare reconnected),0.335,0.000,0.089,,,788770,0.581,spare_cells.rst
-eco-trial,variant-of-61129a2,eco stage failed as it must (setup aim 2.10 ns; 5 spares reconnected); frozen equiv structure slack electrical passed,0.335,0.000,0.089,,0,788770,0.581,spare_cells.rst
+eco-trial,variant-of-61129a2,eco stage failed as it must (setup aim 2.10 ns; 5 spares reconnected); every sign-off check but record passed,0.335,0.000,0.089,0,0,788770,0.581,spare_cells.rst
 spare-E,variant-of-61129a2,finish failed its placement check (spares also PLACED in the late change's room; 71 cells not in rows),,,,,,,,spare_cells.rst
 signoff-06,commit-61129a2,signoff (SIGNOFF PASS),0.990,0.000,0.089,0,0,788770,0.581,signoff_06.rst
 eco-signoff-05,commit-61129a2,signoff of the late revision (SIGNOFF PASS; metal-only),0.335,0.000,0.089,0,0,788770,0.581,signoff_06.rst

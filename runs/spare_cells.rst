@@ -105,9 +105,11 @@ The stage reconnected the five spares in metal, routed them with no DRC or
 antenna violation, left every instance where it was and listed the five in
 its disturbed-instance file. The repeaters cost slack, because each input
 already meets its port buffer and the spare only adds a stage and a detour.
-The sign-off command's frozen (base layers included), equivalence,
-structure, slack and electrical checks passed on the trial's DEF (setup
-+0.335 ns, hold +0.089 ns). A repeater serves a long wire with a weak
+The whole sign-off command then ran on the trial's DEF and GDS, with a
+copy of the late configuration that names them, kept in the build folder:
+30 checks passed, DRC, LVS, the frozen check with the base layers, and
+equivalence among them (setup +0.335 ns, hold +0.089 ns). The record check
+failed, because that copy has no recorded row in ``runs/signoff.csv``. A repeater serves a long wire with a weak
 driver; the moved ports of this revision have neither.
 
 Figures
@@ -165,4 +167,4 @@ What was not checked
 The repeater path has been driven only by the trial, on input ports where it
 cannot gain. No late change has used a spare gate other than a buffer, and
 the spares have not been checked by a scan or fault simulation, since they
-drive nothing. Sign-off's DRC has not run on the trial's layout.
+drive nothing.
