@@ -93,6 +93,21 @@ define EQUIV_RUN
     if [ $$status -ne 0 ]; then tail -20 run.log; echo "equivalence: exit $$status, only 0 passes"; exit 1; fi
 endef
 
+# The scope of a functional change: a netlist against another synthesis,
+# with every register paired by name, must differ in exactly the expected
+# registers' next states.
+# $(1): job folder, $(2): netlist, $(3): reference netlist, $(4): its black
+# boxes, $(5): registers expected to differ, $(6): summary file
+define EQUIV_SCOPE_RUN
+@echo "Scope of $(2) against $(3), job in $(1)"
+@rm -rf $(1) && mkdir -p $(1)
+@tclsh tools/equiv/prepare.tcl -folder $(1) -top $(TOP) -netlist $(2) -reference $(3) -boxes $(4) \
+    -reference_netlist 1 -paired 1 -remove '$(SCAN_OUTPUTS)' -liberty '$(SYNTH_LIB_FILES)' \
+    -clocks '$(CLOCK_PORTS)' -constants '$(SCAN_HOLD)' -golden_x $(EQUIV_GOLDEN_X) -wall $(EQUIV_WALL_S) -threads $(THREADS)
+@(cd $(1) && $(EQUIV) --config job.yaml > run.log 2>&1); grep 'Verdict' $(1)/run.log; \
+    python3 tools/equiv/scope.py $(1)/report.json --expect $(foreach register,$(5),'$(register)') --output $(6)
+endef
+
 # =============================================================================
 # Installation
 # =============================================================================

@@ -2,7 +2,8 @@
 # prepare.tcl  Job folder for an eqcheck run
 # =============================================================================
 
-set options [dict create -hints "" -findings "" -golden_x free -remove "" -constants "" -threads 4 -wall 1200]
+set options [dict create -hints "" -findings "" -golden_x free -remove "" -constants "" -threads 4 -wall 1200 \
+                     -boxes "" -reference_netlist 0 -paired 0]
 foreach {name value} $argv {
     dict set options $name $value
 }
@@ -39,7 +40,8 @@ proc quoted {words} {
 file mkdir $folder/in
 set reference [dict get $options -reference]
 file copy -force $reference $folder/in/ref.v
-file copy -force $reference.boxes $folder/in/ref.v.boxes
+set boxes [expr {[dict get $options -boxes] ne "" ? [dict get $options -boxes] : "$reference.boxes"}]
+file copy -force $boxes $folder/in/ref.v.boxes
 
 set hints {}
 if {[dict get $options -hints] ne ""} {
@@ -51,36 +53,45 @@ if {[dict get $options -hints] ne ""} {
 # Netlist copy without the removed output ports
 # =============================================================================
 
-set netlist [read_text [dict get $options -netlist]]
-if {![regexp -indices "module\\s+$top\\s*\\(\[^;\]*\\);" $netlist header]} {
-    puts stderr "prepare.tcl: no header of module $top in [dict get $options -netlist]"
-    exit 1
-}
-lassign $header header_start header_end
-set header_text [string range $netlist $header_start $header_end]
-
-foreach port [dict get $options -remove] {
-    if {![regsub ",\\s*$port\\s*(?=,|\\))" $header_text {} header_text]
-        && ![regsub "\\(\\s*$port\\s*(,|(?=\\)))" $header_text "(" header_text]} {
-        puts stderr "prepare.tcl: port $port is not in the header of $top"
+proc without_ports {netlist path top ports} {
+    if {![regexp -indices "module\\s+$top\\s*\\(\[^;\]*\\);" $netlist header]} {
+        puts stderr "prepare.tcl: no header of module $top in $path"
         exit 1
     }
+    lassign $header header_start header_end
+    set header_text [string range $netlist $header_start $header_end]
 
-    set netlist [string replace $netlist $header_start $header_end $header_text]
-    set header_end [expr {$header_start + [string length $header_text] - 1}]
+    foreach port $ports {
+        if {![regsub ",\\s*$port\\s*(?=,|\\))" $header_text {} header_text]
+            && ![regsub "\\(\\s*$port\\s*(,|(?=\\)))" $header_text "(" header_text]} {
+            puts stderr "prepare.tcl: port $port is not in the header of $top in $path"
+            exit 1
+        }
 
-    set declaration "(?n)^(\\s*)output(\\s+\\\[\[^\\\]\]+\\\])?\\s+$port\\s*;"
-    if {![regexp $declaration $netlist]} {
-        puts stderr "prepare.tcl: no output declaration of $port"
-        exit 1
+        set netlist [string replace $netlist $header_start $header_end $header_text]
+        set header_end [expr {$header_start + [string length $header_text] - 1}]
+
+        set declaration "(?n)^(\\s*)output(\\s+\\\[\[^\\\]\]+\\\])?\\s+$port\\s*;"
+        if {![regexp $declaration $netlist]} {
+            puts stderr "prepare.tcl: no output declaration of $port in $path"
+            exit 1
+        }
+        if {[regexp "(?n)^\\s*wire(\\s+\\\[\[^\\\]\]+\\\])?\\s+$port\\s*;" $netlist]} {
+            regsub $declaration $netlist {} netlist
+        } else {
+            regsub $declaration $netlist "\\1wire\\2 $port;" netlist
+        }
     }
-    if {[regexp "(?n)^\\s*wire(\\s+\\\[\[^\\\]\]+\\\])?\\s+$port\\s*;" $netlist]} {
-        regsub $declaration $netlist {} netlist
-    } else {
-        regsub $declaration $netlist "\\1wire\\2 $port;" netlist
-    }
+    return $netlist
 }
-write_text $folder/in/net.v $netlist
+
+set path [dict get $options -netlist]
+write_text $folder/in/net.v [without_ports [read_text $path] $path $top [dict get $options -remove]]
+
+# A gate netlist as the reference loses the same ports
+if {[dict get $options -reference_netlist]} {
+    write_text $folder/in/ref.v [without_ports [read_text $reference] $reference $top [dict get $options -remove]]
+}
 
 # =============================================================================
 # Values that the RTL leaves open
@@ -115,4 +126,11 @@ set job [string map [list \
     @HINTS@     [quoted $hints] \
     @WALL@      [dict get $options -wall] \
     @THREADS@   [dict get $options -threads]] $job]
+
+# A scope run pairs every register by name and compares from the first
+# frame, so that each differing next state is named
+if {[dict get $options -paired]} {
+    regsub -line {^mode: .*$} $job {mode: strict} job
+    regsub -line {^hints: .*$} $job {registers: paired} job
+}
 write_text $folder/job.yaml $job
