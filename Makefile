@@ -142,8 +142,27 @@ script-checks:
 	$(call EXPECT_FAIL,python3 scripts/cell_classes.py tests/cases/cellclass_bad.def)
 	python3 scripts/spare_list.py tests/cases/sparelist_good.def --output $(SCRIPT_CHECK_DIR)/spares_good.txt > /dev/null
 	$(call EXPECT_FAIL,python3 scripts/spare_list.py tests/cases/sparelist_bad.def --output $(SCRIPT_CHECK_DIR)/spares_bad.txt)
+	printf 'reconnected spare_g000_01_nand2_1 sg13g2_nand2_1 test function\n' > $(SCRIPT_CHECK_DIR)/functions_good.txt
+	printf 'reconnected spare_g000_00_inv_2 sg13g2_inv_2 test function\n' > $(SCRIPT_CHECK_DIR)/functions_bad.txt
+	python3 scripts/spare_list.py tests/cases/sparelist_good.def --functions $(SCRIPT_CHECK_DIR)/functions_good.txt \
+	    --output $(SCRIPT_CHECK_DIR)/spares_functions.txt > /dev/null
+	@grep -q 'in use: test function' $(SCRIPT_CHECK_DIR)/spares_functions.txt
+	$(call EXPECT_FAIL,python3 scripts/spare_list.py tests/cases/sparelist_good.def \
+	    --functions $(SCRIPT_CHECK_DIR)/functions_bad.txt --output $(SCRIPT_CHECK_DIR)/spares_functions_bad.txt)
 	python3 scripts/eco_count.py tests/cases/ecocount_good.rpt > /dev/null
 	$(call EXPECT_FAIL,python3 scripts/eco_count.py tests/cases/ecocount_bad.rpt)
+	python3 -c 'import json, sys; point = lambda name: {"golden": name, "candidate": name, "frames": 1}; \
+	    report = lambda verdict, code, names: {"verdict": verdict, "exit_code": code, "comparison": \
+	        {"compare_points_compared": 10, "differences_truncated": False, "differences": [point(n) for n in names]}}; \
+	    json.dump(report("NOT-EQUIVALENT", 1, ["a$$_DFF_P_:data", "b[0]$$_DFFE_PP_:data"]), open(sys.argv[1], "w")); \
+	    json.dump(report("NOT-EQUIVALENT", 1, ["a$$_DFF_P_:data", "c$$_DFF_P_:data"]), open(sys.argv[2], "w")); \
+	    json.dump(report("EQUIVALENT", 0, []), open(sys.argv[3], "w"))' \
+	    $(SCRIPT_CHECK_DIR)/scope_good.json $(SCRIPT_CHECK_DIR)/scope_bad.json $(SCRIPT_CHECK_DIR)/scope_equal.json
+	python3 tools/equiv/scope.py $(SCRIPT_CHECK_DIR)/scope_good.json --expect a 'b[0]' --output $(SCRIPT_CHECK_DIR)/scope_good.txt > /dev/null
+	$(call EXPECT_FAIL,python3 tools/equiv/scope.py $(SCRIPT_CHECK_DIR)/scope_bad.json --expect a 'b[0]' --output $(SCRIPT_CHECK_DIR)/scope_bad.txt)
+	$(call EXPECT_FAIL,python3 tools/equiv/scope.py $(SCRIPT_CHECK_DIR)/scope_equal.json --expect a 'b[0]' --output $(SCRIPT_CHECK_DIR)/scope_equal.txt)
+	@sha256sum tests/cases/ecocount_good.rpt | sed 's/^./0/' > $(SCRIPT_CHECK_DIR)/sum_bad.sha256
+	$(call EXPECT_FAIL,$(call SUM_CHECK,$(SCRIPT_CHECK_DIR)/sum_bad.sha256))
 	$(KLAYOUT_PYTHON) tests/cases/maskdiff_cases.py $(SCRIPT_CHECK_DIR)
 	$(KLAYOUT_PYTHON) scripts/mask_diff.py $(SCRIPT_CHECK_DIR)/maskdiff_base.gds $(SCRIPT_CHECK_DIR)/maskdiff_late_good.gds \
 	    --same 6/0 10/0 --output $(SCRIPT_CHECK_DIR)/maskdiff_good.txt > /dev/null
@@ -186,6 +205,7 @@ include flow/layout.mk
 include flow/backend.mk
 include flow/eco.mk
 include flow/handoff.mk
+include flow/irq.mk
 
 fpcheck: place
 	$(if $(FPCHECK),,$(error flow/layout.mk gives no FPCHECK command))
@@ -259,13 +279,15 @@ signoff-fast:
 configs-check:
 	signoff validate $(SIGNOFF_CONFIG)
 	signoff validate $(ECO_SIGNOFF_CONFIG)
+	signoff validate $(IRQ_SIGNOFF_CONFIG)
+	signoff validate $(ECO_IRQ_SIGNOFF_CONFIG)
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 # The stages after placement (cts, route, gds) come from flow/backend.mk, and
 # the late revision's (eco, eco-gds) from flow/eco.mk
-SIGNOFF_STAGES := synth floorplan place cts route gds eco-gds
+SIGNOFF_STAGES := synth floorplan place cts route gds eco-gds irq-synth irq-gds eco-irq-gds
 
 # The sign-off command on each revision, then the project's own checks of
 # what it does not measure
@@ -274,8 +296,8 @@ SIGNOFF_STAGES := synth floorplan place cts route gds eco-gds
 SIGNOFF_RECORD ?=
 SIGNOFF_RELEASE ?=
 
-# SIGNOFF_JOBS=2 runs both revisions side by side. Recording runs keep to
-# one at a time, since both write runs/signoff.csv.
+# SIGNOFF_JOBS=2 or more runs revisions side by side. Recording runs keep to
+# one at a time, since all write runs/signoff.csv.
 SIGNOFF_JOBS ?= 1
 
 ifneq ($(SIGNOFF_RECORD),)
@@ -291,14 +313,17 @@ signoff-eco-run:
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(BUILD)/signoff/$(ECO_TOP)
 
 signoff: $(SIGNOFF_STAGES)
-	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) signoff-base-run signoff-eco-run
-	$(MAKE) --no-print-directory backend-checks eco-backend-checks eco-gap hold-gap handoff
-	$(MAKE) --no-print-directory -k handoff-readback eco-handoff-readback
+	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) signoff-base-run signoff-eco-run signoff-irq-run signoff-eco-irq-run
+	$(MAKE) --no-print-directory backend-checks eco-backend-checks eco-gap hold-gap handoff \
+	    irq-backend-checks eco-irq-gap irq-handoff
+	$(MAKE) --no-print-directory -k handoff-readback eco-handoff-readback irq-handoff-readback eco-irq-handoff-readback
 
-# GDS and views of both revisions for chip integration
+# GDS and views of every revision for chip integration
 handoff: gds views eco-gds eco-views
 
-.PHONY: signoff-fast configs-check early signoff signoff-base-run signoff-eco-run handoff
+irq-handoff: irq-gds irq-views eco-irq-gds eco-irq-views
+
+.PHONY: signoff-fast configs-check early signoff signoff-base-run signoff-eco-run handoff irq-handoff
 
 # =============================================================================
 # Continuous integration

@@ -34,7 +34,20 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--output", required=True)
     parser.add_argument("--revision", default="base")
+    parser.add_argument("--functions", help="list of disturbed instances whose 'reconnected' lines "
+                        "name each spare in use and the function it serves")
     args = parser.parse_args()
+
+    functions = {}
+    if args.functions:
+        for line in open(args.functions):
+            if line.startswith("reconnected "):
+                fields = line.split(None, 3)
+                if len(fields) < 4:
+                    fail(f"{args.functions}: a reconnected spare without its function: {line.strip()}")
+                functions[fields[1]] = fields[3].strip()
+        if not functions:
+            fail(f"{args.functions}: no reconnected spare")
 
     text = open(args.def_file).read()
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
@@ -93,6 +106,10 @@ def main():
             state = "tie"
         elif any(pin in OUTPUT_PINS for pin in spare["pins"]):
             state = "in use"
+            if args.functions:
+                if name not in functions:
+                    fail(f"spare {name} is in use but {args.functions} gives no function for it")
+                state = f"in use: {functions[name]}"
         else:
             inputs = [pin for pin in spare["pins"] if pin not in OUTPUT_PINS]
             if not inputs or any(spare["pins"][pin] not in tie_nets for pin in inputs):
@@ -104,13 +121,17 @@ def main():
     with open(args.output, "w") as stream:
         stream.write(f"# Spare cells of the {args.revision} revision, written by scripts/spare_list.py\n")
         stream.write(f"# from {args.def_file}. Origin in um, lower left; every spare is FIXED.\n")
-        stream.write("# free: inputs on the group's tie net, outputs open; in use: reconnected in metal.\n")
+        stream.write("# free: inputs on the group's tie net, outputs open; in use: reconnected in metal,\n")
+        stream.write("# with the function it serves where the ECO stage names it.\n")
         stream.write(f"# {'group':<5} {'instance':<34} {'master':<22} {'x':>10} {'y':>10} orient state\n")
         for group, name, master, x, y, orient, state in rows:
             stream.write(f"  {group:<5} {name:<34} {master:<22} {x:10.2f} {y:10.2f} {orient:<6} {state}\n")
+    unused = sorted(set(functions) - {row[1] for row in rows if row[6].startswith("in use")})
+    if unused:
+        fail(f"{', '.join(unused)} listed as reconnected but not in use")
     groups = len({row[0] for row in rows})
     free = sum(n for (master, state), n in counts.items() if state == "free")
-    used = sum(n for (master, state), n in counts.items() if state == "in use")
+    used = sum(n for (master, state), n in counts.items() if state.startswith("in use"))
     ties = sum(n for (master, state), n in counts.items() if state == "tie")
     print(f"spare_list: {len(rows)} spare cells in {groups} groups: {free} free, {used} in use, {ties} tie cells")
     return 0
