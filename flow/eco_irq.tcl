@@ -421,6 +421,11 @@ set gates [list \
     [list "VERSION read data" sg13g2_inv_2 \
          [list A $version_n_name] $version_name [pin_of $read_mux $data_pin]]]
 
+# The new nets and those rerouted stay on Metal2 and Metal3, so that Metal5
+# and Via4 keep release 1.2's masks. Metal4 still changes where a rerouted
+# net had a Metal4 segment.
+set eco_signal_layers Metal2-Metal3
+set_routing_layers -signal $eco_signal_layers -clock Metal4-Metal5
 global_route -start_incremental
 
 set used {}
