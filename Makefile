@@ -206,6 +206,7 @@ include flow/backend.mk
 include flow/eco.mk
 include flow/handoff.mk
 include flow/irq.mk
+include eco/mutants.mk
 
 fpcheck: place
 	$(if $(FPCHECK),,$(error flow/layout.mk gives no FPCHECK command))
@@ -329,7 +330,7 @@ irq-handoff: irq-gds irq-views eco-irq-gds eco-irq-views
 # Continuous integration
 # =============================================================================
 
-CI_STEPS := tools-check lint cases-check script-checks configs-check signoff-fast synth equiv-synth place equiv-place tie-check early fpcheck spare-check
+CI_STEPS := tools-check lint cases-check script-checks configs-check signoff-fast irq-signoff-fast irq-mutants synth equiv-synth place equiv-place tie-check early fpcheck spare-check
 
 ci: $(CI_STEPS)
 
