@@ -171,3 +171,50 @@ in which an acknowledge already crossing from the core can still reach the
 master. The transfer is then complete, with the data read before the reset.
 The Tarqeq-GDC Interface Specification states the outcome in section Resets
 at the ports, and the resets run must check it.
+
+Error interrupt ECO
+===================
+
+Release 1.3 makes the error interrupt in metal on the spare gates of release
+1.2's signed-off revisions, from a patch to a copy of the frozen RTL and
+testbench (Tarqeq-GDC Specification, section Error interrupt ECO). The
+cases that guard the change are listed below.
+
+====  ========================================  ======  ========================================  ================================  ======
+No.   Failing case                              Sev.    Fix                                       Covered by                        Status
+====  ========================================  ======  ========================================  ================================  ======
+E1    The ECO starts from a base database       High    The build compares the base revision's    make irq, run record Error        closed
+      other than release 1.2's run of record,           final DEF with the SHA-256 of release     interrupt as a metal-only change
+      so the changed revisions do not share             1.2's run of record and stops if it
+      the released base masks                           differs
+E2    The patched RTL differs from the frozen   Medium  Release 1.2's base netlist is compared    make irq-equiv-scope              closed
+      RTL in more or fewer functions than the           with the patched RTL and must fail on
+      interrupt level and VERSION read-data             exactly the interrupt level and VERSION
+      bit 0, unseen because the changed                 read-data bit 0
+      netlists are compared only with the
+      patched RTL
+E3    The functional ECO moves a cell or draws  High    Each changed revision's GDS is compared   make irq-mask-diff, two           closed
+      on a base layer or a top metal, so a              with that of release 1.2 on its           comparisons
+      changed revision needs more than the              floorplan, tarqeq_gdc_irq with
+      signal metal masks                                tarqeq_gdc and tarqeq_gdc_eco_irq with
+                                                        tarqeq_gdc_eco. Only Metal1 to Metal5
+                                                        and Via1 to Via4 may differ
+E4    After an error with DONE at 0, a driver   Medium  Error service of the Tarqeq-GDC           errors run of the patched         closed
+      that clears only DONE leaves irq high,            Interface Specification, section          testbench
+      and clearing the error bits with IRQ_EN           Interrupt: record the bits, write IRQ_EN
+      at 1 raises irq again at the next error           0, poll for DONE, clear the bits, set
+      response                                          IRQ_EN before the next START. VERSION
+                                                        0x0101 tells the two behaviours apart
+====  ========================================  ======  ========================================  ================================  ======
+
+A row is closed when its run passes. The checksum gate, the scope check and
+the mask comparison are the project's own checks, so each is also run once
+on a bad input, which it must fail. ``make script-checks`` holds the
+checksum gate to a sum file with one wrong digit, the scope check to a run
+that differs in another register and to an equivalent run, and the mask
+comparison to a layout with a moved cell and to one whose power grid
+differs, and every one of them fails there. For E4 the errors run of the
+testbench, as the patch changes it, must service an error interrupt with
+DONE at 0 by the sequence of the Tarqeq-GDC Interface Specification,
+section Interrupt, and check that ``irq`` falls and rises again only as that
+section gives.

@@ -13,15 +13,17 @@ fabric on core_clk, a register port and a level interrupt on reg_clk, and
 full scan. The core is 2,305.44 um by 1,440.18 um and the die 2,325.60 um
 by 1,462.86 um, with margins of 10.08 um east and west and 11.34 um north and
 south. The outline is fixed at RTL freeze, at 52% utilization of the frozen
-netlist, and both revisions keep it (sign-off runs signoff-06 and
-eco-signoff-05). The ports, registers and protocols are given in the
-Tarqeq-GDC Interface Specification, and the architecture in the Tarqeq-GDC
-Specification.
+netlist, and both revisions of release 1.2 keep it (sign-off runs signoff-06
+and eco-signoff-05), as do the metal-only revisions of release 1.3. The
+ports, registers and protocols are given in the Tarqeq-GDC Interface
+Specification, and the architecture in the Tarqeq-GDC Specification.
 
-Two revisions are delivered. The base revision fits today's top-level
+Release 1.2 delivers two revisions. The base revision fits today's top-level
 floorplan. The late revision moves the write channels' pins as described in
 section `Late revision`_ and is built by a metal-only ECO on the signed-off
-base database.
+base database. Release 1.3 adds one revision on each floorplan that raises
+the interrupt on an AXI error response, made in metal on the spare gates
+and told apart by its VERSION (section `Error interrupt revisions`_).
 
 Clocks
 ======
@@ -270,6 +272,113 @@ in both GDS files, and so are TopVia1, TopMetal1, TopVia2 and TopMetal2. The
 late revision differs on nine masks, Metal1 to Metal5 and Via1 to Via4, and
 in the pin shapes and labels of the moved write group on Metal4
 (``make mask-diff``, on the GDS of runs signoff-06 and eco-signoff-05).
+
+Error interrupt revisions
+=========================
+
+Revisions and drivers
+---------------------
+
+The four revisions are listed below. The changed ones keep the ports, pins,
+AXI budgets, outline and cells of the release 1.2 revision on the same
+floorplan, so the parent's floorplan and constraints do not change. Only the
+interrupt condition and the value of VERSION differ (Tarqeq-GDC Interface
+Specification, section Interrupt).
+
+========================  =========  ==========  =======  ===========================
+Revision                  Release    Floorplan   VERSION  Interrupt level
+========================  =========  ==========  =======  ===========================
+``tarqeq_gdc``            1.2        Base        0x0100   IRQ_EN and DONE
+``tarqeq_gdc_eco``        1.2        Late        0x0100   IRQ_EN and DONE
+``tarqeq_gdc_irq``        1.3        Base        0x0101   IRQ_EN and (DONE or RD_ERR
+                                                          or WR_ERR)
+``tarqeq_gdc_eco_irq``    1.3        Late        0x0101   IRQ_EN and (DONE or RD_ERR
+                                                          or WR_ERR)
+========================  =========  ==========  =======  ===========================
+
+A driver written for VERSION 0x0100 must not run on 0x0101. After an error
+response the interrupt of 0x0101 rises with DONE at 0, so such a driver finds
+no finished frame, and an error bit that it leaves at 1 keeps ``irq`` high.
+The driver reads VERSION and services the interrupt as the Tarqeq-GDC
+Interface Specification, section Interrupt, gives for that version.
+
+Each changed revision is delivered with the views of section `Views`_,
+built from its own final database by ``make irq-views`` (into
+``build/irq/views``) and ``make eco-irq-views`` (into
+``build/irq/late_views``).
+
+Shared masks
+------------
+
+``make irq-mask-diff`` compares the GDS of each changed revision with that
+of the release 1.2 revision on the same floorplan. The change is drawn on
+the signal layers only, and its new and rerouted nets are held to Metal2
+and Metal3, so every base layer, Metal5, Via4, TopVia1, TopMetal1, TopVia2
+and TopMetal2 are shared. Metal4 and Via3 differ too, because two of the
+rerouted nets had Metal4 segments. The results are listed below.
+
+========================  ==================  ========================  ========================
+Revision                  Compared with       Placed cells not in both  Layers that differ
+                                              at the same place
+========================  ==================  ========================  ========================
+``tarqeq_gdc_irq``        ``tarqeq_gdc``      0 of 140,256              Metal1 to Metal4,
+                                                                        Via1 to Via3
+``tarqeq_gdc_eco_irq``    ``tarqeq_gdc_eco``  0 of 140,256              Metal1 to Metal4,
+                                                                        Via1 to Via3
+========================  ==================  ========================  ========================
+
+The two revisions of release 1.2 share every base layer (section
+`Spare cells and shared masks`_), so with no base layer different in either
+comparison all four revisions are made on one set of base masks.
+
+Spare cells left
+----------------
+
+The error interrupt takes its gates from the spares of release 1.2, and
+the spare list ``tarqeq_gdc_spares.txt`` of each changed revision marks
+every spare that it reconnected as in use. The spares that stay free of the
+four kinds that the change uses, and of all kinds together, are listed
+below.
+
+======================  ===========  ====================  ========================
+Spare cell              Release 1.2  ``tarqeq_gdc_irq``    ``tarqeq_gdc_eco_irq``
+======================  ===========  ====================  ========================
+sg13g2_nor2_1           75           74                    74
+sg13g2_mux2_1           75           74                    74
+sg13g2_a21oi_1          75           74                    74
+sg13g2_inv_2            75           74                    74
+All spare gates         798          794                   794
+======================  ===========  ====================  ========================
+
+Late change's room
+------------------
+
+The 30% blockage at the west end of the north row and north band was kept
+for the buffers of the late pin change. The late revision moves no cell, and
+no revision places one there, so the room is empty in all four revisions.
+Its size follows from the floorplan settings (``flow/config.tcl``) and the
+core outline::
+
+    width  = 450 * 2,305.44 / 2,280            = 455.02 um
+    height = 1,440.18 - 1,232.28               = 207.90 um
+    area   = 455.02 * 207.90                   = 94,599 um2
+    rows   = 94,599 - (196.78 + 20.00) * 64.36 = 80,647 um2
+
+The span of 0 to 450 um is set at the reference core width of 2,280 um and
+scales with the core width of 2,305.44 um, which gives x 10.08 to 465.10 um
+in die coordinates. The blockage runs from the foot of the north row, which
+the floorplan stage's report places at y 1,243.62 um in die coordinates
+(1,232.28 um above the core's south edge), to the core's north edge at its
+height of 1,440.18 um. It therefore covers the 118.78 um north row and the
+89.12 um north band. The output FIFO reaches 196.78 um into it at the foot
+of the north row, 64.36 um high, with its 20 um halo on the west side. That
+leaves 80,647 um2 of cell rows, the free area that the placement stage's
+density report gives for the room.
+
+These 80,647 um2, about 7.5 times the 10,810 um2 of the spare cells, are
+room that the next base revision built on every layer can reclaim for logic
+or fill with spare groups. As it stands, the rows of the room lie up to
+403.6 um from a spare group.
 
 Power
 =====
@@ -544,3 +653,7 @@ Sign-off                      SIGNOFF PASS, run signoff-06        SIGNOFF PASS, 
 Hand-off views built          yes (``make views``, ``make gds``)  yes (``make eco-views``, ``make eco-gds``)
 Hand-off read-back            passed, 74 comparisons              passed, 75 comparisons
 ============================  ==================================  ==========================================
+
+The revisions of release 1.3 are recorded in the run record Error interrupt
+as a metal-only change, ``tarqeq_gdc_irq`` by run irq-signoff-01 and
+``tarqeq_gdc_eco_irq`` by run eco-irq-signoff-01.

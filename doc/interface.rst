@@ -14,6 +14,11 @@ and is told of a finished frame by a level interrupt. This document gives
 what is seen at the ports and registers. The function and the architecture
 behind them are given in the Tarqeq-GDC Specification.
 
+The block exists in two versions, which the VERSION register tells apart.
+They differ only in when an AXI error response raises the interrupt. In
+VERSION 0x0100 it does so only through the end of the frame, and in VERSION
+0x0101 when the response arrives (section `Interrupt`_).
+
 Ports
 =====
 
@@ -58,7 +63,7 @@ reg_addr          in    10    reg_clk   -      Register word address            
 reg_wdata         in    16    reg_clk   -      Register write data                  In 8 ns
 reg_ack           out   1     reg_clk   0      Register acknowledge                 Out 8 ns
 reg_rdata         out   16    reg_clk   0      Register read data                   Out 8 ns
-irq               out   1     reg_clk   0      Frame done interrupt, level          Out 8 ns
+irq               out   1     reg_clk   0      Interrupt, level                     Out 8 ns
 scan_en           in    1     -         -      Scan shift enable                    Static
 scan_mode         in    1     -         -      Scan test mode                       Static
 scan_in           in    9     shift     -      Scan chain inputs, chain 8 is the    In 8 ns
@@ -149,7 +154,9 @@ Address  Name          Bits   Field       Access  Reset   Function
 0x001    STATUS        3      WR_ERR      W1C     0       A write response was not OKAY
 0x001    STATUS        5:4    PLANE       RO      0       Plane in progress (0 Y, 1 Cb, 2 Cr), or the last
                                                           plane processed while BUSY is 0
-0x002    VERSION       15:0   VERSION     RO      0x0100  Version of the block
+0x002    VERSION       15:0   VERSION     RO      0x0100  Version of the block, interrupt on DONE only
+0x002    VERSION       15:0   VERSION     RO      0x0101  Version of the block, interrupt on DONE or an
+                                                          error bit
 0x003    CONFIG        7:0    MISS_DEPTH  RO      8       Outstanding line fills, as built
 0x004    CYCLES_LO     15:0   CYCLES      RO      0       Core cycles with BUSY at 1 in the last frame,
                                                           bits 15:0
@@ -159,7 +166,10 @@ Address  Name          Bits   Field       Access  Reset   Function
 =======  ============  =====  ==========  ======  ======  ==================================================
 
 The reset value of CTRL is therefore 0x001C. CONFIG reads the value of
-``MISS_DEPTH`` that the block was built with, which is 8.
+``MISS_DEPTH`` that the block was built with, which is 8. VERSION is a
+constant of the revision: 0x0100 in ``tarqeq_gdc`` and ``tarqeq_gdc_eco``,
+0x0101 in ``tarqeq_gdc_irq`` and ``tarqeq_gdc_eco_irq``. Every other
+register, field and reset value is the same in both versions.
 
 Plane descriptors
 -----------------
@@ -291,18 +301,80 @@ Error responses
 ---------------
 
 An error response is any ``rresp`` or ``bresp`` other than OKAY. A read error
-sets STATUS.RD_ERR and a write error sets STATUS.WR_ERR. Both bits are sticky.
-The data returned with a read error is used as is, and the burst counts as
-complete. The frame continues and ends with DONE as usual, so an error raises
-the interrupt only through DONE.
+sets STATUS.RD_ERR and a write error sets STATUS.WR_ERR. Both bits are sticky,
+and a later error response sets a cleared bit again. The data returned with a
+read error is used as is, and the burst counts as complete. The frame
+continues and ends with DONE as usual in both versions.
+
+In VERSION 0x0100 an error raises the interrupt only through DONE, so it is
+reported up to one frame's run after it happened. A 1280x800 frame with
+quarter-size chroma planes holds 1,536,000 samples, which take 1,024,000
+core cycles, or 7.6 ms, at 1.5 samples per cycle (Tarqeq-GDC
+Specification, section Throughput). In VERSION 0x0101 an error raises the
+interrupt in the core cycle after its bit is set, while the frame runs on
+(section `Interrupt`_).
 
 Interrupt
 =========
 
-``irq`` is a level on reg_clk. It is high while STATUS.DONE and CTRL.IRQ_EN
-are both 1. The core's interrupt level reaches ``irq`` through a two-stage
-synchronizer, so ``irq`` follows it within three rising edges of reg_clk. It
-is cleared by writing 1 to STATUS.DONE or 0 to CTRL.IRQ_EN.
+Interrupt level
+---------------
+
+``irq`` is a level on reg_clk. The core holds an interrupt level in a
+register on core_clk, which reaches ``irq`` through a two-stage synchronizer,
+so ``irq`` follows it within three rising edges of reg_clk. The synchronizer
+and its edge counts are the same in both versions, and only the level's
+condition differs, as listed below.
+
+=======  ==========================================  ==========================================
+VERSION  Interrupt level                             ``irq`` falls when
+=======  ==========================================  ==========================================
+0x0100   IRQ_EN and DONE                             DONE is cleared, or IRQ_EN is 0
+0x0101   IRQ_EN and (DONE or RD_ERR or WR_ERR)       DONE, RD_ERR and WR_ERR are all 0, or
+                                                     IRQ_EN is 0
+=======  ==========================================  ==========================================
+
+Each status bit is cleared by writing 1 to it in STATUS. CTRL.IRQ_EN enables
+every source at once, and software finds the source in STATUS.
+
+Service at the end of a frame
+-----------------------------
+
+In normal operation the interrupt comes with DONE, and the service is the
+same in both versions:
+
+1. Read STATUS. DONE is 1 and BUSY is 0, and RD_ERR or WR_ERR tells whether
+   the frame met an error response.
+2. Read CYCLES and FILLS if they are wanted.
+3. Write 0x000E to STATUS, which clears DONE, RD_ERR and WR_ERR. ``irq``
+   falls within three rising edges of reg_clk.
+4. Write the next frame's descriptors and START.
+
+In VERSION 0x0101 step 3 must clear the error bits as well as DONE, because
+an error bit left at 1 keeps the interrupt level high.
+
+Service of an error
+-------------------
+
+In VERSION 0x0101 an interrupt can also come from an error response while
+the frame runs, with DONE at 0. The frame runs on and more error responses
+can follow, each of which sets its bit again and, while IRQ_EN is 1, raises
+``irq`` again. The error is therefore serviced as below, with the interrupt
+disabled until the frame ends:
+
+1. Read STATUS and record RD_ERR, WR_ERR and PLANE.
+2. Write CTRL with IRQ_EN at 0. While BUSY is 1 this write changes IRQ_EN
+   only, and ``irq`` falls within three rising edges of reg_clk.
+3. Poll STATUS until DONE is 1. Error responses meanwhile set RD_ERR or
+   WR_ERR and raise no interrupt.
+4. Read STATUS, add its error bits to the record, and write 0x000E to STATUS.
+   Once DONE is set no burst is outstanding, so the bits stay clear.
+5. Write CTRL with IRQ_EN at 1 before the next START.
+
+If STATUS reads DONE at 1 in step 1, the frame has already ended and the
+service at the end of a frame applies. Writing 1 to the error bits in place
+of step 2 would lower ``irq`` only until the next error response of the
+frame.
 
 Resets at the ports
 ===================
@@ -387,7 +459,8 @@ Write in the cycle in which a frame ends  Free. A write of START or of a descrip
                                           ignored or takes effect, because the port's
                                           crossing hides the exact cycle
 W1C of DONE in the cycle DONE is set      DONE is set
-W1C of an error bit as it is set          The bit is set
+W1C of an error bit as it is set          The bit is set, and in VERSION 0x0101 the
+                                          interrupt level stays high while IRQ_EN is 1
 Register access during core reset         Section `Core reset`_
 Register access during reg_rst_n          Not accepted, and the master is in reset too
 Fill write and sample read at one bank    The fill write wins, except against a read that has
@@ -416,7 +489,8 @@ Mesh beat and fill beats on R             Beats return in request order. A waiti
 Fill and mesh requests for AR             The arbiter alternates when both wait
 Write data before write address           Allowed, and neither channel waits for the other
 Error response                            Sticky RD_ERR or WR_ERR, data used as is, frame
-                                          continues to DONE
+                                          continues to DONE. In VERSION 0x0101 ``irq``
+                                          rises while IRQ_EN is 1
 core_rst_n during a burst                 Valid and ready outputs fall at once, the burst is
                                           abandoned, and the fabric port is reset with the
                                           block

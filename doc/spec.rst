@@ -50,6 +50,12 @@ split head pair, which simulation alone reads. The bank arbitration gives a
 released head pair priority over later lines' fill writes, so that both
 slots meet the release limit (Tarqeq-GDC Design Review, case F8).
 
+Release 1.3 adds an interrupt on AXI error responses and leaves the frozen
+RTL and testbench as they are. The change is a patch,
+``eco/tarqeq_gdc_irq.patch``, which the build applies to a copy of both in
+the build folder, and the layout takes it in metal on the spare gates of
+release 1.2's signed-off revisions (section `Error interrupt ECO`_).
+
 Function
 ========
 
@@ -61,8 +67,28 @@ The engine processes each plane enabled in ``CTRL.PLANE_EN`` in the order Y,
 Cb, Cr. A plane starts only after every write response of the previous plane
 has returned. When the last enabled plane has been written and its last write
 response has returned, ``STATUS.DONE`` is set and ``STATUS.BUSY`` is cleared.
-The interrupt ``irq`` is high while ``STATUS.DONE`` and ``CTRL.IRQ_EN`` are
-both 1.
+
+The core's interrupt level depends on the version of the block, which
+``VERSION`` reads, as listed below. ``irq`` follows the level through the
+synchronizer of section `Register port crossing`_, with the same edge counts
+in both versions.
+
+=======  ================================================================
+VERSION  Interrupt level
+=======  ================================================================
+0x0100   ``CTRL.IRQ_EN`` and ``STATUS.DONE``
+0x0101   ``CTRL.IRQ_EN`` and (``STATUS.DONE`` or ``STATUS.RD_ERR`` or
+         ``STATUS.WR_ERR``)
+=======  ================================================================
+
+Each status bit is cleared by its write of 1, so the level falls when every
+bit of its condition is 0 or when ``IRQ_EN`` is 0. In version 0x0100 an AXI
+error response reaches software only with ``DONE``, up to one frame's run
+after it happened. In version 0x0101 it raises the interrupt, while
+``IRQ_EN`` is 1, in the core cycle after its bit is set, and the frame
+continues. Both sources share ``IRQ_EN``, because the change adds no
+register (section `Error interrupt ECO`_). The service of each case is
+given in the Tarqeq-GDC Interface Specification, section Interrupt.
 
 At the start of each plane every cache line is marked invalid, so data of the
 previous plane is never used.
@@ -564,9 +590,10 @@ beats). Writes are bursts of at most 16 beats that end at 256-byte address
 boundaries, so no burst crosses a 4 KB boundary. Write data beats may be
 offered before the address of their burst has been accepted, as AXI4 permits.
 An error response (``rresp`` or ``bresp`` not OKAY) sets a sticky status bit,
-the data returned is used as is, and the frame continues. The full behaviour
-at the ports is given in the Tarqeq-GDC Interface Specification, section AXI
-masters.
+the data returned is used as is, and the frame continues. In version 0x0101
+the bit also raises the interrupt (section `Frame sequence`_). The full
+behaviour at the ports is given in the Tarqeq-GDC Interface Specification,
+section AXI masters.
 
 Protocol models
 ===============
@@ -976,7 +1003,9 @@ The registers are 16 bits wide at word addresses on a 10-bit address. Eight
 global registers (control, status, version, configuration and two 32-bit
 counters) are followed by one descriptor block per plane. Their fields, access
 and reset values are given in the Tarqeq-GDC Interface Specification, section
-Registers.
+Registers. ``VERSION`` reads 0x0100 or 0x0101 by revision (section
+`Error interrupt ECO`_), so that software can tell the two interrupt
+conditions apart.
 
 Floorplan
 =========
@@ -1151,9 +1180,9 @@ Mouths of the centre       Cells packed where spines A and B meet     Soft
 channel in spines A and B  the channel left no horizontal tracks
 (spine height, channel     into it (run record Blockages at the
 edges plus 150 um)         channel mouths)
-North band west of         Kept at low density as room for a late     30%
-x = 450 um                 change (section `ECO readiness`_); the
-                           metal-only late revision adds no cell
+North row and north band   Kept at low density as room for a late     30%
+west of x = 450 um at the  change (section `ECO readiness`_). No
+reference width            revision places a cell in it
 =========================  =========================================  =========
 
 A 50% blockage over the channel mouths was tried and dropped, because the
@@ -1374,13 +1403,17 @@ The spares are fixed and dont_touch, and their names begin with
 ``spare_``. The group's number and the cell's kind follow, for example
 ``spare_g012_04_nand2_1``.
 
-The mix holds no flip-flop. The sign-off command's equivalence, structure,
-gate-level simulation, clock and constraint checks carried 25 spare
-``sg13g2_dfrbpq_1`` in a trial (run record Spare cells and the metal-only
-late revision), but the project's scan shift simulation holds every flop to
-a chain, and a spare flop off the chains would need an exception there. A
-late change that needs a register has to take it from the logic or cost a
-base layer.
+The mix holds no flip-flop, because the project's own scan flush holds every
+flop to a chain. In trial spare-A, 25 spare ``sg13g2_dfrbpq_1`` stood off
+the chains and the flush failed ("the chains hold 7018 of 7043 flops"),
+while the sign-off command's equivalence, structure, gate-level simulation,
+clock and constraint checks and the project's equivalence checks carried
+them (run record Spare cells and the metal-only late revision). This is a
+rule of the project, not a limit of the tools. The next base revision built
+on every layer would stitch its spare flops into the chains or name them in
+the flush. Until then a late change that needs a register has to take it
+from the logic or cost a base layer, which is why the error interrupt
+shares ``IRQ_EN`` with ``DONE`` (section `Error interrupt ECO`_).
 
 The area aim is 1 to 2% of the standard cells, 7,780 to 15,560 um2 of
 release 1.1's 777,960 um2. The grid has one point per 384 um across (800
@@ -1412,11 +1445,11 @@ quarter pitch further away, so the stated distance is 152.7 + 96 = 248.7,
 rounded to 250 um. At that length a signal wire has 113 ohm and 43 fF at the
 slow corner (``flow/wire_rc.tcl``). The flow samples every row every 24 um,
 fails when a row is farther than 250 um from a group, and counts the rows
-of the late change's room apart. That room, the 30% blockage over the north
-band's west corner (section `Placement blockages`_), holds no spares,
-because the placement check counts no cell under a blockage as standing in
-a row, placed or fixed (run record Spare cells and the metal-only late
-revision). Its rows lie up to 403.6 um from a group. The write group's new
+of the late change's room apart. That room, the 30% blockage over the west
+end of the north row and north band (section `Placement blockages`_), holds
+no spares, because the placement check counts no cell under a blockage as
+standing in a row, placed or fixed (run record Spare cells and the
+metal-only late revision). Its rows lie up to 403.6 um from a group. The write group's new
 pins lie above it, but their port buffers stay at x 455 to 961 um, beside
 the north band's groups.
 
@@ -1471,3 +1504,61 @@ frozen check keeps the base layers and counts 227 nets routed again, the
 193 of the moved pins and 34 that the router moved around them. After that
 run ``make eco-gap`` measured a gap of at most 0.080 ns. The figures are
 given in the run record Spare cells and the metal-only late revision.
+
+Error interrupt ECO
+-------------------
+
+Release 1.3 makes the interrupt change of section `Frame sequence`_ in metal
+on the spare gates of release 1.2's signed-off layout. The patched RTL
+differs from the frozen RTL in two next-state functions only: that of the
+interrupt level register, and that of bit 0 of the core's read-data register,
+which returns ``VERSION`` bit 0 at address 0x002. No register is added,
+because the spares hold no flop (section `ECO readiness`_).
+
+The change is a stage of its own (``flow/eco_irq.tcl``) that reads release
+1.2's base database after the build has compared its final DEF with the
+SHA-256 of the run of record. Every cell stays in its place, fill and antenna
+diodes included. The stage builds the two functions from the free spare
+gates listed below, takes the free spare of each kind nearest the pins that
+it joins, and routes the changed nets in metal only. The new and rerouted
+nets are held to Metal2 and Metal3, so that Metal5 and Via4 keep release
+1.2's shapes. Apart from the spares'
+own pins, only the interrupt level's D pin and the register-data pin of
+read-data bit 0's select move to new nets, and every base gate keeps its
+function and its other loads.
+
+=========================  ===============  ==========================================  ========================
+Function                   Spare cell       Connection                                  Instance
+=========================  ===============  ==========================================  ========================
+Error select               sg13g2_nor2_1    RD_ERR nor WR_ERR                           ``spare_g024_05_nor2_1``
+Interrupt level            sg13g2_mux2_1    IRQ_EN while an error bit is set, else the  ``spare_g024_09_mux2_1``
+                                            existing gate of IRQ_EN and DONE. Drives
+                                            the level's D pin
+VERSION decode             sg13g2_a21oi_1   Address bits 9:4 at 0 and bits 3:0 at 2     ``spare_g024_06_a21oi_1``
+                                            (both existing nets), or register data
+                                            bit 0, inverted
+Read-data bit 0            sg13g2_inv_2     Restores the polarity and drives the        ``spare_g024_03_inv_2``
+                                            register-data pin of bit 0's select
+=========================  ===============  ==========================================  ========================
+
+The stage uses four spare gates, all of group g024 at the west edge beside
+the control and status unit, and the spare list of each changed revision
+marks them as in use. It fails if any instance is added, removed, resized or
+moved. Release 1.3 holds the four revisions of the level listed below. All
+four keep release 1.2's outline, cells and base layers.
+
+========================  ==========================================  ==========  =======
+Revision                  Made from                                   AXI budget  VERSION
+========================  ==========================================  ==========  =======
+``tarqeq_gdc``            Release 1.2's base revision, as released    45%, 35%    0x0100
+``tarqeq_gdc_eco``        Release 1.2's late revision, as released    55%, 45%    0x0100
+``tarqeq_gdc_irq``        The error interrupt ECO on ``tarqeq_gdc``   45%, 35%    0x0101
+``tarqeq_gdc_eco_irq``    Release 1.2's late ECO, unchanged, on       55%, 45%    0x0101
+                          ``tarqeq_gdc_irq``
+========================  ==========================================  ==========  =======
+
+Sign-off compares the changed revisions with the patched RTL. Release 1.2's
+base netlist, compared with the same RTL, must fail on exactly the two
+functions above, and each changed revision's masks are compared with those
+of the release 1.2 revision on its floorplan (Tarqeq-GDC Design Review,
+section Error interrupt ECO).
