@@ -60,3 +60,9 @@ signoff-06,commit-61129a2,signoff (SIGNOFF PASS),0.990,0.000,0.089,0,0,788770,0.
 eco-signoff-05,commit-61129a2,signoff of the late revision (SIGNOFF PASS; metal-only),0.335,0.000,0.089,0,0,788770,0.581,signoff_06.rst
 release-1.2,commit-b5d9b78,release signoff (SIGNOFF PASS),0.990,0.000,0.089,0,0,788770,0.581,release_1_2.rst
 release-1.2-eco,commit-b5d9b78,release signoff of the late revision (SIGNOFF PASS; metal-only),0.335,0.000,0.089,0,0,788770,0.581,release_1_2.rst
+irq-layers-A,commit-17eb58e,error interrupt ECO on every signal layer; sign-off layout checks passed (bench not yet patched); masks differ on Metal1-Metal5 and Via1-Via4,0.990,0.000,0.089,0,0,788770,0.581,error_interrupt.rst
+eco-irq-layers-A,commit-17eb58e,late ECO on irq-layers-A; sign-off layout checks passed,0.335,0.000,0.089,0,0,788770,0.581,error_interrupt.rst
+irq-layers-B,commit-dcfee13,error interrupt ECO held to Metal2-Metal3; whole sign-off 30 passed and record failed (no row yet); masks differ on Metal1-Metal4 and Via1-Via3,0.990,0.000,0.089,0,0,788770,0.581,error_interrupt.rst
+eco-irq-layers-B,commit-dcfee13,late ECO on irq-layers-B; whole sign-off 30 passed and record failed (no row yet),0.335,0.000,0.089,0,0,788770,0.581,error_interrupt.rst
+irq-layers-C,variant-of-7a6c212,as B with the wires of the two Metal4 nets kept; eco stage passed; Metal4 still moved on two nets,,,0.074,,0,788770,0.581,error_interrupt.rst
+irq-layers-D,variant-of-7a6c212,as C with the router's top layer at Metal3; eco stage failed (38984 DRC and 6 antenna violations),,,,,38984,788770,0.581,error_interrupt.rst

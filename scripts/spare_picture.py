@@ -13,6 +13,7 @@ ROWS = (232, 236, 240)
 MACRO = (150, 150, 160)
 ROOM = (250, 226, 150)
 SPARE = (200, 30, 30)
+USED = (20, 90, 220)
 EDGE = (40, 40, 40)
 
 
@@ -23,6 +24,7 @@ def parse_arguments():
     parser.add_argument("--output", required=True, help="PNG to write")
     parser.add_argument("--width", type=int, default=1000, help="width in pixels")
     parser.add_argument("--note", default="", help="text stored in the PNG")
+    parser.add_argument("--used", help="list of disturbed instances; its reconnected spares are drawn apart")
     return parser.parse_args()
 
 
@@ -84,6 +86,11 @@ def main():
     for match in re.finditer(r"^\s*-\s+PLACEMENT\s+\+\s+PARTIAL\s+\S+\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
                              text, re.M):
         fill(*[int(value) / dbu for value in match.groups()], ROOM)
+    used = set()
+    if arguments.used:
+        used = {line.split()[1] for line in open(arguments.used) if line.startswith("reconnected ")}
+        if not used:
+            sys.exit(f"spare_picture: {arguments.used} names no reconnected spare")
     spares = 0
     macros = 0
     for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
@@ -99,8 +106,22 @@ def main():
     for match in re.finditer(r"^\s*-\s+(spare_\S+)\s+(\S+)\s+\+\s+FIXED\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
                              components.group(1), re.M):
         x, y = int(match.group(3)) / dbu, int(match.group(4)) / dbu
+        if match.group(1) in used:
+            continue
         fill(x, y, x + 4.0, y + 3.78, SPARE, grow=2)
         spares += 1
+
+    # Used spares last and larger, so that their group's free cells do not
+    # hide them
+    drawn = 0
+    for match in re.finditer(r"^\s*-\s+(spare_\S+)\s+(\S+)\s+\+\s+FIXED\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                             components.group(1), re.M):
+        if match.group(1) in used:
+            x, y = int(match.group(3)) / dbu, int(match.group(4)) / dbu
+            fill(x, y, x + 4.0, y + 3.78, USED, grow=5)
+            drawn += 1
+    if drawn != len(used):
+        sys.exit(f"spare_picture: {drawn} of the {len(used)} reconnected spares found in {arguments.def_file}")
     if spares == 0 or macros == 0:
         sys.exit(f"spare_picture: found {spares} spares and {macros} macros")
     for column in range(width):
@@ -109,7 +130,8 @@ def main():
         pixels[row][0] = pixels[row][width - 1] = EDGE
 
     write_png(arguments.output, pixels, width, height, arguments.note)
-    print(f"spare_picture: {spares} spare cells and {macros} macros drawn, {width} by {height} pixels")
+    print(f"spare_picture: {spares} free spare cells, {drawn} in use and {macros} macros drawn, "
+          f"{width} by {height} pixels")
     return 0
 
 
