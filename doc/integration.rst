@@ -305,7 +305,11 @@ Interface Specification, section Interrupt, gives for that version.
 Each changed revision is delivered with the views of section `Views`_,
 built from its own final database by ``make irq-views`` (into
 ``build/irq/views``) and ``make eco-irq-views`` (into
-``build/irq/late_views``).
+``build/irq/late_views``). The read-back of ``tarqeq_gdc_eco_irq``'s views
+is open: its slow and typical Liberty views read the write inputs' hold
+slack 0.0144 and 0.0117 ns off the netlist timing, over the read-back's
+0.010 ns (run record Sign-off runs of record, release 1.3). A parent that
+closes hold at those inputs should keep that much more margin there.
 
 Shared masks
 ------------

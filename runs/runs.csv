@@ -66,3 +66,7 @@ irq-layers-B,commit-dcfee13,error interrupt ECO held to Metal2-Metal3; whole sig
 eco-irq-layers-B,commit-dcfee13,late ECO on irq-layers-B; whole sign-off 30 passed and record failed (no row yet),0.335,0.000,0.089,0,0,788770,0.581,error_interrupt.rst
 irq-layers-C,variant-of-7a6c212,as B with the wires of the two Metal4 nets kept; eco stage passed; Metal4 still moved on two nets,,,0.074,,0,788770,0.581,error_interrupt.rst
 irq-layers-D,variant-of-7a6c212,as C with the router's top layer at Metal3; eco stage failed (38984 DRC and 6 antenna violations),,,,,38984,788770,0.581,error_interrupt.rst
+signoff-07,commit-f7e724f,signoff (SIGNOFF PASS),0.990,0.000,0.089,0,0,788770,0.581,signoff_07.rst
+eco-signoff-06,commit-f7e724f,signoff of the late revision (SIGNOFF PASS; metal-only),0.335,0.000,0.089,0,0,788770,0.581,signoff_07.rst
+irq-signoff-01,commit-f7e724f,signoff of the error interrupt revision (SIGNOFF PASS; metal-only on 4 spares),0.990,0.000,0.089,0,0,788770,0.581,signoff_07.rst
+eco-irq-signoff-01,commit-f7e724f,signoff of the late error interrupt revision (SIGNOFF PASS; read-back of its views failed 2 of 75),0.335,0.000,0.089,0,0,788770,0.581,signoff_07.rst

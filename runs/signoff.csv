@@ -29,3 +29,33 @@ tarqeq_gdc_eco,setup_slack_ns,0.33462
 tarqeq_gdc_eco,synth_cells,32894
 tarqeq_gdc_eco,timed_endpoints,34216
 tarqeq_gdc_eco,wire_length_um,3.36788e+06
+tarqeq_gdc_eco_irq,bench_cycles,32727
+tarqeq_gdc_eco_irq,bench_samples_per_cycle,1.5019
+tarqeq_gdc_eco_irq,cell_area_um2,788770
+tarqeq_gdc_eco_irq,core_area_um2,3.32025e+06
+tarqeq_gdc_eco_irq,die_area_um2,3.40203e+06
+tarqeq_gdc_eco_irq,excepted_endpoints,5808
+tarqeq_gdc_eco_irq,exceptions,8
+tarqeq_gdc_eco_irq,hold_slack_ns,0.089185
+tarqeq_gdc_eco_irq,max_delays_ns,7.407
+tarqeq_gdc_eco_irq,period_ns,7.407
+tarqeq_gdc_eco_irq,power_mw,64.8884
+tarqeq_gdc_eco_irq,setup_slack_ns,0.334585
+tarqeq_gdc_eco_irq,synth_cells,33277
+tarqeq_gdc_eco_irq,timed_endpoints,34216
+tarqeq_gdc_eco_irq,wire_length_um,3.36888e+06
+tarqeq_gdc_irq,bench_cycles,32727
+tarqeq_gdc_irq,bench_samples_per_cycle,1.5019
+tarqeq_gdc_irq,cell_area_um2,788770
+tarqeq_gdc_irq,core_area_um2,3.32025e+06
+tarqeq_gdc_irq,die_area_um2,3.40203e+06
+tarqeq_gdc_irq,excepted_endpoints,5808
+tarqeq_gdc_irq,exceptions,8
+tarqeq_gdc_irq,hold_slack_ns,0.089007
+tarqeq_gdc_irq,max_delays_ns,7.407
+tarqeq_gdc_irq,period_ns,7.407
+tarqeq_gdc_irq,power_mw,64.8195
+tarqeq_gdc_irq,setup_slack_ns,0.989906
+tarqeq_gdc_irq,synth_cells,33277
+tarqeq_gdc_irq,timed_endpoints,34216
+tarqeq_gdc_irq,wire_length_um,3.26739e+06
