@@ -317,9 +317,12 @@ Shared masks
 ``make irq-mask-diff`` compares the GDS of each changed revision with that
 of the release 1.2 revision on the same floorplan. The change is drawn on
 the signal layers only, and its new and rerouted nets are held to Metal2
-and Metal3, so every base layer, Metal5, Via4, TopVia1, TopMetal1, TopVia2
-and TopMetal2 are shared. Metal4 and Via3 differ too, because two of the
-rerouted nets had Metal4 segments. The results are listed below.
+and Metal3. Every base layer and TopVia1, TopMetal1, TopVia2 and TopMetal2
+are shared on both floorplans. On the base floorplan Metal5 and Via4 are
+shared too, and Metal4 and Via3 differ because two of the rerouted nets had
+Metal4 segments. On the late floorplan every signal layer differs, because
+release 1.2's late ECO, run unchanged on the changed base, routes the moved
+write group's nets differently. The results are listed below.
 
 ========================  ==================  ========================  ========================
 Revision                  Compared with       Placed cells not in both  Layers that differ
@@ -327,8 +330,8 @@ Revision                  Compared with       Placed cells not in both  Layers t
 ========================  ==================  ========================  ========================
 ``tarqeq_gdc_irq``        ``tarqeq_gdc``      0 of 140,256              Metal1 to Metal4,
                                                                         Via1 to Via3
-``tarqeq_gdc_eco_irq``    ``tarqeq_gdc_eco``  0 of 140,256              Metal1 to Metal4,
-                                                                        Via1 to Via3
+``tarqeq_gdc_eco_irq``    ``tarqeq_gdc_eco``  0 of 140,256              Metal1 to Metal5,
+                                                                        Via1 to Via4
 ========================  ==================  ========================  ========================
 
 The two revisions of release 1.2 share every base layer (section

@@ -1522,8 +1522,9 @@ diodes included. The stage builds the two functions from the free spare
 gates listed below, takes the free spare of each kind nearest the pins that
 it joins, and routes the changed nets in metal only. The new and rerouted
 nets are held to Metal2 and Metal3, so that Metal5 and Via4 keep release
-1.2's shapes. Apart from the spares'
-own pins, only the interrupt level's D pin and the register-data pin of
+1.2's shapes on the base floorplan. On the late floorplan release 1.2's late
+ECO, run unchanged on the changed base, routes the moved write nets anew, so
+every signal layer differs there. Apart from the spares' own pins, only the interrupt level's D pin and the register-data pin of
 read-data bit 0's select move to new nets, and every base gate keeps its
 function and its other loads.
 

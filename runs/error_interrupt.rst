@@ -208,8 +208,8 @@ Cells added, removed, resized,    -             0, 0, 0, 0    0, 0, 0, 0    0, 0
 moved
 Nets routed again (frozen check)  -             28            227           231
 Layers that differ from release   -             Metal1 to     -             Metal1 to
-1.2 on the floorplan                            Metal4, Via1                Metal4, Via1
-                                                to Via3                     to Via3
+1.2 on the floorplan                            Metal4, Via1                Metal5, Via1
+                                                to Via3                     to Via4
 Cell area                         788,770 um2   788,770 um2   788,770 um2   788,770 um2
 Power, workload                   64.8193 mW    64.8195 mW    64.8881 mW    64.8884 mW
 Setup slack, func, slow           +0.989906 ns  +0.989906 ns  +0.334620 ns  +0.334585 ns
@@ -245,6 +245,14 @@ Not met or not run
   of the new cases cover that time.
 * ``irq-mutants`` runs only the errors and registers runs.
 * Metal4 and Via3 change as well as Metal1 to Metal3, Via1 and Via2.
+* On the late floorplan every signal layer differs from release 1.2's late
+  revision (Metal1 to Metal5, Via1 to Via4; XOR 5,556 um2 on Metal5 and
+  2,050 um2 on Metal4), because release 1.2's late ECO, run unchanged on the
+  changed base, routes the 193 moved write nets differently. Building the
+  late error interrupt revision as the same spare change on release 1.2's
+  late database would keep those routes, and should hold the late
+  floorplan's cost to the base floorplan's seven masks; it was not tried,
+  since this release takes the late ECO on the changed base.
 * The read-back of ``tarqeq_gdc_eco_irq``'s views failed 2 of 75
   comparisons in the run of record: the slow and typical Liberty views read
   the write inputs' hold slack 0.0144 and 0.0117 ns off the netlist timing,

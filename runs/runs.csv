@@ -70,3 +70,7 @@ signoff-07,commit-f7e724f,signoff (SIGNOFF PASS),0.990,0.000,0.089,0,0,788770,0.
 eco-signoff-06,commit-f7e724f,signoff of the late revision (SIGNOFF PASS; metal-only),0.335,0.000,0.089,0,0,788770,0.581,signoff_07.rst
 irq-signoff-01,commit-f7e724f,signoff of the error interrupt revision (SIGNOFF PASS; metal-only on 4 spares),0.990,0.000,0.089,0,0,788770,0.581,signoff_07.rst
 eco-irq-signoff-01,commit-f7e724f,signoff of the late error interrupt revision (SIGNOFF PASS; read-back of its views failed 2 of 75),0.335,0.000,0.089,0,0,788770,0.581,signoff_07.rst
+release-1.3,commit-ee43c30,release signoff (SIGNOFF PASS),0.990,0.000,0.089,0,0,788770,0.581,release_1_3.rst
+release-1.3-eco,commit-ee43c30,release signoff of the late revision (SIGNOFF PASS; metal-only),0.335,0.000,0.089,0,0,788770,0.581,release_1_3.rst
+release-1.3-irq,commit-ee43c30,release signoff of the error interrupt revision (SIGNOFF PASS; metal-only on 4 spares),0.990,0.000,0.089,0,0,788770,0.581,release_1_3.rst
+release-1.3-eco-irq,commit-ee43c30,release signoff of the late error interrupt revision (SIGNOFF PASS; own read-back of its views failed 2 of 75),0.335,0.000,0.089,0,0,788770,0.581,release_1_3.rst

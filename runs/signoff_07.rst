@@ -70,8 +70,8 @@ Spare-cell check               passed, failed on     not run               passe
                                the bad copy                                the bad copy          the bad copy
 ECO bars                       -                     0 disturbed, 0        0 disturbed, 4        0 disturbed, 0
                                                      spares                spares                spares
-Masks against release 1.2      -                     9 layers differ from  7 layers differ:      7 layers differ:
-on the floorplan                                     the base              Metal1-4, Via1-3      Metal1-4, Via1-3
+Masks against release 1.2      -                     9 layers differ from  7 layers differ:      9 layers differ:
+on the floorplan                                     the base              Metal1-4, Via1-3      Metal1-5, Via1-4
 Equivalence with the RTL       -                     -                     EQUIVALENT (patched)  EQUIVALENT (patched)
 Extraction gap, AXI inputs     -                     0.080 ns at most      -                     0.081 ns at most
 within 0.5 ns of failing
