@@ -163,6 +163,17 @@ script-checks:
 	$(call EXPECT_FAIL,python3 tools/equiv/scope.py $(SCRIPT_CHECK_DIR)/scope_equal.json --expect a 'b[0]' --output $(SCRIPT_CHECK_DIR)/scope_equal.txt)
 	@sha256sum tests/cases/ecocount_good.rpt | sed 's/^./0/' > $(SCRIPT_CHECK_DIR)/sum_bad.sha256
 	$(call EXPECT_FAIL,$(call SUM_CHECK,$(SCRIPT_CHECK_DIR)/sum_bad.sha256))
+	@printf 'NETS 2 ;\n- a ( PIN wr_axi_x ) ( u1 A ) + USE SIGNAL\n  + ROUTED Metal2 ( 0 0 ) ( 0 100 )\n  NEW Metal3 ( 0 100 ) ( 50 * ) ;\n- b ( u1 Y ) ( u2 A ) + USE SIGNAL\n  + ROUTED Metal2 ( 10 0 ) ( 10 100 ) ;\nEND NETS\n' > $(SCRIPT_CHECK_DIR)/netdiff_before.def
+	@printf 'NETS 2 ;\n- a ( PIN wr_axi_x ) ( u1 A ) + USE SIGNAL\n  + ROUTED Metal3 ( 0 100 ) ( 50 * )\n  NEW Metal2 ( 0 0 ) ( 0 100 ) ;\n- b ( u1 Y ) ( u2 A ) + USE SIGNAL\n  + ROUTED Metal2 ( 10 0 ) ( 10 90 ) ;\nEND NETS\n' > $(SCRIPT_CHECK_DIR)/netdiff_good.def
+	@sed 's/( 50 \* )/( 60 * )/' $(SCRIPT_CHECK_DIR)/netdiff_good.def > $(SCRIPT_CHECK_DIR)/netdiff_group.def
+	@sed 's/^NETS 2/NETS 3/' $(SCRIPT_CHECK_DIR)/netdiff_good.def > $(SCRIPT_CHECK_DIR)/netdiff_count.def
+	python3 scripts/net_route_diff.py $(SCRIPT_CHECK_DIR)/netdiff_before.def $(SCRIPT_CHECK_DIR)/netdiff_good.def \
+	    --group write='wr_axi_*' --group-max write=0 --output $(SCRIPT_CHECK_DIR)/netdiff_good.txt > /dev/null
+	@grep -q '^wiring *b$$' $(SCRIPT_CHECK_DIR)/netdiff_good.txt
+	$(call EXPECT_FAIL,python3 scripts/net_route_diff.py $(SCRIPT_CHECK_DIR)/netdiff_before.def \
+	    $(SCRIPT_CHECK_DIR)/netdiff_group.def --group write='wr_axi_*' --group-max write=0 --output $(SCRIPT_CHECK_DIR)/netdiff_group.txt)
+	$(call EXPECT_FAIL,python3 scripts/net_route_diff.py $(SCRIPT_CHECK_DIR)/netdiff_before.def \
+	    $(SCRIPT_CHECK_DIR)/netdiff_count.def --output $(SCRIPT_CHECK_DIR)/netdiff_count.txt)
 	$(KLAYOUT_PYTHON) tests/cases/maskdiff_cases.py $(SCRIPT_CHECK_DIR)
 	$(KLAYOUT_PYTHON) scripts/mask_diff.py $(SCRIPT_CHECK_DIR)/maskdiff_base.gds $(SCRIPT_CHECK_DIR)/maskdiff_late_good.gds \
 	    --same 6/0 10/0 --output $(SCRIPT_CHECK_DIR)/maskdiff_good.txt > /dev/null

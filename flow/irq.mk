@@ -89,29 +89,39 @@ irq: irq-base-check
 .PHONY: irq
 
 # =============================================================================
-# Late pin revision on the changed base
+# Metal-only ECO on the late revision
 # =============================================================================
 
-# Release 1.2's late ECO, unchanged, on the changed base's database
-ECO_IRQ_DIR     := $(IRQ_DIR)/late
-ECO_IRQ_ODB     := $(ECO_IRQ_DIR)/$(ECO_TOP)_final.odb
-ECO_IRQ_DEF     := $(ECO_IRQ_DIR)/$(ECO_TOP)_final.def
-ECO_IRQ_NETLIST := $(ECO_IRQ_DIR)/$(ECO_TOP)_final.v
-ECO_IRQ_SPEF    := $(ECO_IRQ_DIR)/$(ECO_TOP).spef
+# The same spare change, by the same stage, on release 1.2's late routed
+# database, which holds the masks that exist on the late floorplan. The
+# rebuilt late DEF must equal the one of its run of record.
+ECO_IRQ_BASE_SUM := eco/late_def.sha256
 
-eco-irq_FILES  = $(IRQ_ODB) flow/eco.tcl flow/eco_config.tcl $(BACKEND_SCRIPTS) \
+irq-late-check: eco
+	@$(call SUM_CHECK,$(ECO_IRQ_BASE_SUM))
+	@echo "$(ECO_DEF) equals release 1.2's run of record"
+
+.PHONY: irq-late-check
+
+ECO_IRQ_DIR     := $(IRQ_DIR)/late
+ECO_IRQ_ODB     := $(ECO_IRQ_DIR)/$(ECO_IRQ_TOP)_final.odb
+ECO_IRQ_DEF     := $(ECO_IRQ_DIR)/$(ECO_IRQ_TOP)_final.def
+ECO_IRQ_NETLIST := $(ECO_IRQ_DIR)/$(ECO_IRQ_TOP)_final.v
+ECO_IRQ_SPEF    := $(ECO_IRQ_DIR)/$(ECO_IRQ_TOP).spef
+
+eco-irq_FILES  = $(ECO_ODB) flow/eco_irq.tcl $(BACKEND_SCRIPTS) \
                  $(SDC_ECO_FUNC) $(SDC_ECO_PORTS) $(SDC_FUNC) $(SDC_COMMON) $(LIBS_SLOW) $(LIBS_FAST)
 eco-irq_VALUES = THREADS=$(THREADS) $(PNR_VERSION)
 
 $(ECO_IRQ_ODB): $(BUILD)/eco-irq.inputs
-	$(call BACKEND_RUN,eco,flow/eco.tcl,$(ECO_IRQ_DIR),ECO_DIR='$(ECO_IRQ_DIR)' BASE_ODB='$(IRQ_ODB)' \
-	    SDC_ECO_FUNC='$(SDC_ECO_FUNC)')
+	$(call BACKEND_RUN,eco_irq,flow/eco_irq.tcl,$(ECO_IRQ_DIR),IRQ_ECO_DIR='$(ECO_IRQ_DIR)' \
+	    IRQ_DESIGN_NAME='$(ECO_IRQ_TOP)' BASE_ODB='$(ECO_ODB)' SDC_FUNC='$(SDC_ECO_FUNC)')
 	@cat $(ECO_IRQ_DIR)/eco.rpt
 
 $(ECO_IRQ_DEF) $(ECO_IRQ_NETLIST) $(ECO_IRQ_SPEF): $(ECO_IRQ_ODB)
 	@test -f $@
 
-eco-irq: irq
+eco-irq: irq-late-check
 	@$(MAKE) --no-print-directory $(ECO_IRQ_ODB)
 
 .PHONY: eco-irq
@@ -248,7 +258,7 @@ $(2)/$$(TOP)_spares.txt: $(7) $(8) scripts/spare_list.py
 endef
 
 $(eval $(call IRQ_VIEWS_RULE,irq,$(IRQ_VIEWS_DIR),$(IRQ_ODB),$(IRQ_SPEF),$(SDC_FUNC),$(SDC_SHIFT),$(IRQ_DEF),$(IRQ_ECO_DIR)/disturbed.txt,error interrupt))
-$(eval $(call IRQ_VIEWS_RULE,eco-irq,$(ECO_IRQ_VIEWS_DIR),$(ECO_IRQ_ODB),$(ECO_IRQ_SPEF),$(SDC_ECO_FUNC),$(SDC_ECO_SHIFT),$(ECO_IRQ_DEF),$(IRQ_ECO_DIR)/disturbed.txt,late error interrupt))
+$(eval $(call IRQ_VIEWS_RULE,eco-irq,$(ECO_IRQ_VIEWS_DIR),$(ECO_IRQ_ODB),$(ECO_IRQ_SPEF),$(SDC_ECO_FUNC),$(SDC_ECO_SHIFT),$(ECO_IRQ_DEF),$(ECO_IRQ_DIR)/disturbed.txt,late error interrupt))
 
 irq-views: irq
 	@$(MAKE) --no-print-directory $(irq_VIEW_FILES)
@@ -298,13 +308,22 @@ IRQ_CHECKS_DIR := $(IRQ_DIR)/checks
 
 # Each changed revision against release 1.2's revision on the same
 # floorplan: the placed cells the same instances in the same places, the
-# power grid's layers the same, and the layers that differ listed
+# power grid's layers, Metal5 and Via4 the same, and the layers that differ
+# listed. Then the nets whose wiring differs, none of them in the write
+# group that release 1.2's late revision routed to its moved pins.
+IRQ_MASK_DIFF_SAME := $(MASK_DIFF_SAME) Metal5 Via4
+IRQ_NET_GROUPS     := --group write='wr_axi_*' --group-max write=0
+
 irq-mask-diff: gds eco-gds irq-gds eco-irq-gds
 	@mkdir -p $(IRQ_CHECKS_DIR)
 	$(KLAYOUT_PYTHON) scripts/mask_diff.py $(FINAL_GDS) $(IRQ_GDS) --names $(PLATFORM)/sg13g2.map \
-	    --same $(MASK_DIFF_SAME) --output $(IRQ_CHECKS_DIR)/mask_diff_base.txt
+	    --same $(IRQ_MASK_DIFF_SAME) --output $(IRQ_CHECKS_DIR)/mask_diff_base.txt
 	$(KLAYOUT_PYTHON) scripts/mask_diff.py $(ECO_GDS) $(ECO_IRQ_GDS) --names $(PLATFORM)/sg13g2.map \
-	    --same $(MASK_DIFF_SAME) --output $(IRQ_CHECKS_DIR)/mask_diff_late.txt
+	    --same $(IRQ_MASK_DIFF_SAME) --output $(IRQ_CHECKS_DIR)/mask_diff_late.txt
+	python3 scripts/net_route_diff.py $(FINAL_DEF) $(IRQ_DEF) $(IRQ_NET_GROUPS) \
+	    --output $(IRQ_CHECKS_DIR)/net_diff_base.txt
+	python3 scripts/net_route_diff.py $(ECO_DEF) $(ECO_IRQ_DEF) $(IRQ_NET_GROUPS) \
+	    --output $(IRQ_CHECKS_DIR)/net_diff_late.txt
 
 # No instance added, removed, resized or moved by either ECO
 irq-eco-count: eco-irq

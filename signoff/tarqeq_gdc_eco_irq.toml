@@ -7,7 +7,7 @@ design  = "eco/tarqeq_gdc_irq.json"
 
 [files]
 synth = "build/irq/synth/tarqeq_gdc.v"
-def   = "build/irq/late/tarqeq_gdc_eco_final.def"
+def   = "build/irq/late/tarqeq_gdc_eco_irq_final.def"
 gds   = "build/irq/late_gds/tarqeq_gdc_eco_irq.gds"
 
 # =============================================================================
@@ -64,16 +64,16 @@ output_pct = [0.0, 40.0]
 # Frozen base
 # =============================================================================
 
-# The late revision with the error interrupt is release 1.2's late ECO,
-# unchanged, on the error interrupt revision's routed database. Ports,
-# logic, clock tree and gates, the base layers (every cell, fill included,
-# in its place), the order of the pins on each edge and the outline stay,
-# and every pin keeps its shape but those of the moved write group.
+# The late revision with the error interrupt is the spare change of the
+# base revision with the error interrupt, made on release 1.2's late
+# revision. Ports, clock tree and gates, the base layers (every cell, fill
+# included, in its place), the pins with their shapes and order on each edge
+# and the outline stay. Logic is left out of the list because the change
+# gives the interrupt level and the VERSION read data a new next state.
 [frozen]
-start  = "build/irq/eco/tarqeq_gdc_irq_final.def"
-keep   = ["ports", "logic", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
-except = ["wr_axi_*"]
-reason = "the late revision moves the write group's pins to the west end of the north edge in their order, and routes their nets again; a repeater that timing needs is a spare buffer reconnected in metal"
+start  = "build/eco/tarqeq_gdc_eco_final.def"
+keep   = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
+reason = "the interrupt level becomes IRQ_EN and (DONE or RD_ERR or WR_ERR), and VERSION reads 0x0101; spare gates build the new next state and are reconnected in metal"
 
 # No cell added, removed, resized or moved
 [[goal]]
