@@ -390,7 +390,8 @@ proc nearest_spare {block master point taken} {
     return [list $best [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
-# Moves a pin to a net; dont_touch is lifted for the move only
+# Moves a pin to a net, or off its net for none; dont_touch is lifted for
+# the move only
 proc move_pin {iterm net} {
     set inst [$iterm getInst]
     set kept [$inst isDoNotTouch]
@@ -402,8 +403,255 @@ proc move_pin {iterm net} {
         $iterm disconnect
         $old setDoNotTouch $old_kept
     }
-    $iterm connect $net
+    if {$net ne ""} {
+        $iterm connect $net
+    }
     $inst setDoNotTouch $kept
+}
+
+# Wire shapes, path by path, as {ops boxes}: ops rebuild the path with a
+# wire encoder, boxes are {layer x1 y1 x2 y2}. The router writes every
+# shape as a path of its own, with default widths. The decoder's opcodes are
+# numbers: 0 path, 4 point, 7 via of the technology, 8 patch, 12 end.
+proc wire_paths {wire} {
+    set tech [ord::get_db_tech]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set paths {}
+    set ops {}
+    set boxes {}
+    set layer ""
+    set point {}
+    while {[set opcode [$decoder next]] != 12} {
+        switch -- $opcode {
+            0 {
+                if {$ops ne ""} {
+                    lappend paths [list $ops $boxes]
+                }
+                set layer [$decoder getLayer]
+                set ops [list [list path [$layer getName] [$decoder getWireType]]]
+                set boxes {}
+                set point {}
+            }
+            4 {
+                set next [$decoder getPoint]
+                if {$point ne ""} {
+                    set half [expr {[$layer getWidth] / 2}]
+                    lassign $point x1 y1
+                    lassign $next x2 y2
+                    lappend boxes [list [$layer getName] \
+                        [expr {min($x1, $x2) - $half}] [expr {min($y1, $y2) - $half}] \
+                        [expr {max($x1, $x2) + $half}] [expr {max($y1, $y2) + $half}]]
+                }
+                set point $next
+                lappend ops [list point {*}$next]
+            }
+            7 {
+                set via [$decoder getTechVia]
+                lassign $point x y
+                foreach box [$via getBoxes] {
+                    lappend boxes [list [[$box getTechLayer] getName] \
+                        [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+                }
+                set layer [expr {[$via getBottomLayer] eq $layer ? [$via getTopLayer] : [$via getBottomLayer]}]
+                lappend ops [list via [$via getName]]
+            }
+            8 {
+                lassign [$decoder getRect] dx1 dy1 dx2 dy2
+                lassign $point x y
+                lappend boxes [list [$layer getName] [expr {$x + $dx1}] [expr {$y + $dy1}] \
+                                   [expr {$x + $dx2}] [expr {$y + $dy2}]]
+                lappend ops [list rect $dx1 $dy1 $dx2 $dy2]
+            }
+            default {
+                eco_fail "wire of [[$wire getNet] getName] has wire opcode $opcode, which the held-net splice does not copy"
+            }
+        }
+    }
+    if {$ops ne ""} {
+        lappend paths [list $ops $boxes]
+    }
+    return $paths
+}
+
+proc boxes_touch {boxes others} {
+    foreach box $boxes {
+        lassign $box layer x1 y1 x2 y2
+        foreach other $others {
+            lassign $other other_layer ox1 oy1 ox2 oy2
+            if {$layer eq $other_layer && $x1 <= $ox2 && $ox1 <= $x2 && $y1 <= $oy2 && $oy1 <= $y2} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+proc pin_boxes {iterm} {
+    set boxes {}
+    foreach shape [$iterm getGeometries] {
+        lassign $shape layer rect
+        lappend boxes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+    return $boxes
+}
+
+# Groups of touching paths among the indices given
+proc path_groups {paths indices} {
+    set groups {}
+    set left $indices
+    while {[llength $left] > 0} {
+        set group [list [lindex $left 0]]
+        set left [lrange $left 1 end]
+        for {set i 0} {$i < [llength $group]} {incr i} {
+            set boxes [lindex $paths [lindex $group $i] 1]
+            set rest {}
+            foreach j $left {
+                if {[boxes_touch $boxes [lindex $paths $j 1]]} {
+                    lappend group $j
+                } else {
+                    lappend rest $j
+                }
+            }
+            set left $rest
+        }
+        lappend groups $group
+    }
+    return $groups
+}
+
+proc groups_holding {groups indices} {
+    set count 0
+    foreach group $groups {
+        foreach i $indices {
+            if {$i in $group} {
+                incr count
+                break
+            }
+        }
+    }
+    return $count
+}
+
+# Segments and vias of a routed net that no pin needs: those that can go,
+# with the patches on them, and leave the pins as joined as before, and
+# that the rest of the wire does not cover
+proc dead_paths {paths terminals} {
+    set live {}
+    set anchors {}
+    for {set i 0} {$i < [llength $paths]} {incr i} {
+        lappend live $i
+        if {[boxes_touch [lindex $paths $i 1] $terminals]} {
+            lappend anchors $i
+        }
+    }
+    set anchor_groups [groups_holding [path_groups $paths $live] $anchors]
+    set dead {}
+    set pruned 1
+    while {$pruned} {
+        set pruned 0
+        foreach i $live {
+            if {$i in $anchors} {
+                continue
+            }
+            set trial [lsearch -all -inline -not -exact $live $i]
+            if {[groups_holding [path_groups $paths $trial] $anchors] > $anchor_groups} {
+                continue
+            }
+            set live $trial
+            set pruned 1
+            if {[lindex $paths $i 0 end 0] ne "rect"} {
+                lappend dead $i
+            }
+        }
+    }
+
+    # A removed piece that the rest of the wire covers leads nowhere new
+    set live_boxes {}
+    foreach i $live {
+        lappend live_boxes {*}[lindex $paths $i 1]
+    }
+    set dangling {}
+    foreach i $dead {
+        foreach box [lindex $paths $i 1] {
+            if {![box_covered $box $live_boxes]} {
+                lappend dangling $i
+                break
+            }
+        }
+    }
+    return $dangling
+}
+
+# Whether boxes of the same layer cover a box wholly
+proc box_covered {box boxes} {
+    lassign $box layer x1 y1 x2 y2
+    set xs [list $x1 $x2]
+    set ys [list $y1 $y2]
+    set cover {}
+    foreach other $boxes {
+        lassign $other other_layer ox1 oy1 ox2 oy2
+        if {$other_layer eq $layer} {
+            lappend cover $other
+            lappend xs [expr {max($x1, min($x2, $ox1))}] [expr {max($x1, min($x2, $ox2))}]
+            lappend ys [expr {max($y1, min($y2, $oy1))}] [expr {max($y1, min($y2, $oy2))}]
+        }
+    }
+    set xs [lsort -integer -unique $xs]
+    set ys [lsort -integer -unique $ys]
+    for {set i 1} {$i < [llength $xs]} {incr i} {
+        set x [expr {([lindex $xs $i-1] + [lindex $xs $i]) / 2.0}]
+        for {set j 1} {$j < [llength $ys]} {incr j} {
+            set y [expr {([lindex $ys $j-1] + [lindex $ys $j]) / 2.0}]
+            set inside 0
+            foreach other $cover {
+                lassign $other - ox1 oy1 ox2 oy2
+                if {$ox1 <= $x && $x <= $ox2 && $oy1 <= $y && $y <= $oy2} {
+                    set inside 1
+                    break
+                }
+            }
+            if {!$inside} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+# Routing level of a layer; a cut layer counts as the layer above it
+proc layer_level {layer} {
+    if {[$layer getType] eq "CUT"} {
+        set layer [$layer getUpperLayer]
+    }
+    return [$layer getRoutingLevel]
+}
+
+# Connected groups of a net's wire, pins that it misses and shapes that no
+# pin needs
+proc tree_faults {net paths} {
+    set terminals {}
+    set untouched 0
+    foreach iterm [$net getITerms] {
+        set boxes [pin_boxes $iterm]
+        lappend terminals {*}$boxes
+        set touching 0
+        foreach path $paths {
+            if {[boxes_touch [lindex $path 1] $boxes]} {
+                set touching 1
+                break
+            }
+        }
+        if {!$touching} {
+            incr untouched
+        }
+    }
+    set all {}
+    for {set i 0} {$i < [llength $paths]} {incr i} {
+        lappend all $i
+    }
+    return [list [llength [path_groups $paths $all]] $untouched [llength [dead_paths $paths $terminals]]]
 }
 
 # Each new gate: {function master {pin net ...} output-net-name load-pin}
@@ -422,8 +670,9 @@ set gates [list \
          [list A $version_n_name] $version_name [pin_of $read_mux $data_pin]]]
 
 # The new nets and those rerouted stay on Metal2 and Metal3, so that Metal5
-# and Via4 keep release 1.2's masks. Metal4 still changes where a rerouted
-# net had a Metal4 segment.
+# and Via4 keep release 1.2's masks. A rerouted net with a Metal4 segment
+# keeps its old route and gains a branch (held nets below), so that Metal4
+# and Via3 keep theirs too.
 set eco_signal_layers Metal2-Metal3
 set_routing_layers -signal $eco_signal_layers -clock Metal4-Metal5
 global_route -start_incremental
@@ -473,6 +722,178 @@ foreach gate $gates {
     }
 }
 
+# Held nets
+# A net whose old route climbs above the ECO layers keeps that route, less
+# the stub to any pin that left it, so that Metal4 and Via3 keep their
+# masks. The router cannot be told to keep a net's wire: it moves Metal4
+# segment ends of such nets. So, while it routes, the kept wire becomes a
+# terminal on Metal2-Metal3 and blockages on the other layers, the net's old
+# pins are parked off it, and only the branch to the new pins is routed.
+lassign [split $eco_signal_layers -] eco_bottom eco_top
+set tech [ord::get_db_tech]
+set eco_bottom_level [[$tech findLayer $eco_bottom] getRoutingLevel]
+set eco_top_level [[$tech findLayer $eco_top] getRoutingLevel]
+set held [dict create]
+foreach net [lsort -unique $touched] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    set paths [wire_paths $wire]
+    set high {}
+    for {set i 0} {$i < [llength $paths]} {incr i} {
+        foreach box [lindex $paths $i 1] {
+            if {[layer_level [$tech findLayer [lindex $box 0]]] > $eco_top_level} {
+                lappend high $i
+                break
+            }
+        }
+    }
+    if {[llength $high] == 0} {
+        continue
+    }
+
+    # The tree check must fail on the old wire, which misses the new pins
+    lassign [tree_faults $net $paths] groups untouched dead
+    if {$groups == 1 && $untouched == 0 && $dead == 0} {
+        flow_fail "the tree check passes the old wire of [$net getName], which misses its new pins"
+    }
+    puts "held net [$net getName]: the tree check fails on the old wire as it must ($untouched pin(s) off the wire, $dead dead shape(s))"
+
+    # Old pins that stay, old pins that left
+    set staying {}
+    set terminals {}
+    foreach iterm [$net getITerms] {
+        set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        if {[dict exists $start_pins $pin] && [dict get $start_pins $pin] eq [$net getName]} {
+            lappend staying $iterm
+            lappend terminals {*}[pin_boxes $iterm]
+        }
+    }
+    set departed {}
+    dict for {pin name} $start_pins {
+        if {$name ne [$net getName]} {
+            continue
+        }
+        set slash [string last / $pin]
+        set iterm [[$block findInst [string range $pin 0 $slash-1]] findITerm [string range $pin $slash+1 end]]
+        if {[$iterm getNet] ne $net} {
+            lappend departed {*}[pin_boxes $iterm]
+        }
+    }
+
+    # Stub removal
+    set anchors $high
+    set seeds {}
+    set kept {}
+    for {set i 0} {$i < [llength $paths]} {incr i} {
+        lappend kept $i
+        if {[boxes_touch [lindex $paths $i 1] $terminals]} {
+            lappend anchors $i
+        } elseif {[boxes_touch [lindex $paths $i 1] $departed]} {
+            lappend seeds $i
+        }
+    }
+    set anchor_groups [groups_holding [path_groups $paths $kept] $anchors]
+    set queue $seeds
+    while {[llength $queue] > 0} {
+        set i [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$i in $anchors || $i ni $kept} {
+            continue
+        }
+        set trial [lsearch -all -inline -not -exact $kept $i]
+        if {[groups_holding [path_groups $paths $trial] $anchors] > $anchor_groups} {
+            continue
+        }
+        set kept $trial
+        foreach j $kept {
+            if {[boxes_touch [lindex $paths $i 1] [lindex $paths $j 1]]} {
+                lappend queue $j
+            }
+        }
+    }
+    set kept_paths [lmap i $kept {lindex $paths $i}]
+    puts "held net [$net getName]: [llength $kept] of [llength $paths] wire shapes kept, [llength $high] above $eco_top"
+    odb::dbWire_destroy $wire
+
+    # Kept wire as terminal and blockages
+    # The terminal is the kept box on the ECO layers nearest the new pins,
+    # with the boxes touching it on its layer; all the rest are blockages.
+    # A terminal of boxes apart is joined by the router, which doubles the
+    # kept wire, and a blockage over the terminal reads as a short that it
+    # tears up neighbours to mend.
+    set new_centers {}
+    foreach iterm [$net getITerms] {
+        if {$iterm ni $staying} {
+            lappend new_centers [pin_center $iterm]
+        }
+    }
+    set tap_box ""
+    set tap_distance 0
+    foreach path $kept_paths {
+        foreach box [lindex $path 1] {
+            lassign $box name x1 y1 x2 y2
+            set layer [$tech findLayer $name]
+            set level [layer_level $layer]
+            if {[$layer getType] ne "ROUTING" || $level < $eco_bottom_level || $level > $eco_top_level} {
+                continue
+            }
+            set distance 0
+            foreach center $new_centers {
+                lassign $center x y
+                incr distance [expr {max($x1 - $x, $x - $x2, 0) + max($y1 - $y, $y - $y2, 0)}]
+            }
+            if {$tap_box eq "" || $distance < $tap_distance} {
+                set tap_box $box
+                set tap_distance $distance
+            }
+        }
+    }
+    if {$tap_box eq ""} {
+        eco_fail "held net [$net getName] keeps no wire on $eco_signal_layers to branch from"
+    }
+    foreach iterm $staying {
+        move_pin $iterm ""
+    }
+    set tap [odb::dbBTerm_create $net eco_tap_[dict size $held]]
+    $tap setSigType SIGNAL
+    $tap setIoType INPUT
+    set tap_pin [odb::dbBPin_create $tap]
+    $tap_pin setPlacementStatus FIRM
+
+    set tap_boxes [list $tap_box]
+    set others {}
+    foreach path $kept_paths {
+        lappend others {*}[lindex $path 1]
+    }
+    set grown 1
+    while {$grown} {
+        set grown 0
+        set rest {}
+        foreach box $others {
+            if {$box ni $tap_boxes && [boxes_touch [list $box] $tap_boxes]} {
+                lappend tap_boxes $box
+                set grown 1
+            } elseif {$box ni $tap_boxes} {
+                lappend rest $box
+            }
+        }
+        set others $rest
+    }
+    foreach box $tap_boxes {
+        lassign $box name x1 y1 x2 y2
+        odb::dbBox_create $tap_pin [$tech findLayer $name] $x1 $y1 $x2 $y2
+    }
+    set blockages {}
+    foreach box $others {
+        lassign $box name x1 y1 x2 y2
+        lappend blockages [odb::dbObstruction_create $block [$tech findLayer $name] $x1 $y1 $x2 $y2]
+    }
+    puts "held net [$net getName]: branch from [llength $tap_boxes] box(es) around $tap_box"
+    dict set held [$net getName] [list $kept_paths $staying $tap $blockages]
+}
+
 foreach net [lsort -unique $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -485,6 +906,65 @@ if {[catch {global_route -end_incremental} message]} {
     eco_fail "global route of the reconnected nets: $message"
 }
 eco_route_metal $result_dir/eco_drc.rpt
+
+# Held nets back together
+# The router also lays patches over the terminal, which only repeat the
+# kept wire; they are dropped, so that the net keeps no needless patches.
+foreach {name hold} $held {
+    lassign $hold kept_paths staying tap blockages
+    set net [$block findNet $name]
+    foreach blockage $blockages {
+        odb::dbObstruction_destroy $blockage
+    }
+    odb::dbBTerm_destroy $tap
+    foreach iterm $staying {
+        move_pin $iterm $net
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        eco_fail "no branch was routed to the new pins of $name"
+    }
+    set kept_boxes {}
+    foreach path $kept_paths {
+        lappend kept_boxes {*}[lindex $path 1]
+    }
+    set branch_paths {}
+    foreach path [wire_paths $wire] {
+        lassign $path ops boxes
+        if {[lindex $ops end 0] eq "rect" && [llength $boxes] == 1
+            && [box_covered [lindex $boxes 0] $kept_boxes]} {
+            continue
+        }
+        lappend branch_paths $path
+    }
+    puts "held net $name: [llength $branch_paths] branch shapes kept, the rest over the kept wire dropped"
+    odb::dbWire_destroy $wire
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    foreach path [concat $branch_paths $kept_paths] {
+        foreach op [lindex $path 0] {
+            switch -- [lindex $op 0] {
+                path  { $encoder newPath [$tech findLayer [lindex $op 1]] [lindex $op 2] }
+                point { $encoder addPoint [lindex $op 1] [lindex $op 2] }
+                via   { $encoder addTechVia [$tech findVia [lindex $op 1]] }
+                rect  { $encoder addRect {*}[lrange $op 1 end] }
+            }
+        }
+    }
+    $encoder end
+}
+
+# One tree per held net
+foreach name [dict keys $held] {
+    set net [$block findNet $name]
+    set paths [wire_paths [$net getWire]]
+    lassign [tree_faults $net $paths] groups untouched dead
+    puts "held net $name: [llength $paths] wire shapes, $groups connected group(s), $untouched pin(s) off the wire, $dead dead shape(s)"
+    if {$groups != 1 || $untouched > 0 || $dead > 0} {
+        flow_fail "held net $name is not one tree reaching its pins ($groups groups, $untouched pins off the wire, $dead dead shapes)"
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -308,10 +308,10 @@ IRQ_CHECKS_DIR := $(IRQ_DIR)/checks
 
 # Each changed revision against release 1.2's revision on the same
 # floorplan: the placed cells the same instances in the same places, the
-# power grid's layers, Metal5 and Via4 the same, and the layers that differ
-# listed. Then the nets whose wiring differs, none of them in the write
-# group that release 1.2's late revision routed to its moved pins.
-IRQ_MASK_DIFF_SAME := $(MASK_DIFF_SAME) Metal5 Via4
+# power grid's layers and Metal4 to Via4 the same, and the layers that
+# differ listed. Then the nets whose wiring differs, none of them in the
+# write group that release 1.2's late revision routed to its moved pins.
+IRQ_MASK_DIFF_SAME := $(MASK_DIFF_SAME) Via3 Metal4 Via4 Metal5
 IRQ_NET_GROUPS     := --group write='wr_axi_*' --group-max write=0
 
 irq-mask-diff: gds eco-gds irq-gds eco-irq-gds
