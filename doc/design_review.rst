@@ -175,18 +175,18 @@ at the ports, and the resets run must check it.
 Error interrupt ECO
 ===================
 
-Release 1.3 makes the error interrupt in metal on the spare gates of release
-1.2's signed-off revisions, from a patch to a copy of the frozen RTL and
+Releases 1.3 and 1.4 make the error interrupt in metal on the spare gates of
+release 1.2's signed-off revisions, from a patch to a copy of the frozen RTL and
 testbench (Tarqeq-GDC Specification, section Error interrupt ECO). The
 cases that guard the change are listed below.
 
 ====  ========================================  ======  ========================================  ================================  ======
 No.   Failing case                              Sev.    Fix                                       Covered by                        Status
 ====  ========================================  ======  ========================================  ================================  ======
-E1    The ECO starts from a base database       High    The build compares the base revision's    make irq, run record Error        closed
-      other than release 1.2's run of record,           final DEF with the SHA-256 of release     interrupt as a metal-only change
-      so the changed revisions do not share             1.2's run of record and stops if it
-      the released base masks                           differs
+E1    The ECO starts from a base database       High    The build compares the final DEF of each  make irq, make eco-irq, run        closed
+      other than release 1.2's run of record,           floorplan's start with the SHA-256 of     record Error interrupt as a
+      so the changed revisions do not share             release 1.2's run of record and stops if  metal-only change
+      the released base masks                           it differs
 E2    The patched RTL differs from the frozen   Medium  Release 1.2's base netlist is compared    make irq-equiv-scope              closed
       RTL in more or fewer functions than the           with the patched RTL and must fail on
       interrupt level and VERSION read-data             exactly the interrupt level and VERSION
@@ -197,14 +197,22 @@ E3    The functional ECO moves a cell or draws  High    Each changed revision's 
       on a base layer or a top metal, so a              with that of release 1.2 on its           comparisons
       changed revision needs more than the              floorplan, tarqeq_gdc_irq with
       signal metal masks                                tarqeq_gdc and tarqeq_gdc_eco_irq with
-                                                        tarqeq_gdc_eco. Only Metal1 to Metal5
-                                                        and Via1 to Via4 may differ
+                                                        tarqeq_gdc_eco. The new nets are held to
+                                                        Metal2 and Metal3, a rerouted net keeps
+                                                        its wiring above them, and only Metal1
+                                                        to Metal3, Via1 and Via2 may differ
 E4    After an error with DONE at 0, a driver   Medium  Error service of the Tarqeq-GDC           errors run of the patched         closed
       that clears only DONE leaves irq high,            Interface Specification, section          testbench
       and clearing the error bits with IRQ_EN           Interrupt: record the bits, write IRQ_EN
       at 1 raises irq again at the next error           0, poll for DONE, clear the bits, set
       response                                          IRQ_EN before the next START. VERSION
                                                         0x0101 tells the two behaviours apart
+E5    A change on the late floorplan built on   High    Each floorplan's change starts from that  make irq-mask-diff (the write     closed
+      another revision's database reroutes              floorplan's released database, behind     group's nets, Metal5 and Via4),
+      released nets, so the late floorplan              its checksum gate: tarqeq_gdc_eco_irq     make eco-irq-handoff-readback
+      pays every signal mask and its views              is made on release 1.2's late database
+      drift from the released ones                      after its final DEF is compared with
+                                                        the SHA-256 of run eco-signoff-05
 ====  ========================================  ======  ========================================  ================================  ======
 
 A row is closed when its run passes. The checksum gate, the scope check and
@@ -213,7 +221,9 @@ on a bad input, which it must fail. ``make script-checks`` holds the
 checksum gate to a sum file with one wrong digit, the scope check to a run
 that differs in another register and to an equivalent run, and the mask
 comparison to a layout with a moved cell and to one whose power grid
-differs, and every one of them fails there. For E4 the errors run of the
+differs, and the comparison of nets to a DEF in which a write net's wiring
+moved and to one whose net count is wrong, and every one of them fails
+there. For E4 the errors run of the
 testbench, as the patch changes it, must service an error interrupt with
 DONE at 0 by the sequence of the Tarqeq-GDC Interface Specification,
 section Interrupt, and check that ``irq`` falls and rises again only as that

@@ -290,9 +290,9 @@ Revision                  Release    Floorplan   VERSION  Interrupt level
 ========================  =========  ==========  =======  ===========================
 ``tarqeq_gdc``            1.2        Base        0x0100   IRQ_EN and DONE
 ``tarqeq_gdc_eco``        1.2        Late        0x0100   IRQ_EN and DONE
-``tarqeq_gdc_irq``        1.3        Base        0x0101   IRQ_EN and (DONE or RD_ERR
+``tarqeq_gdc_irq``        1.4        Base        0x0101   IRQ_EN and (DONE or RD_ERR
                                                           or WR_ERR)
-``tarqeq_gdc_eco_irq``    1.3        Late        0x0101   IRQ_EN and (DONE or RD_ERR
+``tarqeq_gdc_eco_irq``    1.4        Late        0x0101   IRQ_EN and (DONE or RD_ERR
                                                           or WR_ERR)
 ========================  =========  ==========  =======  ===========================
 
@@ -305,36 +305,43 @@ Interface Specification, section Interrupt, gives for that version.
 Each changed revision is delivered with the views of section `Views`_,
 built from its own final database by ``make irq-views`` (into
 ``build/irq/views``) and ``make eco-irq-views`` (into
-``build/irq/late_views``). The read-back of ``tarqeq_gdc_eco_irq``'s views
-is open: its slow and typical Liberty views read the write inputs' hold
-slack 0.0144 and 0.0117 ns off the netlist timing, over the read-back's
-0.010 ns (run record Sign-off runs of record, release 1.3). A parent that
-closes hold at those inputs should keep that much more margin there.
+``build/irq/late_views``). Release 1.4 replaces release 1.3's layouts of
+both, whose late revision was built on ``tarqeq_gdc_irq`` and routed the
+write group anew. Those layouts and their views are not handed off after
+release 1.4. The late revision's write inputs are driven by long wires from
+the moved pins to their port buffers, and the Liberty views model each pin
+as a lumped capacitance, so a parent's driver at those pins is timed about
+0.010 ns later by the views than through the wire's resistance at the slow
+corner. A parent that closes hold at those inputs should keep that much
+more margin there (run record Error interrupt on the late revision's
+database, section Read-back).
 
 Shared masks
 ------------
 
 ``make irq-mask-diff`` compares the GDS of each changed revision with that
 of the release 1.2 revision on the same floorplan. The change is drawn on
-the signal layers only, and its new and rerouted nets are held to Metal2
-and Metal3. Every base layer and TopVia1, TopMetal1, TopVia2 and TopMetal2
-are shared on both floorplans. On the base floorplan Metal5 and Via4 are
-shared too, and Metal4 and Via3 differ because two of the rerouted nets had
-Metal4 segments. On the late floorplan every signal layer differs, because
-release 1.2's late ECO, run unchanged on the changed base, routes the moved
-write group's nets differently. The results are listed below.
+Metal1 to Metal3, Via1 and Via2 only, and its new and rerouted nets are held to
+Metal2 and Metal3. The two rerouted nets whose routes had Metal4 segments,
+``u_csr.rd_err`` and ``u_csr._0921_``, keep those routes and gain a branch
+below them. Every base layer, Via3 and every layer above it are shared on
+both floorplans, and so are the routes of the late revision's write group.
+Each revision is listed below with its VERSION, its free spares and the
+layers that differ.
 
-========================  ==================  ========================  ========================
-Revision                  Compared with       Placed cells not in both  Layers that differ
-                                              at the same place
-========================  ==================  ========================  ========================
-``tarqeq_gdc_irq``        ``tarqeq_gdc``      0 of 140,256              Metal1 to Metal4,
-                                                                        Via1 to Via3
-``tarqeq_gdc_eco_irq``    ``tarqeq_gdc_eco``  0 of 140,256              Metal1 to Metal5,
-                                                                        Via1 to Via4
-========================  ==================  ========================  ========================
+========================  ==================  =======  ===========  ========================  ========================
+Revision                  Compared with       VERSION  Free spares  Layers that differ        Write nets that differ
+========================  ==================  =======  ===========  ========================  ========================
+``tarqeq_gdc``            (release 1.2)       0x0100   798          none                      none
+``tarqeq_gdc_eco``        (release 1.2)       0x0100   798          none                      none
+``tarqeq_gdc_irq``        ``tarqeq_gdc``      0x0101   794          Metal1 to Metal3,         0 of 193
+                                                                    Via1, Via2
+``tarqeq_gdc_eco_irq``    ``tarqeq_gdc_eco``  0x0101   794          Metal1 to Metal3,         0 of 193
+                                                                    Via1, Via2
+========================  ==================  =======  ===========  ========================  ========================
 
-The two revisions of release 1.2 share every base layer (section
+All 140,256 placed cells are the same instances in the same places in each
+comparison. The two revisions of release 1.2 share every base layer (section
 `Spare cells and shared masks`_), so with no base layer different in either
 comparison all four revisions are made on one set of base masks.
 
@@ -601,8 +608,9 @@ SPEF timing at each corner      Sign-off's worst slacks, mean clock          0.0
                                 arrivals and its input paths of that corner
 ==============================  ===========================================  ==========
 
-The tolerance of the Liberty views covers only their table lookup, because
-both sides use the same parasitics, libraries and constraints. The tolerance
+Both sides use the same parasitics, libraries and constraints, so the
+tolerance of the Liberty views covers their table lookup and the lumped
+capacitance that a view gives each pin. The tolerance
 against sign-off is less than the hold slack that sign-off leaves, 0.089 ns
 in both revisions. Sign-off's items on output ports are reported but not held
 to the tolerance, because they read 0.05 to 0.15 ns more slack than the same
@@ -630,10 +638,16 @@ The SPEF leaves 871 drivers without parasitics, none of which has a load:
 73 data outputs of the two request FIFO macros, whose nets have no load,
 and the 798 open outputs of the spare cells.
 
-In the late revision the write inputs drive their longer wires from the pin,
-with no cell between, and the Liberty view reads their hold slack at the slow
-corner 0.010 ns off the netlist's (-0.981 against -0.991 ns), at the
-tolerance of its table lookup.
+In the late revisions the write inputs drive wires of about 0.5 mm from the
+moved pins to their port buffers, which stay where the base revision's pins
+were. A Liberty view gives each pin its wire as a lumped capacitance
+(0.103 pF at ``wr_axi_awready``, slow corner), while the netlist timing sees
+the wire's resistance shield the driver, so the view times a parent's driver
+0.010 ns later and reads the hold slack at the slow corner 0.010 ns off the
+netlist's (-0.981 against -0.991 ns), at the read-back's tolerance. In the
+base revision the same pin's wire is 30 um long and the two agree within
+0.0014 ns (run record Error interrupt on the late revision's database,
+section Read-back).
 
 The read-back does not route a parent to the pins or straps, and does not read
 the netlist with supply pins or the shift SDC.

@@ -1515,18 +1515,22 @@ interrupt level register, and that of bit 0 of the core's read-data register,
 which returns ``VERSION`` bit 0 at address 0x002. No register is added,
 because the spares hold no flop (section `ECO readiness`_).
 
-The change is a stage of its own (``flow/eco_irq.tcl``) that reads release
-1.2's base database after the build has compared its final DEF with the
-SHA-256 of the run of record. Every cell stays in its place, fill and antenna
-diodes included. The stage builds the two functions from the free spare
-gates listed below, takes the free spare of each kind nearest the pins that
-it joins, and routes the changed nets in metal only. The new and rerouted
-nets are held to Metal2 and Metal3, so that Metal5 and Via4 keep release
-1.2's shapes on the base floorplan. On the late floorplan release 1.2's late
-ECO, run unchanged on the changed base, routes the moved write nets anew, so
-every signal layer differs there. Apart from the spares' own pins, only the interrupt level's D pin and the register-data pin of
-read-data bit 0's select move to new nets, and every base gate keeps its
-function and its other loads.
+The change is a stage of its own (``flow/eco_irq.tcl``) that runs on
+release 1.2's routed database of each floorplan, after the build has
+compared that floorplan's final DEF with the SHA-256 of its run of record
+(signoff-06 for the base revision, eco-signoff-05 for the late revision).
+Every cell stays in its place, fill and antenna diodes included. The stage
+builds the two functions from the free spare gates listed below, takes the
+free spare of each kind nearest the pins that it joins, and routes the
+changed nets in metal only. The new and rerouted nets are held to Metal2 and
+Metal3. A rerouted net whose old route climbs above Metal3 keeps that
+route, less the stub to a pin that left it, and gains only a branch on
+Metal2 and Metal3 to its new pin. Metal4 and everything above it then keep
+release 1.2's shapes on both floorplans, and the late revision's write group
+keeps its released routes.
+Apart from the spares' own pins, only the interrupt level's D pin and the
+register-data pin of read-data bit 0's select move to new nets, and every
+base gate keeps its function and its other loads.
 
 =========================  ===============  ==========================================  ========================
 Function                   Spare cell       Connection                                  Instance
@@ -1542,11 +1546,11 @@ Read-data bit 0            sg13g2_inv_2     Restores the polarity and drives the
                                             register-data pin of bit 0's select
 =========================  ===============  ==========================================  ========================
 
-The stage uses four spare gates, all of group g024 at the west edge beside
-the control and status unit, and the spare list of each changed revision
-marks them as in use. It fails if any instance is added, removed, resized or
-moved. Release 1.3 holds the four revisions of the level listed below. All
-four keep release 1.2's outline, cells and base layers.
+The stage takes the same four spare gates on both floorplans, all of group
+g024 at the west edge beside the control and status unit, and the spare list
+of each changed revision marks them as in use. It fails if any instance is
+added, removed, resized or moved. The level has the four revisions listed below. All four keep release
+1.2's outline, cells and base layers.
 
 ========================  ==========================================  ==========  =======
 Revision                  Made from                                   AXI budget  VERSION
@@ -1554,8 +1558,8 @@ Revision                  Made from                                   AXI budget
 ``tarqeq_gdc``            Release 1.2's base revision, as released    45%, 35%    0x0100
 ``tarqeq_gdc_eco``        Release 1.2's late revision, as released    55%, 45%    0x0100
 ``tarqeq_gdc_irq``        The error interrupt ECO on ``tarqeq_gdc``   45%, 35%    0x0101
-``tarqeq_gdc_eco_irq``    Release 1.2's late ECO, unchanged, on       55%, 45%    0x0101
-                          ``tarqeq_gdc_irq``
+``tarqeq_gdc_eco_irq``    The error interrupt ECO on                  55%, 45%    0x0101
+                          ``tarqeq_gdc_eco``
 ========================  ==========================================  ==========  =======
 
 Sign-off compares the changed revisions with the patched RTL. Release 1.2's
