@@ -74,3 +74,12 @@ release-1.3,commit-ee43c30,release signoff (SIGNOFF PASS),0.990,0.000,0.089,0,0,
 release-1.3-eco,commit-ee43c30,release signoff of the late revision (SIGNOFF PASS; metal-only),0.335,0.000,0.089,0,0,788770,0.581,release_1_3.rst
 release-1.3-irq,commit-ee43c30,release signoff of the error interrupt revision (SIGNOFF PASS; metal-only on 4 spares),0.990,0.000,0.089,0,0,788770,0.581,release_1_3.rst
 release-1.3-eco-irq,commit-ee43c30,release signoff of the late error interrupt revision (SIGNOFF PASS; own read-back of its views failed 2 of 75),0.335,0.000,0.089,0,0,788770,0.581,release_1_3.rst
+irq-late-A,commit-c6cc227,spare change of the error interrupt on release 1.2's late database; eco stage passed; masks differ on Metal1-Metal4 and Via1-Via3; 0 of 193 write nets changed; sign-off trial stopped after LVS (every item up to LVS passed) when the stage changed,,,0.074,,0,788770,0.581,late_error_interrupt.rst
+irq-held-A1,variant-of-c6cc227,Metal4 nets held with one terminal of all kept boxes; eco stage passed; the router joined the boxes by a second copy of the _0921_ trunk on Metal2-Metal3 and moved a Metal4 net; dropped,,,,,0,788770,0.581,late_error_interrupt.rst
+irq-held-A2,variant-of-c6cc227,Metal4 nets held with one terminal box and blockages over the rest; the router read a short at the terminal and moved 7 neighbours on Metal4 and Metal5; dropped,,,,,,788770,0.581,late_error_interrupt.rst
+irq-held-B,commit-5e138cf,error interrupt ECO with the Metal4 nets held (terminal box and its neighbours; blockages elsewhere); whole sign-off 31 passed; masks differ on Metal1-Metal3 and Via1-Via2,0.990,0.000,0.089,0,0,788770,0.581,late_error_interrupt.rst
+eco-irq-held-B,commit-5e138cf,the same on release 1.2's late database; whole sign-off 31 passed; masks differ on Metal1-Metal3 and Via1-Via2; 0 of 193 write nets changed,0.335,0.000,0.089,0,0,788770,0.581,late_error_interrupt.rst
+signoff-08,commit-5e138cf,signoff of record of the base revision (SIGNOFF PASS),0.990,0.000,0.089,0,0,788770,0.581,signoff_08.rst
+eco-signoff-07,commit-5e138cf,signoff of record of the late revision (SIGNOFF PASS; metal-only),0.335,0.000,0.089,0,0,788770,0.581,signoff_08.rst
+irq-signoff-02,commit-5e138cf,signoff of record of the error interrupt revision (SIGNOFF PASS; metal-only on 4 spares; Metal4 nets held),0.990,0.000,0.089,0,0,788770,0.581,signoff_08.rst
+eco-irq-signoff-02,commit-5e138cf,signoff of record of the late error interrupt revision on release 1.2's late database (SIGNOFF PASS; read-back 75 of 75),0.335,0.000,0.089,0,0,788770,0.581,signoff_08.rst

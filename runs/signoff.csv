@@ -36,14 +36,14 @@ tarqeq_gdc_eco_irq,core_area_um2,3.32025e+06
 tarqeq_gdc_eco_irq,die_area_um2,3.40203e+06
 tarqeq_gdc_eco_irq,excepted_endpoints,5808
 tarqeq_gdc_eco_irq,exceptions,8
-tarqeq_gdc_eco_irq,hold_slack_ns,0.089185
+tarqeq_gdc_eco_irq,hold_slack_ns,0.089176
 tarqeq_gdc_eco_irq,max_delays_ns,7.407
 tarqeq_gdc_eco_irq,period_ns,7.407
-tarqeq_gdc_eco_irq,power_mw,64.8884
-tarqeq_gdc_eco_irq,setup_slack_ns,0.334585
+tarqeq_gdc_eco_irq,power_mw,64.8883
+tarqeq_gdc_eco_irq,setup_slack_ns,0.334628
 tarqeq_gdc_eco_irq,synth_cells,33277
 tarqeq_gdc_eco_irq,timed_endpoints,34216
-tarqeq_gdc_eco_irq,wire_length_um,3.36888e+06
+tarqeq_gdc_eco_irq,wire_length_um,3.36894e+06
 tarqeq_gdc_irq,bench_cycles,32727
 tarqeq_gdc_irq,bench_samples_per_cycle,1.5019
 tarqeq_gdc_irq,cell_area_um2,788770
@@ -51,11 +51,11 @@ tarqeq_gdc_irq,core_area_um2,3.32025e+06
 tarqeq_gdc_irq,die_area_um2,3.40203e+06
 tarqeq_gdc_irq,excepted_endpoints,5808
 tarqeq_gdc_irq,exceptions,8
-tarqeq_gdc_irq,hold_slack_ns,0.089007
+tarqeq_gdc_irq,hold_slack_ns,0.089004
 tarqeq_gdc_irq,max_delays_ns,7.407
 tarqeq_gdc_irq,period_ns,7.407
-tarqeq_gdc_irq,power_mw,64.8195
+tarqeq_gdc_irq,power_mw,64.8196
 tarqeq_gdc_irq,setup_slack_ns,0.989906
 tarqeq_gdc_irq,synth_cells,33277
 tarqeq_gdc_irq,timed_endpoints,34216
-tarqeq_gdc_irq,wire_length_um,3.26739e+06
+tarqeq_gdc_irq,wire_length_um,3.26736e+06
