@@ -31,7 +31,7 @@ Release  Tag   Commit      Runs of record          Commit of    Release runs
                            eco-signoff-06,                      release-1.3-eco,
                            irq-signoff-01,                      release-1.3-irq,
                            eco-irq-signoff-01                   release-1.3-eco-irq
-1.4      v1.4  the tag     signoff-08,             5e138cf      release-1.4,
+1.4      v1.4  78a3c44     signoff-08,             5e138cf      release-1.4,
                            eco-signoff-07,                      release-1.4-eco,
                            irq-signoff-02,                      release-1.4-irq,
                            eco-irq-signoff-02                   release-1.4-eco-irq
@@ -465,13 +465,16 @@ Release 1.4
 Sign-off
 --------
 
-Release 1.4 is tag ``v1.4``. Its runs of record are signoff-08,
-eco-signoff-07, irq-signoff-02 and eco-irq-signoff-02, made from commit
-5e138cf by ``make signoff SIGNOFF_RECORD=--record`` with 4 threads in a
-fresh clone and an empty build folder (run record Sign-off runs of record,
+Release 1.4 is commit 78a3c44, tagged ``v1.4``. Its runs of record are
+signoff-08, eco-signoff-07, irq-signoff-02 and eco-irq-signoff-02, made from
+commit 5e138cf by ``make signoff SIGNOFF_RECORD=--record`` with 4 threads in
+a fresh clone and an empty build folder (run record Sign-off runs of record,
 release 1.4). Each gave ``SIGNOFF PASS``, and the project's own checks and
 the read-back of all four revisions' views passed after them. The release
-run is recorded in the run record Release run, v1.4.
+run from a clean checkout of the tag and an empty build folder gave
+``SIGNOFF PASS`` for all four revisions under the release bars, with every
+own check passing and every final DEF byte for byte that of the runs of
+record (run record Release run, v1.4).
 
 Changes
 -------

@@ -83,3 +83,7 @@ signoff-08,commit-5e138cf,signoff of record of the base revision (SIGNOFF PASS),
 eco-signoff-07,commit-5e138cf,signoff of record of the late revision (SIGNOFF PASS; metal-only),0.335,0.000,0.089,0,0,788770,0.581,signoff_08.rst
 irq-signoff-02,commit-5e138cf,signoff of record of the error interrupt revision (SIGNOFF PASS; metal-only on 4 spares; Metal4 nets held),0.990,0.000,0.089,0,0,788770,0.581,signoff_08.rst
 eco-irq-signoff-02,commit-5e138cf,signoff of record of the late error interrupt revision on release 1.2's late database (SIGNOFF PASS; read-back 75 of 75),0.335,0.000,0.089,0,0,788770,0.581,signoff_08.rst
+release-1.4,commit-78a3c44,release signoff (SIGNOFF PASS),0.990,0.000,0.089,0,0,788770,0.581,release_1_4.rst
+release-1.4-eco,commit-78a3c44,release signoff of the late revision (SIGNOFF PASS; metal-only),0.335,0.000,0.089,0,0,788770,0.581,release_1_4.rst
+release-1.4-irq,commit-78a3c44,release signoff of the error interrupt revision (SIGNOFF PASS; metal-only on 4 spares),0.990,0.000,0.089,0,0,788770,0.581,release_1_4.rst
+release-1.4-eco-irq,commit-78a3c44,release signoff of the late error interrupt revision (SIGNOFF PASS; own read-back passed),0.335,0.000,0.089,0,0,788770,0.581,release_1_4.rst
