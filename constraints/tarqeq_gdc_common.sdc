@@ -105,9 +105,9 @@ set_output_delay {*}$reg_outside -min 0.0                             [get_ports
 
 # Both resets assert asynchronously and are released through reset
 # synchronizers (bypassed in shift). Bound their wires to one functional
-# core_clk period and drop the hold check, which has no meaning for an input
-# that no clock launches.
-set_max_delay 7.407 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+# core_clk period, which each mode's file sets as reset_max_delay, and drop
+# the hold check, which has no meaning for an input that no clock launches.
+set_max_delay $reset_max_delay -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 # Hold has no launching clock on the reset ports
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
@@ -118,11 +118,11 @@ set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 # core_clk and reg_clk are asynchronous. Request, acknowledge and interrupt
 # cross through two-stage synchronizers, and the held address, write data and
 # read data are qualified by them. Bound every crossing to one functional
-# core_clk period so that qualified data settles before the synchronized
-# level is seen.
-set_max_delay 7.407 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+# core_clk period, which each mode's file sets as crossing_max_delay, so that
+# qualified data settles before the synchronized level is seen.
+set_max_delay $crossing_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # Same bound for the acknowledge, read data and interrupt level
-set_max_delay 7.407 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay $crossing_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # Hold between unrelated clocks has no meaning
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # Hold between unrelated clocks has no meaning
