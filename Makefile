@@ -64,11 +64,19 @@ DONT_USE_CELLS := sg13g2_sdf* sg13g2_dlygate* sg13g2_dlh* sg13g2_dll* \
 # Design
 # =============================================================================
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+# The design description; a speed grade's make passes its own
+DESIGN ?= design.json
+
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN) 2>/dev/null)
 
 SDC_FUNC   := constraints/tarqeq_gdc_func.sdc
 SDC_SHIFT  := constraints/tarqeq_gdc_shift.sdc
 SDC_COMMON := constraints/tarqeq_gdc_common.sdc
+
+# Placement, the clock tree, routing and the finishing stage repair against
+# SDC_LAYOUT. It is the functional SDC, except for a grade whose base must
+# carry tighter budgets than its own sign-off for a later change.
+SDC_LAYOUT ?= $(SDC_FUNC)
 
 CLOCK_PORTS  := core_clk reg_clk
 SCAN_OUTPUTS := scan_out
@@ -108,7 +116,7 @@ FORCE:
 LINT_DIR := $(BUILD)/lint
 
 lint:
-	$(if $(RTL_FILES),,$(error design.json lists no RTL files))
+	$(if $(RTL_FILES),,$(error $(DESIGN) lists no RTL files))
 	@mkdir -p $(LINT_DIR)
 	$(LINT_RUN)
 
@@ -188,16 +196,16 @@ script-checks:
 # Synthesis
 # =============================================================================
 
-synth_FILES  = design.json $(RTL_FILES) $(SDC_FUNC) $(SDC_COMMON) $(SYNTH_SCRIPT) \
+synth_FILES  = $(DESIGN) $(RTL_FILES) $(SDC_FUNC) $(SDC_COMMON) $(SYNTH_SCRIPT) \
                tools/tools.mk $(SYNTH_LIB_FILES) $(LEF_FILES)
 synth_VALUES = MISS_DEPTH=$(MISS_DEPTH) THREADS=$(THREADS) DONT_USE=$(DONT_USE_CELLS) $(SYNTH_VERSION)
 
 # Sign-off reads the RTL at its parameter defaults, so a netlist at another
 # MISS_DEPTH serves only for trials
-RTL_MISS_DEPTH = $(shell sed -n 's/^ *parameter *MISS_DEPTH *= *\([0-9]*\).*/\1/p' rtl/$(TOP).v)
+RTL_MISS_DEPTH = $(shell sed -n 's/^ *parameter *MISS_DEPTH *= *\([0-9]*\).*/\1/p' $(filter %rtl/$(TOP).v,$(RTL_FILES)))
 
 $(NETLIST): $(BUILD)/synth.inputs
-	$(if $(RTL_FILES),,$(error design.json lists no RTL files))
+	$(if $(RTL_FILES),,$(error $(DESIGN) lists no RTL files))
 	$(if $(filter-out $(RTL_MISS_DEPTH),$(MISS_DEPTH)),@echo "Note: MISS_DEPTH=$(MISS_DEPTH) differs from the RTL default of $(RTL_MISS_DEPTH)")
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN)
@@ -217,6 +225,7 @@ include flow/backend.mk
 include flow/eco.mk
 include flow/handoff.mk
 include flow/irq.mk
+include flow/grade.mk
 include eco/mutants.mk
 
 fpcheck: place
@@ -232,11 +241,11 @@ fpcheck: place
 EQUIV_REF_DIR := $(BUILD)/equiv/ref
 EQUIV_FILES    = $(EQUIV_REF_DIR)/ref.v tools/equiv/prepare.tcl tools/equiv/job.yaml tools/tools.mk
 
-equiv-ref_FILES  = design.json $(RTL_FILES) $(SYNTH_LIB_FILES) tools/tools.mk
+equiv-ref_FILES  = $(DESIGN) $(RTL_FILES) $(SYNTH_LIB_FILES) tools/tools.mk
 equiv-ref_VALUES = MISS_DEPTH=$(MISS_DEPTH) $(SYNTH_VERSION)
 
 $(EQUIV_REF_DIR)/ref.v: $(BUILD)/equiv-ref.inputs
-	$(if $(RTL_FILES),,$(error design.json lists no RTL files))
+	$(if $(RTL_FILES),,$(error $(DESIGN) lists no RTL files))
 	@mkdir -p $(EQUIV_REF_DIR)
 	$(EQUIV_REF_RUN)
 

@@ -66,11 +66,11 @@ endef
 # Clock tree
 # =============================================================================
 
-cts_FILES  = $(PLACED_ODB) flow/cts.tcl $(BACKEND_SCRIPTS) $(SDC_FUNC) $(SDC_COMMON) $(LIBS_SLOW) $(LIBS_FAST)
+cts_FILES  = $(PLACED_ODB) flow/cts.tcl $(BACKEND_SCRIPTS) $(SDC_LAYOUT) $(SDC_FUNC) $(SDC_COMMON) $(LIBS_SLOW) $(LIBS_FAST)
 cts_VALUES = THREADS=$(THREADS) $(PNR_VERSION)
 
 $(CTS_ODB): $(BUILD)/cts.inputs
-	$(call BACKEND_RUN,cts,flow/cts.tcl,$(CTS_DIR))
+	$(call BACKEND_RUN,cts,flow/cts.tcl,$(CTS_DIR),SDC_FUNC='$(SDC_LAYOUT)')
 	@cat $(CTS_DIR)/cts.rpt
 
 # The placed database is hashed only once the place target has run
@@ -81,11 +81,11 @@ cts: place
 # Routing
 # =============================================================================
 
-route_FILES  = $(CTS_ODB) flow/route.tcl $(BACKEND_SCRIPTS) $(SDC_FUNC) $(SDC_COMMON) $(LIBS_SLOW) $(LIBS_FAST)
+route_FILES  = $(CTS_ODB) flow/route.tcl $(BACKEND_SCRIPTS) $(SDC_LAYOUT) $(SDC_FUNC) $(SDC_COMMON) $(LIBS_SLOW) $(LIBS_FAST)
 route_VALUES = THREADS=$(THREADS) $(PNR_VERSION)
 
 $(ROUTE_ODB): $(BUILD)/route.inputs
-	$(call BACKEND_RUN,route,flow/route.tcl,$(ROUTE_DIR))
+	$(call BACKEND_RUN,route,flow/route.tcl,$(ROUTE_DIR),SDC_FUNC='$(SDC_LAYOUT)')
 	@cat $(ROUTE_DIR)/route.rpt
 
 route: cts
@@ -95,11 +95,11 @@ route: cts
 # Fill, final checks and files
 # =============================================================================
 
-finish_FILES  = $(ROUTE_ODB) flow/finish.tcl flow/spares.tcl $(BACKEND_SCRIPTS) $(SDC_FUNC) $(SDC_COMMON) $(LIBS_SLOW) $(LIBS_FAST)
+finish_FILES  = $(ROUTE_ODB) flow/finish.tcl flow/spares.tcl $(BACKEND_SCRIPTS) $(SDC_LAYOUT) $(SDC_FUNC) $(SDC_COMMON) $(LIBS_SLOW) $(LIBS_FAST)
 finish_VALUES = THREADS=$(THREADS) $(PNR_VERSION)
 
 $(FINAL_ODB): $(BUILD)/finish.inputs
-	$(call BACKEND_RUN,finish,flow/finish.tcl,$(FINISH_DIR))
+	$(call BACKEND_RUN,finish,flow/finish.tcl,$(FINISH_DIR),SDC_FUNC='$(SDC_LAYOUT)')
 	@cat $(FINISH_DIR)/spares.rpt $(FINISH_DIR)/finish.rpt
 
 finish: route
@@ -202,7 +202,7 @@ scan-flush: finish
 
 xcheck:
 	@mkdir -p $(OWN_CHECKS_DIR)
-	python3 tools/xcheck.py --simulator '$(SIM)' --design design.json \
+	python3 tools/xcheck.py --simulator '$(SIM)' --design $(DESIGN) \
 	    --models $(CELL_MODELS) $(SRAM_MODELS) --out $(OWN_CHECKS_DIR)/xcheck
 
 picture: gds

@@ -20,18 +20,24 @@ SDC_ECO_PORTS := constraints/tarqeq_gdc_eco_ports.sdc
 
 ECO_SIGNOFF_CONFIG := signoff/$(ECO_TOP).toml
 
+# Empty for the released late revision, which is built with its base
+ECO_BASE_SUM ?=
+
 ECO_ENV = ECO_DIR='$(ECO_DIR)' BASE_ODB='$(FINAL_ODB)' SDC_ECO_FUNC='$(SDC_ECO_FUNC)'
 
 # =============================================================================
 # ECO on the routed database
 # =============================================================================
 
-eco_FILES  = $(FINAL_ODB) flow/eco.tcl flow/eco_config.tcl $(BACKEND_SCRIPTS) \
+eco_FILES  = $(FINAL_ODB) $(ECO_BASE_SUM) flow/eco.tcl flow/eco_config.tcl $(BACKEND_SCRIPTS) \
              $(SDC_ECO_FUNC) $(SDC_ECO_PORTS) $(SDC_FUNC) $(SDC_COMMON) $(LIBS_SLOW) $(LIBS_FAST)
 eco_VALUES = THREADS=$(THREADS) $(PNR_VERSION)
 
 # The list of disturbed instances goes to the hand-off folder with the views
+# A grade's late change starts from its signed-off base only: ECO_BASE_SUM
+# names the file of that DEF's sum, and the change stops on any other
 $(ECO_ODB): $(BUILD)/eco.inputs
+	$(if $(ECO_BASE_SUM),@$(call SUM_CHECK,$(ECO_BASE_SUM)))
 	$(call BACKEND_RUN,eco,flow/eco.tcl,$(ECO_DIR),$(ECO_ENV))
 	@mkdir -p $(ECO_VIEWS_DIR)
 	@cp $(ECO_DIR)/disturbed.txt $(ECO_VIEWS_DIR)/$(ECO_TOP)_disturbed.txt

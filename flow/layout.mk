@@ -39,7 +39,7 @@ floorplan: $(FLOORPLAN_ODB)
 # Placement
 # =============================================================================
 
-place_FILES  = $(FLOORPLAN_ODB) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON) flow/config.tcl flow/checks.tcl flow/wire_rc.tcl \
+place_FILES  = $(FLOORPLAN_ODB) $(SDC_LAYOUT) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON) flow/config.tcl flow/checks.tcl flow/wire_rc.tcl \
                flow/place.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/shift_check.tcl flow/tie_merge.tcl \
                $(call layout_libs,$(SRAM_LIBS_SLOW))
 place_VALUES = THREADS=$(THREADS) $(PNR_VERSION)
@@ -47,7 +47,7 @@ place_VALUES = THREADS=$(THREADS) $(PNR_VERSION)
 $(PLACED_ODB): $(FLOORPLAN_ODB) $(BUILD)/place.inputs
 	@mkdir -p $(PLACE_DIR)
 	@echo "Placement of $(TOP), log in $(PLACE_DIR)/place.log"
-	@$(LAYOUT_ENV) LAYOUT_LIB_DIR=$(LAYOUT_LIB_DIR) $(PNR) flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 \
+	@$(LAYOUT_ENV) LAYOUT_LIB_DIR=$(LAYOUT_LIB_DIR) SDC_FUNC='$(SDC_LAYOUT)' $(PNR) flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 \
 	    || { rm -f $@; tail -30 $(PLACE_DIR)/place.log; exit 1; }
 	@$(LAYOUT_ENV) LAYOUT_LIB_DIR=$(LAYOUT_LIB_DIR) $(PNR) flow/shift_check.tcl > $(PLACE_DIR)/shift_check.log 2>&1 \
 	    || { rm -f $@; tail -30 $(PLACE_DIR)/shift_check.log; exit 1; }

@@ -1,0 +1,146 @@
+# =============================================================================
+# grade.mk  The 148.5 MHz speed grade: tarqeq_gdc_148 and tarqeq_gdc_148_eco
+# =============================================================================
+
+# The grade runs this same flow in a make of its own, in a build folder of
+# its own, with its design description, constraints, sign-off
+# configurations and MISS_DEPTH passed as variables. The released revisions'
+# variables keep their defaults, so their builds are unchanged.
+#
+#   make g148-TARGET     any target of this Makefile for the grade, such as
+#                        g148-place, g148-finish, g148-eco, g148-views
+#   make grade-rate      the rate run at the grade's fabric latency
+#   make signoff-148     sign-off of both revisions of the grade
+
+GRADE_TOP        := $(TOP)_148
+GRADE_ECO_TOP    := $(TOP)_148_eco
+GRADE_BUILD      := $(BUILD)/g148
+GRADE_SRC        := $(GRADE_BUILD)/src
+GRADE_DESIGN     := grade/$(GRADE_TOP).json
+GRADE_BASE_SUM   := grade/base_def.sha256
+
+# The grade's sizing: the smallest depth in 8 to 24 whose rate run meets 1.4
+# samples per cycle at the grade's fabric latency (runs/grade_148.rst)
+MISS_DEPTH_148 ?= 8
+
+GRADE_SIGNOFF_CONFIG     := signoff/$(GRADE_TOP).toml
+GRADE_ECO_SIGNOFF_CONFIG := signoff/$(GRADE_ECO_TOP).toml
+
+GRADE_VARS = BUILD=$(GRADE_BUILD) DESIGN=$(GRADE_DESIGN) MISS_DEPTH=$(MISS_DEPTH_148) \
+             SDC_FUNC=constraints/$(GRADE_TOP)_func.sdc \
+             SDC_SHIFT=constraints/$(GRADE_TOP)_shift.sdc \
+             SDC_LAYOUT=constraints/$(GRADE_TOP)_layout.sdc \
+             SDC_ECO_FUNC=constraints/$(GRADE_ECO_TOP)_func.sdc \
+             SDC_ECO_SHIFT=constraints/$(GRADE_ECO_TOP)_shift.sdc \
+             SDC_ECO_PORTS=constraints/$(GRADE_TOP)_eco_ports.sdc \
+             SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) ECO_SIGNOFF_CONFIG=$(GRADE_ECO_SIGNOFF_CONFIG) \
+             ECO_BASE_SUM=$(GRADE_BASE_SUM) \
+             LAYOUT_IMAGE=doc/images/$(GRADE_TOP)_placed.png \
+             LAYOUT_PICTURE=doc/images/$(GRADE_TOP)_layout.png \
+             SPARE_PICTURE=doc/images/$(GRADE_TOP)_spares.png \
+             ECO_PICTURE=doc/images/$(GRADE_ECO_TOP)_layout.png
+
+GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_VARS)
+
+# =============================================================================
+# Sources
+# =============================================================================
+
+# The grade's RTL and bench are the error interrupt's patched copy with the
+# top's MISS_DEPTH default set to MISS_DEPTH_148, since sign-off reads the
+# RTL at its defaults
+grade-src_FILES  = $(IRQ_SRC)/patched
+grade-src_VALUES = MISS_DEPTH_148=$(MISS_DEPTH_148)
+
+$(GRADE_SRC)/copied: $(IRQ_SRC)/patched $(BUILD)/grade-src.inputs
+	@rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC)
+	@cd $(IRQ_SRC) && cp --parents $(RTL_FILES) $(BENCH_FILES) $(CURDIR)/$(GRADE_SRC)/
+	@sed -i 's/^\(    parameter MISS_DEPTH = \)[0-9][0-9]*$$/\1$(MISS_DEPTH_148)/' $(GRADE_SRC)/rtl/$(TOP).v
+	@grep -q -x '    parameter MISS_DEPTH = $(MISS_DEPTH_148)' $(GRADE_SRC)/rtl/$(TOP).v \
+	    || { echo "no MISS_DEPTH default of $(MISS_DEPTH_148) in $(GRADE_SRC)/rtl/$(TOP).v"; exit 1; }
+	@echo "grade sources in $(GRADE_SRC), MISS_DEPTH $(MISS_DEPTH_148)"
+	@touch $@
+
+# The grade's design description is the error interrupt's with the sources
+# moved to the grade's copy and core_clk at 6.734 ns, and nothing else changed
+grade-design-check:
+	@python3 -c 'import json, sys; \
+	    base = json.load(open(sys.argv[1])); grade = json.load(open(sys.argv[2])); \
+	    old, new = sys.argv[3] + "/", sys.argv[4] + "/"; \
+	    moved = lambda names: [new + name[len(old):] if name.startswith(old) else name for name in names]; \
+	    base["files"] = moved(base["files"]); base["bench"]["files"] = moved(base["bench"]["files"]); \
+	    base["clocks"][0].update(period_ns=6.734, target_ns=6.734); \
+	    sys.exit(0 if base == grade else sys.argv[2] + " is not " + sys.argv[1] + " at 6.734 ns on the grade copy")' \
+	    $(IRQ_DESIGN) $(GRADE_DESIGN) $(IRQ_SRC) $(GRADE_SRC)
+
+grade-src: irq-src $(GRADE_SRC)/copied grade-design-check
+
+.PHONY: grade-src grade-design-check
+
+# =============================================================================
+# The flow of the grade
+# =============================================================================
+
+g148-%: grade-src
+	@$(GRADE_MAKE) $*
+
+# Sum of the signed-off base's DEF, which gates the late change; build/
+# stands for the grade's build folder. Written once the base is signed off.
+grade-base-sum: g148-finish
+	@{ echo "# Signed-off routed base of tarqeq_gdc_148, which the late change starts from;"; \
+	   echo "# build/ stands for the grade's build folder. Written by make grade-base-sum."; \
+	   sha256sum $(GRADE_BUILD)/finish/$(TOP)_final.def | sed 's| $(GRADE_BUILD)/| build/|'; } > $(GRADE_BASE_SUM)
+	@cat $(GRADE_BASE_SUM)
+
+.PHONY: grade-base-sum
+
+# =============================================================================
+# Rate run
+# =============================================================================
+
+# The workload at the grade's fabric read latency of 40 to 49 cycles (267 to
+# 326 ns at 148.5 MHz), at least 1.4 samples per cycle
+GRADE_RATE_DIR     := $(GRADE_BUILD)/rate
+GRADE_RATE_LATENCY := 40 49
+
+grade-rate: grade-src
+	VERILATE='$(SIM_VERILATE)' RATE_DESIGN=$(GRADE_DESIGN) RATE_LATENCY='$(GRADE_RATE_LATENCY)' RATE_MIN=1.4 \
+	    RATE_BUILD=$(GRADE_RATE_DIR) scripts/run_rate.sh
+
+.PHONY: grade-rate
+
+# =============================================================================
+# Sign-off and the project's own checks
+# =============================================================================
+
+GRADE_STAGES := g148-synth g148-gds g148-eco-gds
+
+signoff-148-run:
+	signoff run $(GRADE_SIGNOFF_CONFIG) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(BUILD)/signoff/$(GRADE_TOP)
+
+signoff-148-eco-run:
+	signoff run $(GRADE_ECO_SIGNOFF_CONFIG) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(BUILD)/signoff/$(GRADE_ECO_TOP)
+
+# The sub-make's checks read its own sign-off folders, so the runs of the
+# grade are linked there
+grade-signoff-links:
+	@mkdir -p $(GRADE_BUILD)/signoff
+	@ln -sfn ../../signoff/$(GRADE_TOP) $(GRADE_BUILD)/signoff/$(TOP)
+	@ln -sfn ../../signoff/$(GRADE_ECO_TOP) $(GRADE_BUILD)/signoff/$(TOP)_eco
+
+grade-checks: grade-src grade-signoff-links
+	@$(GRADE_MAKE) backend-checks eco-backend-checks eco-gap handoff
+	@$(MAKE) --no-print-directory grade-rate
+
+grade-readback: grade-src grade-signoff-links
+	@$(GRADE_MAKE) -k handoff-readback eco-handoff-readback
+
+signoff-148: $(GRADE_STAGES)
+	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) signoff-148-run signoff-148-eco-run
+	$(MAKE) --no-print-directory grade-checks
+	$(MAKE) --no-print-directory grade-readback
+
+grade-signoff-fast: grade-src
+	signoff run $(GRADE_SIGNOFF_CONFIG) --only $(SIGNOFF_FAST_CHECKS) --out $(BUILD)/signoff/g148_fast
+
+.PHONY: signoff-148-run signoff-148-eco-run grade-signoff-links grade-checks grade-readback signoff-148 grade-signoff-fast
