@@ -302,13 +302,15 @@ configs-check:
 	signoff validate $(ECO_SIGNOFF_CONFIG)
 	signoff validate $(IRQ_SIGNOFF_CONFIG)
 	signoff validate $(ECO_IRQ_SIGNOFF_CONFIG)
+	signoff validate $(GRADE_SIGNOFF_CONFIG)
+	signoff validate $(GRADE_ECO_SIGNOFF_CONFIG)
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 # The stages after placement (cts, route, gds) come from flow/backend.mk, and
 # the late revision's (eco, eco-gds) from flow/eco.mk
-SIGNOFF_STAGES := synth floorplan place cts route gds eco-gds irq-synth irq-gds eco-irq-gds
+SIGNOFF_STAGES := synth floorplan place cts route gds eco-gds irq-synth irq-gds eco-irq-gds $(GRADE_STAGES)
 
 # The sign-off command on each revision, then the project's own checks of
 # what it does not measure
@@ -334,10 +336,12 @@ signoff-eco-run:
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(BUILD)/signoff/$(ECO_TOP)
 
 signoff: $(SIGNOFF_STAGES)
-	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) signoff-base-run signoff-eco-run signoff-irq-run signoff-eco-irq-run
+	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) signoff-base-run signoff-eco-run signoff-irq-run signoff-eco-irq-run \
+	    signoff-148-run signoff-148-eco-run
 	$(MAKE) --no-print-directory backend-checks eco-backend-checks eco-gap hold-gap handoff \
-	    irq-backend-checks eco-irq-gap irq-handoff
-	$(MAKE) --no-print-directory -k handoff-readback eco-handoff-readback irq-handoff-readback eco-irq-handoff-readback
+	    irq-backend-checks eco-irq-gap irq-handoff grade-checks
+	$(MAKE) --no-print-directory -k handoff-readback eco-handoff-readback irq-handoff-readback eco-irq-handoff-readback \
+	    grade-readback
 
 # GDS and views of every revision for chip integration
 handoff: gds views eco-gds eco-views
@@ -350,7 +354,8 @@ irq-handoff: irq-gds irq-views eco-irq-gds eco-irq-views
 # Continuous integration
 # =============================================================================
 
-CI_STEPS := tools-check lint cases-check script-checks configs-check signoff-fast irq-signoff-fast irq-mutants synth equiv-synth place equiv-place tie-check early fpcheck spare-check
+CI_STEPS := tools-check lint cases-check script-checks configs-check signoff-fast irq-signoff-fast irq-mutants grade-signoff-fast \
+            synth equiv-synth place equiv-place tie-check early fpcheck spare-check grade-classes-check g148-synth
 
 ci: $(CI_STEPS)
 

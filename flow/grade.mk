@@ -110,6 +110,38 @@ grade-rate: grade-src
 .PHONY: grade-rate
 
 # =============================================================================
+# Setup slack by path class
+# =============================================================================
+
+# At the first placement (estimates, ideal clocks) and on the routed base,
+# with the AXI ports timed again at the late budgets
+GRADE_CLASS_DIR := $(GRADE_BUILD)/classes
+
+define GRADE_CLASS_RUN
+@mkdir -p $(GRADE_CLASS_DIR)
+@CLASS_ODB='$(1)' CLASS_SPEF='$(2)' CLASS_SDC=constraints/$(GRADE_TOP)_func.sdc \
+    CLASS_LATE_SDC=constraints/$(GRADE_ECO_TOP)_func.sdc CLASS_REPORT=$(GRADE_CLASS_DIR)/$(3).rpt \
+    $(PNR) flow/path_classes.tcl > $(GRADE_CLASS_DIR)/$(3).log 2>&1 || { tail -20 $(GRADE_CLASS_DIR)/$(3).log; exit 1; }
+@cat $(GRADE_CLASS_DIR)/$(3).rpt
+endef
+
+grade-classes: g148-finish
+	$(call GRADE_CLASS_RUN,$(GRADE_BUILD)/place/$(TOP)_placed.odb,,place)
+	$(call GRADE_CLASS_RUN,$(GRADE_BUILD)/finish/$(TOP)_final.odb,$(GRADE_BUILD)/finish/$(TOP).spef,final)
+
+# The report on the released placement, and on it with an SDC that clocks
+# only reg_clk, where every core_clk class is empty and the report must fail
+grade-classes-check: place
+	$(call GRADE_CLASS_RUN,$(PLACED_ODB),,check_good)
+	@printf 'create_clock -name reg_clk -period 20 [get_ports reg_clk]\n' > $(GRADE_CLASS_DIR)/reg_clk_only.sdc
+	@if CLASS_ODB='$(PLACED_ODB)' CLASS_SDC=$(GRADE_CLASS_DIR)/reg_clk_only.sdc CLASS_REPORT=$(GRADE_CLASS_DIR)/check_bad.rpt \
+	    $(PNR) flow/path_classes.tcl > $(GRADE_CLASS_DIR)/check_bad.log 2>&1; then \
+	    echo "FAIL: the path-class report passed with empty classes"; exit 1; \
+	else echo "PASS: the path-class report failed on empty classes: $$(grep -c FLOW-FAIL $(GRADE_CLASS_DIR)/check_bad.log) classes"; fi
+
+.PHONY: grade-classes grade-classes-check
+
+# =============================================================================
 # Sign-off and the project's own checks
 # =============================================================================
 
@@ -129,8 +161,8 @@ grade-signoff-links:
 	@ln -sfn ../../signoff/$(GRADE_ECO_TOP) $(GRADE_BUILD)/signoff/$(TOP)_eco
 
 grade-checks: grade-src grade-signoff-links
-	@$(GRADE_MAKE) backend-checks eco-backend-checks eco-gap handoff
-	@$(MAKE) --no-print-directory grade-rate
+	@$(GRADE_MAKE) backend-checks eco-backend-checks eco-gap equiv-eco handoff
+	@$(MAKE) --no-print-directory grade-rate grade-classes
 
 grade-readback: grade-src grade-signoff-links
 	@$(GRADE_MAKE) -k handoff-readback eco-handoff-readback
@@ -140,7 +172,9 @@ signoff-148: $(GRADE_STAGES)
 	$(MAKE) --no-print-directory grade-checks
 	$(MAKE) --no-print-directory grade-readback
 
+# The grade's RTL is the error interrupt's, whose mutants CI runs already,
+# so the grade's fast run adds the bench and coverage at its own clock
 grade-signoff-fast: grade-src
-	signoff run $(GRADE_SIGNOFF_CONFIG) --only $(SIGNOFF_FAST_CHECKS) --out $(BUILD)/signoff/g148_fast
+	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(BUILD)/signoff/g148_fast
 
 .PHONY: signoff-148-run signoff-148-eco-run grade-signoff-links grade-checks grade-readback signoff-148 grade-signoff-fast

@@ -131,3 +131,4 @@ if {[info exists ::env(CLASS_LATE_SDC)] && $::env(CLASS_LATE_SDC) ne ""} {
 }
 close $report
 puts [exec cat $::env(CLASS_REPORT)]
+flow_finish path_classes
