@@ -69,7 +69,8 @@ foreach bterm [$block getBTerms] {
     set tied 0
     set loads 0
     foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
         if {[$master getType] eq "CORE_ANTENNACELL"} {
             continue
         }
@@ -79,6 +80,9 @@ foreach bterm [$block getBTerms] {
         if {[regexp {^sg13g2_tie} [$master getName]]} {
             set tied 1
         } elseif {![regexp {^sg13g2_buf_} [$master getName]]} {
+            set buffered 0
+        } elseif {[$bterm getIoType] eq "INPUT" && [$inst getSourceType] eq "TIMING"} {
+            # A repair buffer on an input may be sized away or removed later
             set buffered 0
         }
     }
