@@ -62,7 +62,8 @@ $(GRADE_SRC)/copied: $(IRQ_SRC)/patched $(BUILD)/grade-src.inputs
 	@touch $@
 
 # The grade's design description is the error interrupt's with the sources
-# moved to the grade's copy and core_clk at 6.734 ns, and nothing else changed
+# moved to the grade's copy, core_clk at 6.734 ns and the grade's functional
+# SDC, and nothing else changed
 grade-design-check:
 	@python3 -c 'import json, sys; \
 	    base = json.load(open(sys.argv[1])); grade = json.load(open(sys.argv[2])); \
@@ -70,6 +71,7 @@ grade-design-check:
 	    moved = lambda names: [new + name[len(old):] if name.startswith(old) else name for name in names]; \
 	    base["files"] = moved(base["files"]); base["bench"]["files"] = moved(base["bench"]["files"]); \
 	    base["clocks"][0].update(period_ns=6.734, target_ns=6.734); \
+	    base["flow"]["sdc"] = ["constraints/$(GRADE_TOP)_func.sdc"]; \
 	    sys.exit(0 if base == grade else sys.argv[2] + " is not " + sys.argv[1] + " at 6.734 ns on the grade copy")' \
 	    $(IRQ_DESIGN) $(GRADE_DESIGN) $(IRQ_SRC) $(GRADE_SRC)
 
