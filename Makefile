@@ -189,6 +189,10 @@ script-checks:
 	    $(SCRIPT_CHECK_DIR)/maskdiff_late_bad.gds --same 6/0 10/0 --output $(SCRIPT_CHECK_DIR)/maskdiff_bad.txt)
 	$(call EXPECT_FAIL,$(KLAYOUT_PYTHON) scripts/mask_diff.py $(SCRIPT_CHECK_DIR)/maskdiff_base.gds \
 	    $(SCRIPT_CHECK_DIR)/maskdiff_late_good.gds --same 30/0 --output $(SCRIPT_CHECK_DIR)/maskdiff_same.txt)
+	$(KLAYOUT_PYTHON) scripts/mask_diff.py $(SCRIPT_CHECK_DIR)/maskdiff_base.gds $(SCRIPT_CHECK_DIR)/maskdiff_late_bad.gds \
+	    --same 6/0 10/0 --free-cells 'sg13g2_*' --output $(SCRIPT_CHECK_DIR)/maskdiff_free.txt > /dev/null
+	$(call EXPECT_FAIL,$(KLAYOUT_PYTHON) scripts/mask_diff.py $(SCRIPT_CHECK_DIR)/maskdiff_base.gds \
+	    $(SCRIPT_CHECK_DIR)/maskdiff_late_bad.gds --same 6/0 10/0 --free-cells 'RM_*' --output $(SCRIPT_CHECK_DIR)/maskdiff_fixed.txt)
 
 .PHONY: lint bench model cases-check script-checks
 

@@ -162,9 +162,17 @@ grade-signoff-links:
 	@ln -sfn ../../signoff/$(GRADE_TOP) $(GRADE_BUILD)/signoff/$(TOP)
 	@ln -sfn ../../signoff/$(GRADE_ECO_TOP) $(GRADE_BUILD)/signoff/$(TOP)_eco
 
+# A drop-in grade keeps the 135 MHz base's macros, power pins and top grid:
+# its macro placements, TopMetal layers and their vias must equal that
+# revision's, while its standard cells and wires are its own
+grade-drop-in: gds g148-gds
+	@mkdir -p $(GRADE_BUILD)/checks
+	$(KLAYOUT_PYTHON) scripts/mask_diff.py $(FINAL_GDS) $(GRADE_BUILD)/gds/$(TOP).gds --names $(PLATFORM)/sg13g2.map \
+	    --same $(MASK_DIFF_SAME) --free-cells 'sg13g2_*' --output $(GRADE_BUILD)/checks/drop_in.txt
+
 grade-checks: grade-src grade-signoff-links
 	@$(GRADE_MAKE) backend-checks eco-backend-checks eco-gap equiv-eco handoff
-	@$(MAKE) --no-print-directory grade-rate grade-classes
+	@$(MAKE) --no-print-directory grade-rate grade-classes grade-drop-in
 
 grade-readback: grade-src grade-signoff-links
 	@$(GRADE_MAKE) -k handoff-readback eco-handoff-readback
@@ -179,4 +187,4 @@ signoff-148: $(GRADE_STAGES)
 grade-signoff-fast: grade-src
 	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(BUILD)/signoff/g148_fast
 
-.PHONY: signoff-148-run signoff-148-eco-run grade-signoff-links grade-checks grade-readback signoff-148 grade-signoff-fast
+.PHONY: signoff-148-run signoff-148-eco-run grade-signoff-links grade-drop-in grade-checks grade-readback signoff-148 grade-signoff-fast

@@ -10,7 +10,8 @@ flattened layer by layer and XORed, and texts are compared as sets of
 either file and the area of the XOR, stops on a file without one top cell or
 a map line that it cannot read, and fails (exit 1) where the placed cells
 differ or a layer named by --same differs, so that a metal-only change is
-seen to keep its base layers.
+seen to keep its base layers. Cells named by --free-cells may differ, for a
+new implementation on the same floorplan whose macros and top layers stay.
 """
 
 import argparse
@@ -68,6 +69,8 @@ def main():
                         help="layers (NAME or LAYER/DATATYPE) that must not differ")
     parser.add_argument("--cells", nargs="+", default=["sg13g2_*", "RM_IHPSG13_*"],
                         help="name patterns of the placed cells")
+    parser.add_argument("--free-cells", nargs="*", default=[],
+                        help="name patterns of placed cells that may differ")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -99,6 +102,10 @@ def main():
 
     cells = [placed_cells(top, args.cells) for top in (base_top, late_top)]
     cells_moved = sum(((cells[0] - cells[1]) + (cells[1] - cells[0])).values())
+    fixed = [collections.Counter({key: count for key, count in found.items()
+                                  if not any(fnmatch.fnmatch(key[0], pattern) for pattern in args.free_cells)})
+             for found in cells]
+    fixed_moved = sum(((fixed[0] - fixed[1]) + (fixed[1] - fixed[0])).values())
     if not cells[0]:
         sys.exit(f"mask_diff: no placed cell matches {args.cells}")
 
@@ -141,9 +148,12 @@ def main():
     bad = [row for row in differing if row[0] in args.same or (row[1] and row[1] in args.same)]
     if bad:
         print("mask_diff: layers that must stay the same differ: " + ", ".join(row[1] or row[0] for row in bad))
-    if cells_moved:
+    if fixed_moved:
         print("mask_diff: the placed cells differ")
-    if bad or cells_moved:
+    elif cells_moved:
+        print(f"mask_diff: only cells matching {args.free_cells} differ, "
+              f"{sum(fixed[0].values())} others in the same places")
+    if bad or fixed_moved:
         return 1
     return 0
 
