@@ -23,7 +23,11 @@ ECO_SIGNOFF_CONFIG := signoff/$(ECO_TOP).toml
 # Empty for the released late revision, which is built with its base
 ECO_BASE_SUM ?=
 
-ECO_ENV = ECO_DIR='$(ECO_DIR)' BASE_ODB='$(FINAL_ODB)' SDC_ECO_FUNC='$(SDC_ECO_FUNC)'
+# Longest wire from a moved input pin to its first cell, in um; empty for
+# none, as on the released late revision
+ECO_PIN_WIRE_LIMIT ?=
+
+ECO_ENV = ECO_DIR='$(ECO_DIR)' BASE_ODB='$(FINAL_ODB)' SDC_ECO_FUNC='$(SDC_ECO_FUNC)' ECO_PIN_WIRE_LIMIT='$(ECO_PIN_WIRE_LIMIT)'
 
 # =============================================================================
 # ECO on the routed database
@@ -31,7 +35,7 @@ ECO_ENV = ECO_DIR='$(ECO_DIR)' BASE_ODB='$(FINAL_ODB)' SDC_ECO_FUNC='$(SDC_ECO_F
 
 eco_FILES  = $(FINAL_ODB) $(ECO_BASE_SUM) flow/eco.tcl flow/eco_config.tcl $(BACKEND_SCRIPTS) \
              $(SDC_ECO_FUNC) $(SDC_ECO_PORTS) $(SDC_FUNC) $(SDC_COMMON) $(LIBS_SLOW) $(LIBS_FAST)
-eco_VALUES = THREADS=$(THREADS) $(PNR_VERSION)
+eco_VALUES = THREADS=$(THREADS) ECO_PIN_WIRE_LIMIT=$(ECO_PIN_WIRE_LIMIT) $(PNR_VERSION)
 
 # The list of disturbed instances goes to the hand-off folder with the views
 # A grade's late change starts from its signed-off base only: ECO_BASE_SUM

@@ -172,10 +172,18 @@ proc eco_extract {spef} {
 # Ports of the write group whose net misses a limit, or whose paths miss
 # the setup aim: {port reason}
 proc eco_port_misses {write_ports setup_aim} {
+    global eco_pin_wire_limit
     set misses {}
     foreach name $write_ports {
         set port [get_ports $name]
         set direction [get_property $port direction]
+        if {$direction eq "input" && $eco_pin_wire_limit ne ""} {
+            set reach [eco_pin_reach $name]
+            if {$reach > $eco_pin_wire_limit} {
+                lappend misses [list $name [format "pin wire %.0f um" $reach]]
+                continue
+            }
+        }
         set paths [expr {$direction eq "input"
                          ? [find_timing_paths -from $port -path_delay max -group_path_count 1]
                          : [find_timing_paths -to $port -path_delay max -group_path_count 1]}]
@@ -188,6 +196,24 @@ proc eco_port_misses {write_ports setup_aim} {
         }
     }
     return $misses
+}
+
+# Distance in um from an input port's pin to its farthest load. A Liberty
+# view gives the pin one lumped capacitance, so a long wire from the pin to
+# its first cell reads slower in the view than on the routed netlist.
+proc eco_pin_reach {port_name} {
+    global block dbu
+    set bterm [$block findBTerm $port_name]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set reach 0
+    foreach iterm [[$bterm getNet] getITerms] {
+        set load [[$iterm getInst] getBBox]
+        set distance [expr {abs(([$load xMin] + [$load xMax]) / 2 - $px) + abs(([$load yMin] + [$load yMax]) / 2 - $py)}]
+        set reach [expr {max($reach, $distance / double($dbu))}]
+    }
+    return $reach
 }
 
 # Spare buffers whose input is still on its tie net: {inst x y}

@@ -20,3 +20,10 @@ set eco_spare_rounds    3
 if {[info exists ::env(ECO_SETUP_AIM)]} {
     set eco_setup_aim $::env(ECO_SETUP_AIM)
 }
+
+# Longest wire in um from a moved input pin to its first cell; a longer one
+# gets a spare buffer as a repeater near the pin. Empty for no limit.
+set eco_pin_wire_limit  ""
+if {[info exists ::env(ECO_PIN_WIRE_LIMIT)]} {
+    set eco_pin_wire_limit $::env(ECO_PIN_WIRE_LIMIT)
+}

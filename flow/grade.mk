@@ -23,6 +23,14 @@ GRADE_BASE_SUM   := grade/base_def.sha256
 # samples per cycle at the grade's fabric latency (runs/grade_148.rst)
 MISS_DEPTH_148 ?= 8
 
+# The late change gives each moved write input whose pin wire is longer
+# than this a spare buffer beside the pin. With wires of 476 to 524 um to
+# the port buffers, the late revision's Liberty views read the write inputs'
+# setup up to 0.054 ns slower than its netlist, since a view gives the pin
+# one lumped capacitance; with repeaters 164 to 343 um from the pins they
+# read within 1 ps. The limit lies above the farthest spare chosen.
+GRADE_PIN_WIRE_LIMIT := 350
+
 GRADE_SIGNOFF_CONFIG     := signoff/$(GRADE_TOP).toml
 GRADE_ECO_SIGNOFF_CONFIG := signoff/$(GRADE_ECO_TOP).toml
 
@@ -34,7 +42,7 @@ GRADE_VARS = BUILD=$(GRADE_BUILD) DESIGN=$(GRADE_DESIGN) MISS_DEPTH=$(MISS_DEPTH
              SDC_ECO_SHIFT=constraints/$(GRADE_ECO_TOP)_shift.sdc \
              SDC_ECO_PORTS=constraints/$(GRADE_TOP)_eco_ports.sdc \
              SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) ECO_SIGNOFF_CONFIG=$(GRADE_ECO_SIGNOFF_CONFIG) \
-             ECO_BASE_SUM=$(GRADE_BASE_SUM) \
+             ECO_BASE_SUM=$(GRADE_BASE_SUM) ECO_PIN_WIRE_LIMIT=$(GRADE_PIN_WIRE_LIMIT) \
              LAYOUT_IMAGE=doc/images/$(GRADE_TOP)_placed.png \
              LAYOUT_PICTURE=doc/images/$(GRADE_TOP)_layout.png \
              SPARE_PICTURE=doc/images/$(GRADE_TOP)_spares.png \
