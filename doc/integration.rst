@@ -24,6 +24,9 @@ section `Late revision`_ and is built by a metal-only ECO on the signed-off
 base database. Release 1.3 adds one revision on each floorplan that raises
 the interrupt on an AXI error response, made in metal on the spare gates
 and told apart by its VERSION (section `Error interrupt revisions`_).
+Release 1.5 adds a speed grade with core_clk at 148.5 MHz, a drop-in
+replacement on the same outline and pins (section
+`Speed grade of 148.5 MHz`_).
 
 Clocks
 ======
@@ -678,3 +681,128 @@ Hand-off read-back            passed, 74 comparisons              passed, 75 com
 The revisions of release 1.3 are recorded in the run record Error interrupt
 as a metal-only change, ``tarqeq_gdc_irq`` by run irq-signoff-01 and
 ``tarqeq_gdc_eco_irq`` by run eco-irq-signoff-01.
+
+Speed grade of 148.5 MHz
+========================
+
+Revisions and fit
+-----------------
+
+Release 1.5 adds a faster grade of the block for a core_clk of 148.5 MHz,
+5.5 times the 27 MHz video reference. It has two revisions, both with the
+function of VERSION 0x0101, so they take the driver of that version (section
+`Error interrupt revisions`_). The base
+revision, ``tarqeq_gdc_148``, is a new implementation on every layer on the
+floorplan of the 135 MHz grade. The late revision, ``tarqeq_gdc_148_eco``,
+moves the write group to the west end of the north edge as section
+`Late revision`_ describes, and is made in metal on the signed-off routed
+database of ``tarqeq_gdc_148``.
+
+The grade is a drop-in replacement for the 135 MHz grade. It keeps the module
+name ``tarqeq_gdc``, the GDS top cell, the ports, the die outline of
+2,325.60 um by 1,462.86 um, the shape, position and order of every pin, and
+the TopMetal2 supply straps of section `Supply pins`_, so the parent can take
+either LEF in the same place. The sign-off of ``tarqeq_gdc_148`` compares its
+ports, pins, pin order and outline with the routed DEF of the 135 MHz base
+revision. The sign-off of ``tarqeq_gdc_148_eco`` checks that it keeps the
+ports, logic, clock tree, base layers and every pin outside the write group
+of ``tarqeq_gdc_148``. The cells, clock tree and wires of the grade are its own,
+so its timing views, insertion delay and spare list differ from those of the
+135 MHz grade.
+
+The parent times the grade with the clocks and budgets below.
+
+=============================  ==========================  ==========================
+Item                           ``tarqeq_gdc_148``          ``tarqeq_gdc_148_eco``
+=============================  ==========================  ==========================
+core_clk                       148.5 MHz (6.734 ns)        148.5 MHz (6.734 ns)
+reg_clk                        50 MHz                      50 MHz
+AXI input delay                45%, 3.030 ns               3.771 ns
+AXI output delay               35%, 2.357 ns               3.098 ns
+Register port and ``irq``      8 ns in and out             8 ns in and out
+Reset ports, maximum delay     6.734 ns                    6.734 ns
+=============================  ==========================  ==========================
+
+The late budgets are the base budgets plus 0.741 ns, the top-level wire of
+the late floorplan, which does not scale with the clock (Tarqeq-GDC
+Specification, section Grade clocks and budgets). The resets, their minimum
+length of 120 ns and the scan pins are as given in sections `Resets`_ and
+`Scan`_. The fabric's read latency of 267 to 326 ns is 40 to 49 core cycles
+at 148.5 MHz, and the grade is sized for it (Tarqeq-GDC Specification,
+section Grade sizing).
+
+Views and constraints
+---------------------
+
+The views of the grade are built by the targets of section `Views`_ through
+the grade's prefix ``g148-``, which runs them in the build folder
+``build/g148``. They have the same file names as the released views and are
+listed below.
+
+======================  ==========================================  ========================
+Item                    ``tarqeq_gdc_148``                          Target
+======================  ==========================================  ========================
+Views                   ``build/g148/views/``                       ``make g148-views``
+GDS                     ``build/g148/gds/tarqeq_gdc.gds``           ``make g148-gds``
+Routed database         ``build/g148/finish/tarqeq_gdc_final.odb``  ``make g148-finish``
+Routed DEF              ``build/g148/finish/tarqeq_gdc_final.def``  ``make g148-finish``
+======================  ==========================================  ========================
+
+The late revision's files are listed below.
+
+======================  ==============================================  ========================
+Item                    ``tarqeq_gdc_148_eco``                          Target
+======================  ==============================================  ========================
+Views                   ``build/g148/eco_views/``                       ``make g148-eco-views``
+GDS                     ``build/g148/eco_gds/tarqeq_gdc_eco.gds``       ``make g148-eco-gds``
+Routed database         ``build/g148/eco/tarqeq_gdc_eco_final.odb``     ``make g148-eco``
+Routed DEF              ``build/g148/eco/tarqeq_gdc_eco_final.def``     ``make g148-eco``
+======================  ==============================================  ========================
+
+Each views folder holds ``tarqeq_gdc.lef``, ``tarqeq_gdc_slow.lib``,
+``tarqeq_gdc_typ.lib``, ``tarqeq_gdc_fast.lib``, the SPEF files of the same
+corners (``tarqeq_gdc_slow.spef`` and so on), ``tarqeq_gdc.v``,
+``tarqeq_gdc_pg.v``, ``tarqeq_gdc_func.sdc``, ``tarqeq_gdc_shift.sdc`` and
+``tarqeq_gdc_spares.txt``. The late revision's folder also holds
+``tarqeq_gdc_eco_disturbed.txt``. A parent therefore swaps grades by taking
+the other folder, GDS and DEF.
+
+The views are timed with the grade's own constraints, which are listed below
+by mode.
+
+======================  =============================================  ==============================================
+Revision                Functional mode                                Shift mode
+======================  =============================================  ==============================================
+``tarqeq_gdc_148``      ``constraints/tarqeq_gdc_148_func.sdc``        ``constraints/tarqeq_gdc_148_shift.sdc``
+``tarqeq_gdc_148_eco``  ``constraints/tarqeq_gdc_148_eco_func.sdc``    ``constraints/tarqeq_gdc_148_eco_shift.sdc``
+======================  =============================================  ==============================================
+
+Each file sets the clock periods of its mode and the crossing and reset
+bounds of 6.734 ns, and reads the common constraints of the 135 MHz grade. The late
+revision's functional file adds the AXI budgets of 3.771 ns and 3.098 ns, and
+its shift file the released late revision's shift budgets. The base
+revision's placement and repair read ``constraints/tarqeq_gdc_148_layout.sdc``,
+which raises the read group's budgets to 3.991 ns in and 3.318 ns out so that
+the late revision can meet its own. That file is not part of the hand-off.
+
+Sign-off of both revisions, with the read-back of their views, runs in
+``make signoff-148``.
+
+Layout of the grade
+-------------------
+
+The routed layout of ``tarqeq_gdc_148`` is shown below, drawn from its GDS by
+``make g148-picture``. Its macros, power straps and pins stand where those
+of the 135 MHz base revision stand, which ``make grade-drop-in`` checks on
+the two GDS files: the 14 macros are in the same places, and TopMetal1,
+TopMetal2, their vias, pins and texts are the same.
+
+.. image:: images/tarqeq_gdc_148_layout.png
+   :width: 600
+   :alt: Routed layout of tarqeq_gdc_148
+
+The late revision uses five spare buffers as repeaters on the moved write
+inputs (Tarqeq-GDC Specification, section Late revision of the grade), so
+its spare list marks them in use and 781 spare gates stay free. The grade's
+sign-off figures are given in the Tarqeq-GDC Release Notes, section Release
+1.5.

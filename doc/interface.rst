@@ -17,7 +17,9 @@ behind them are given in the Tarqeq-GDC Specification.
 The block exists in two versions, which the VERSION register tells apart.
 They differ only in when an AXI error response raises the interrupt. In
 VERSION 0x0100 it does so only through the end of the frame, and in VERSION
-0x0101 when the response arrives (section `Interrupt`_).
+0x0101 when the response arrives (section `Interrupt`_). A speed grade with
+core_clk at 148.5 MHz has the ports and registers of VERSION 0x0101 (section
+`Speed grade of 148.5 MHz`_).
 
 Ports
 =====
@@ -496,3 +498,42 @@ core_rst_n during a burst                 Valid and ready outputs fall at once, 
                                           block
 reg_rst_n during a burst                  No effect on the AXI ports
 ========================================  ===================================================
+
+Speed grade of 148.5 MHz
+========================
+
+The 148.5 MHz grade runs core_clk at 6.734 ns and has the ports, registers,
+protocols and interrupt of VERSION 0x0101 (Tarqeq-GDC Specification, section
+Speed grade of 148.5 MHz). Both of its revisions, ``tarqeq_gdc_148`` and
+``tarqeq_gdc_148_eco``, read 0x0101 in VERSION and 0x0008 in CONFIG, because
+the grade is built with ``MISS_DEPTH`` 8. The values at the ports that depend
+on the core clock are listed below against those of the 135 MHz revisions.
+
+============================================  ===================  ===================
+Item                                          135 MHz              148.5 MHz
+============================================  ===================  ===================
+core_clk                                      135 MHz, 7.407 ns    148.5 MHz, 6.734 ns
+VERSION                                       0x0100 or 0x0101     0x0101
+CONFIG                                        0x0008               0x0008
+AXI input budget, base floorplan              45%, 3.333 ns        45%, 3.030 ns
+AXI output budget, base floorplan             35%, 2.592 ns        35%, 2.357 ns
+AXI input budget, late floorplan              55%, 4.074 ns        3.771 ns
+AXI output budget, late floorplan             45%, 3.333 ns        3.098 ns
+Reset ports, maximum delay                    7.407 ns             6.734 ns
+Fabric read latency of 267 to 326 ns          36 to 44 cycles      40 to 49 cycles
+1280x800 frame at 1.5 samples per cycle       7.6 ms               6.9 ms
+============================================  ===================  ===================
+
+On the late floorplan the grade's budgets are its base budgets plus 0.741 ns,
+the delay of the top-level wire that the late floorplan adds, which does not
+scale with the clock. A 1280x800 frame with quarter-size
+chroma planes holds 1,536,000 samples, which take 1,024,000 core cycles at
+1.5 samples per cycle, or 6.9 ms at 6.734 ns (section `Error responses`_).
+
+Every bound given in core_clk cycles holds as given, among them the ready
+outputs after a core reset, a frame with no plane enabled, the spacing of W
+beats and the hold of ``rd_axi_rready``, so each takes 9% less time. CYCLES
+counts periods of 6.734 ns. The register port's bounds are counted in rising
+edges of reg_clk and hold as given, because the core's part of each handshake
+and reset is a fixed number of core_clk cycles, which take less time at
+6.734 ns. The minimum reset length of 120 ns holds as well.

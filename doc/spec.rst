@@ -56,6 +56,10 @@ RTL and testbench as they are. The change is a patch,
 the build folder, and the layout takes it in metal on the spare gates of
 release 1.2's signed-off revisions (section `Error interrupt ECO`_).
 
+Release 1.5 adds a speed grade with core_clk at 148.5 MHz and the function
+of VERSION 0x0101, on the same outline and pins (section
+`Speed grade of 148.5 MHz`_).
+
 Function
 ========
 
@@ -1567,3 +1571,271 @@ base netlist, compared with the same RTL, must fail on exactly the two
 functions above, and each changed revision's masks are compared with those
 of the release 1.2 revision on its floorplan (Tarqeq-GDC Design Review,
 section Error interrupt ECO).
+
+Speed grade of 148.5 MHz
+========================
+
+Release 1.5 adds a faster speed grade of the block for SoCs that clock the
+engine from the 148.5 MHz HD video clock, 5.5 times the 27 MHz reference. Its
+core_clk period is 6.734 ns, rounded down as 7.407 ns was. The grade has the
+function of VERSION 0x0101. Its RTL and testbench are the patched copies of
+section `Error interrupt ECO`_, with the top's ``MISS_DEPTH`` default set to
+the grade's depth, and its design description gives core_clk at 6.734 ns, so
+that the testbench, the gate-level simulation and the power run use the new
+clock ratio. The grade has the two revisions listed below.
+
+======================  ==============================================  ==================  =======
+Revision                Made from                                       AXI budget, func    VERSION
+======================  ==============================================  ==================  =======
+``tarqeq_gdc_148``      A new implementation on every layer on the      45%, 35%            0x0101
+                        floorplan of section `Floorplan`_
+``tarqeq_gdc_148_eco``  The late pin change of section `Late            3.771 ns, 3.098 ns  0x0101
+                        revision`_, made on the signed-off routed
+                        database of ``tarqeq_gdc_148``
+======================  ==============================================  ==================  =======
+
+The outline, pins, macro placement and power grid are those of the 135 MHz
+floorplan, so either grade fits the same place in the parent. The clock
+uncertainty, the 5% derates, the corners, the insertion delay and skew limits
+of 3.0 ns and 0.6 ns, the routing layers, the IR drop limit of 3% and the
+limit of 62,000 standard cells are those of the 135 MHz grade. The register
+port and the scan shift stay at 50 MHz.
+
+Grade throughput
+----------------
+
+Four 1280x800 cameras at 30 frames per second, with quarter-size chroma
+planes, need::
+
+    4 * 1280 * 800 * 30 * 1.5 / 148.5e6 = 1.24 samples per core cycle
+
+The unchanged requirement of 1.4 samples per cycle on the workload therefore
+leaves 13% over this, for a memory fabric shared with more masters.
+
+The fabric's read latency is fixed in time at 267 to 326 ns, which the
+workload run of the testbench sets as 36 to 44 core cycles at 135 MHz. At
+6.734 ns the same latency is::
+
+    267 / 6.734 = 39.65, rounded up to 40 cycles
+    326 / 6.734 = 48.41, rounded up to 49 cycles
+
+Both ends are rounded up, which can only lower the rate. The workload run
+keeps its 36 to 44 cycles at any clock, so the grade's rate is measured by a
+run of its own. The rate run (``make grade-rate``, testbench
+``tb/tarqeq_gdc_rate_tb.sv``) runs the workload at 40 to 49 cycles and at the
+grade's clock, and fails below 1.4 samples per cycle or when a burst returns
+sooner than the range allows. It is part of ``make signoff-148``.
+
+SRAM access at 162 MHz
+----------------------
+
+A grade at 162 MHz (six times 27 MHz, 6.172 ns) was rejected, because the SRAM
+outputs cannot be captured in that period at the slow corner. Every SRAM
+output goes straight into a scan flop beside the macro's pins (section
+`SRAM outputs`_). The clock-to-output time from ``A_CLK`` to ``A_DOUT`` in the
+kit's Liberty views at the slow corner (1.08 V, 125 C) is listed below. The
+two-port macro's read port (``B_CLK`` to ``B_DOUT``), which the request FIFOs
+use, has the same table as its ``A_DOUT``. The first column of times covers
+the tables' clock transitions of 0.008 to 0.595 ns at loads of 0.8 to 10 fF.
+The second gives the rising output, the slower edge, at a clock transition of
+0.0616 ns and a load of 5.1 fF, about one flop input and a short wire.
+
+===============================  ======================  ================  ==========================
+Macro                            Use                     Small loads (ns)  At 0.0616 ns, 5.1 fF (ns)
+===============================  ======================  ================  ==========================
+RM_IHPSG13_1P_256x64_c2_bm_bist  Data banks              5.041 to 5.353    5.190
+RM_IHPSG13_1P_64x64_c2_bm_bist   Tag banks, output FIFO  5.043 to 5.354    5.192
+RM_IHPSG13_1P_256x32_c2_bm_bist  Mesh-row buffer         5.016 to 5.328    5.165
+RM_IHPSG13_2P_256x32_c2_bm_bist  Request FIFOs           5.145 to 5.457    5.294
+===============================  ======================  ================  ==========================
+
+The capture flop, ``sg13g2_sdfrbpq_1``, has a setup time of 0.342 ns for a
+falling and 0.318 ns for a rising D at the smallest transitions of its table
+(0.0186 ns on both pins). The request FIFOs are the slowest macros. After the
+5% late derate on their clock-to-output, the 0.22 ns uncertainty and the
+setup time, they leave the following for the wire from the macro's pin to the
+flop and for the skew between the two clock pins::
+
+    slowest, small loads     6.172 - 0.22 - 1.05 * 5.457 - 0.342 = -0.120 ns
+                             6.734 - 0.22 - 1.05 * 5.457 - 0.342 = +0.442 ns
+    0.0616 ns, 5.1 fF        6.172 - 0.22 - 1.05 * 5.294 - 0.342 = +0.051 ns
+                             6.734 - 0.22 - 1.05 * 5.294 - 0.342 = +0.613 ns
+
+At 6.172 ns the derated clock-to-output of the slowest case leaves 0.222 ns of
+the period, less than the setup time, and even at a fast clock transition
+only 0.05 ns remain. A stage behind a bank cannot be added, because the bank
+read and its output register are cycles 5 and 6 of the hit path, which uses
+all 12 cycles of its limit (section `Pipeline and cycle budget`_). Useful
+skew of 0.3 ns or more at 14 macros would take half of the skew limit. At
+6.734 ns 0.44 to 0.61 ns remain for the wire and the skew.
+
+Grade clocks and budgets
+------------------------
+
+The clocks of the grade are listed below.
+
+============  =============  ======================  ==========
+Clock         Port           Functional              Scan shift
+============  =============  ======================  ==========
+core_clk      core_clk       6.734 ns (148.5 MHz)    20 ns
+reg_clk       reg_clk        20 ns                   20 ns
+============  =============  ======================  ==========
+
+The base revision's AXI budgets are the shares of section `Port budgets`_,
+45% in and 35% out. The late floorplan's extra delay is top-level wire,
+0.741 ns in both directions (4.074 - 3.333 and 3.333 - 2.592 ns at 135 MHz),
+and wire does not scale with the clock. The late revision's budgets are
+therefore the base budgets plus 0.741 ns, given in nanoseconds. As 55% and
+45% of 6.734 ns they would add only 0.673 ns. The budgets are listed below.
+
+============  ==============  ========================  =============================
+Direction     Base revision   Late revision             Base placement and repair,
+                                                        read group
+============  ==============  ========================  =============================
+Input delay   45%, 3.030 ns   3.030 + 0.741 = 3.771 ns  3.771 + 0.22 = 3.991 ns
+Output delay  35%, 2.357 ns   2.357 + 0.741 = 3.098 ns  3.098 + 0.22 = 3.318 ns
+============  ==============  ========================  =============================
+
+After the 0.22 ns uncertainty, an input path keeps 3.484 ns (2.743 ns in the
+late revision) from the clock at the pin to the capture flop, and an output
+path keeps 4.157 ns (3.416 ns).
+
+The late change adds no flop, and on the 135 MHz grade it gained little by
+sizing and nothing by buffering (run record Late revision ECO). A read path
+that the base revision leaves short could hardly be recovered in the late
+revision. The base revision is placed and repaired with the read group at
+the late budgets plus the late change's extraction aim of 0.22 ns (section
+`Late revision`_), in ``constraints/tarqeq_gdc_148_layout.sdc``. The write
+group keeps the base budgets there, because the late change moves its pins
+and routes its paths again. Sign-off of the base revision, its views and its
+read-back use the grade's functional constraints with 45% and 35%. If a read
+path can be closed only in the RTL, the change is a patch of the grade's own,
+and its VERSION reads 0x0102.
+
+The register port and ``irq`` keep 8 ns of input and output delay against
+reg_clk, and the scan ports 8 ns against their shift clock. In the shift mode
+every AXI budget is the share of the 20 ns shift period that the released
+revision on the same floorplan has.
+
+Grade resets and crossings
+--------------------------
+
+The register port crossings and the paths from both reset ports are bounded
+by a maximum delay of one functional core_clk period, which each mode's
+constraints set. The bound is 7.407 ns in the func and shift files of the
+released revisions and 6.734 ns in both files of the grade. The receiving
+side takes a qualified word only after the level that qualifies it has passed
+a two-stage synchronizer, at least two edges of its clock later, so one core
+period covers the word's settling.
+
+The items of sections `Register port crossing`_ to `Minimum reset length`_
+that depend on the core period are derived again below.
+
+=============================================  ==============================  ==============================
+Item                                           135 MHz grade                   148.5 MHz grade
+=============================================  ==============================  ==============================
+Crossing bound, both directions                7.407 ns                        6.734 ns
+Reset port bound                               7.407 ns                        6.734 ns
+core_rst_n, request level to the core          61 - 2 x 7.407 = 46.2 ns        61 - 2 x 6.734 = 47.5 ns
+reg_rst_n, acknowledge of a dropped request    4 x 7.407 = 29.6 ns, no need    4 x 6.734 = 26.9 ns, no need
+Minimum reset length                           120 ns, 16.2 core_clk periods   120 ns, 17.8 core_clk periods
+Margin over the largest need                   73.8 ns                         72.5 ns
+=============================================  ==============================  ==============================
+
+The core's request synchronizer samples sooner after the reset at the shorter
+period, so the need of core_rst_n rises by 1.3 ns to 47.5 ns, which 120 ns
+still covers. The acknowledge of a dropped request falls sooner, so reg_rst_n
+still needs no length for it. The other needs of section `Minimum reset
+length`_, 21 ns for each synchronizer into reg_clk and the pulse width of the
+reset pins, do not depend on the core period. The edge counts of sections
+`Register port crossing`_, `Core reset`_ and `Register port reset`_ are
+counted in reg_clk edges and do not change either. ``irq`` follows the
+interrupt level within three reg_clk edges, the register port sees the core
+reset within three reg_clk edges, and ``irq`` follows the level again within
+four reg_clk cycles after reg_rst_n.
+
+Grade sizing
+------------
+
+``MISS_DEPTH`` of the grade is the smallest accepted depth whose rate run
+meets 1.4 samples per cycle. Rate runs of the workload at 6.734 ns on the
+grade's design description (``scripts/run_rate.sh``, with the depth and the
+latency range set as listed) gave the figures below, each over the frame of
+49,152 samples.
+
+==========  ======================  ============  =================
+MISS_DEPTH  Read latency (cycles)   Frame cycles  Samples per cycle
+==========  ======================  ============  =================
+8           40 to 49                32,780        1.4995
+10          40 to 49                32,714        1.5025
+12          40 to 49                32,722        1.5021
+8           36 to 44                32,714        1.5025
+8           90 to 110               34,015        1.4450
+==========  ======================  ============  =================
+
+Depth 8, the smallest accepted, meets the requirement with 7% to spare, and
+deeper trackers gain 0.2%. At the 135 MHz grade's latency in cycles the rate
+is 1.5025, and at about twice the grade's latency it is still 1.4450, so the
+fill trackers do not limit the rate at this depth. The grade is built at
+``MISS_DEPTH`` 8, which ``CONFIG`` reads.
+
+Synthesis of the grade at 6.734 ns (``make g148-synth``) gave 33,015 cells,
+7,018 of them registers, before the scan flops are swapped in after the
+floorplan. That is 6.5% over the planned 31,000 cells and 53% of the limit of
+62,000.
+
+Sign-off counts 33,001 cells in the synthesized netlist and 43,507 placed
+cells in the routed layout of ``tarqeq_gdc_148`` (run g148-base-02), under
+the limit of 62,000. In the same run the sign-off bench's workload at 36 to
+44 cycles gave 1.5025 samples per cycle at 6.734 ns.
+
+Placement trial
+---------------
+
+The first placement of ``tarqeq_gdc_148`` (run g148-trial-01) was timed by
+path class with ``flow/path_classes.tcl`` at the slow corner, with placement
+estimates and ideal clocks, against ``constraints/tarqeq_gdc_148_func.sdc``.
+The AXI ports were timed again with the late revision's functional
+constraints. No endpoint failed, so no class needed a change and the RTL
+stays that of VERSION 0x0101. The same report on the routed base, with the
+flow's extraction and the built clock tree (``make grade-classes``, layout of
+run g148-base-02), gives the second column. The worst setup slack of each
+class is listed below.
+
+==========================================  ==========  ===========
+Path class                                  Trial       Routed base
+==========================================  ==========  ===========
+Register to register, coordinate generator  +0.253 ns   +0.758 ns
+Register to register, all                   +0.187 ns   +0.758 ns
+SRAM outputs                                +0.286 ns   +0.526 ns
+SRAM inputs                                 +1.659 ns   +2.022 ns
+AXI inputs, 45%                             +0.984 ns   +1.280 ns
+AXI inputs, late budget of 3.771 ns         +0.243 ns   +0.557 ns
+AXI outputs, 35%                            +2.035 ns   +2.121 ns
+AXI outputs, late budget of 3.098 ns        +1.293 ns   +1.342 ns
+Register port, reg_clk to core_clk          +0.928 ns   +1.557 ns
+Register port, core_clk to reg_clk          +4.654 ns   +4.941 ns
+Reset recovery, core reset                  +0.991 ns   +1.756 ns
+Clock-gate enables                          +1.383 ns   +1.244 ns
+Hit, conflict and stall decision            +0.394 ns   +0.639 ns
+==========================================  ==========  ===========
+
+The hit, conflict and stall decision class holds the paths from the tag
+unit's registers and the tag SRAMs. The worst AXI input at the late budget
+is a read input (``rd_axi_arready``), 0.023 ns above the late change's
+extraction aim of 0.22 ns at the trial and 0.337 ns above it on the routed
+base. The SRAM outputs keep the least slack of any class, as the arithmetic
+of section `SRAM access at 162 MHz`_ expects.
+
+Late revision of the grade
+--------------------------
+
+The grade's late change moves the write group's pins as in section `Late
+revision`_. Its five write inputs then drive 476 to 524 um of wire to port
+buffers that stay beside the base revision's pins. A Liberty view gives such
+a pin one lumped capacitance, and the late revision's views read the write
+inputs' setup up to 0.054 ns slower than its routed netlist. The late change
+therefore gives each moved input whose wire to its first cell is longer than
+350 um the free spare buffer nearest its pin as a repeater, reconnected in
+metal. Five spares at 164 to 343 um from the pins serve, and the views then
+read back within 1 ps. The change adds, removes, resizes and moves no cell.
