@@ -87,3 +87,9 @@ release-1.4,commit-78a3c44,release signoff (SIGNOFF PASS),0.990,0.000,0.089,0,0,
 release-1.4-eco,commit-78a3c44,release signoff of the late revision (SIGNOFF PASS; metal-only),0.335,0.000,0.089,0,0,788770,0.581,release_1_4.rst
 release-1.4-irq,commit-78a3c44,release signoff of the error interrupt revision (SIGNOFF PASS; metal-only on 4 spares),0.990,0.000,0.089,0,0,788770,0.581,release_1_4.rst
 release-1.4-eco-irq,commit-78a3c44,release signoff of the late error interrupt revision (SIGNOFF PASS; own read-back passed),0.335,0.000,0.089,0,0,788770,0.581,release_1_4.rst
+g148-trial-01,commit-bae12e2,place of the 148.5 MHz grade (repair SDC with the late read budgets; no path class failing),0.023,0.000,,,,723795,0.521,grade_148.rst
+g148-base-01,commit-bae12e2,signoff of the grade's base (electrical failed: core_rst_n without a port buffer; stopped for the rebuild),,,,0,,,,grade_148.rst
+g148-eco-01,commit-bae12e2,signoff of the grade's late revision (electrical failed: core_rst_n; stopped for the rebuild),,,,0,,,,grade_148.rst
+g148-base-02,commit-a7c1349,signoff of the grade's base (all passed but record; read-back 74 of 74),0.476,0.000,0.062,0,0,792216,0.582,grade_148.rst
+g148-eco-02,commit-a7c1349,signoff of the grade's late revision (all passed but record; read-back 71 of 74),0.476,0.000,0.063,0,0,792216,0.582,grade_148.rst
+g148-eco-03,commit-8f56145,signoff of the grade's late revision with 5 spare repeaters (all passed but record; read-back 74 of 74),0.476,0.000,0.063,0,0,792216,0.582,grade_148.rst
