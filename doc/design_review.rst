@@ -243,14 +243,14 @@ listed below.
 ====  ========================================  ======  ========================================  ================================  ======
 No.   Failing case                              Sev.    Fix                                       Covered by                        Status
 ====  ========================================  ======  ========================================  ================================  ======
-S1    The fabric's read latency is fixed at     High    The grade has a design description of     Rate run (make grade-rate, in     open
+S1    The fabric's read latency is fixed at     High    The grade has a design description of     Rate run (make grade-rate, in     closed
       267 to 326 ns, which the workload run             its own with core_clk at 6.734 ns. A      make signoff-148), the grade's
       sets as 36 to 44 cycles. At 148.5 MHz it          rate run from a testbench file of its     sign-off bench at 6.734 ns
       is 40 to 49 cycles, so eight fill                 own runs the workload at 40 to 49 cycles
       trackers deliver fewer lines per cycle,           and fails below 1.4 samples per cycle.
       while the throughput goal would still be          The grade's MISS_DEPTH is the smallest
       read at the old latency                           depth that meets it
-S2    At 162 MHz (6.172 ns) the request FIFOs'  High    The grade is 148.5 MHz (5.5 times         Placement trial's report by       open
+S2    At 162 MHz (6.172 ns) the request FIFOs'  High    The grade is 148.5 MHz (5.5 times         Placement trial's report by       closed
       clock-to-output at the slow corner, with          27 MHz), which leaves 0.44 to 0.61 ns     class (flow/path_classes.tcl,
       the 5% late derate, leaves less than the          after setup for the wire and the skew.    run g148-trial-01), sign-off of
       capture scan flop's setup time. The bank          The SRAM output class is read in the      tarqeq_gdc_148
@@ -259,13 +259,13 @@ S2    At 162 MHz (6.172 ns) the request FIFOs'  High    The grade is 148.5 MHz (
       stage can be added, and useful skew at
       14 macros would strain the 0.6 ns skew
       limit
-S3    The late floorplan adds 0.741 ns of       High    The grade's late budgets are its base     Sign-off of tarqeq_gdc_148_eco,   open
+S3    The late floorplan adds 0.741 ns of       High    The grade's late budgets are its base     Sign-off of tarqeq_gdc_148_eco,   closed
       top-level wire to every AXI path (10% of          budgets plus 0.741 ns, 3.771 ns in and    whose SDC check compares the SDC
       7.407 ns). As 55% and 45% of 6.734 ns             3.098 ns out, written in nanoseconds in   with 3.771 and 3.098 ns
       the late budgets add only 0.673 ns, so            the sign-off configuration and port SDC
       the late revision would be signed off             of tarqeq_gdc_148_eco
       against less wire than its pins have
-S4    The released late revision's worst path,  High    Estimates are taken from the released     The base's report of the read     open
+S4    The released late revision's worst path,  High    Estimates are taken from the released     The base's report of the read     closed
       from rd_axi_rvalid to                             layouts' records. The grade's base is     inputs against 3.771 ns (late
       u_rd_arbiter.kind_count[5], has                   placed and repaired with the read group   rows of the path-class report),
       +0.335 ns at 7.407 ns and would have              at the late budgets plus the late         sign-off of tarqeq_gdc_148_eco
@@ -275,7 +275,7 @@ S4    The released late revision's worst path,  High    Estimates are taken from
       the 135 MHz grade, and the plan's                 change on that path would be a patch of
       estimates set figures of two layouts              the grade's own, with VERSION 0x0102
       side by side
-S5    The common SDC bounds both register port  Medium  One variable for the crossing bound and   The released revisions' SDC read  open
+S5    The common SDC bounds both register port  Medium  One variable for the crossing bound and   The released revisions' SDC read  closed
       crossings and both reset ports by the             one for the reset bound, set in each      back equal (write_sdc of the
       literal 7.407 ns in every mode. Left so,          mode's file. They are 7.407 ns in the     four released mode files before
       the grade carries a bound longer than             released func and shift files and         and after the change), the
@@ -285,21 +285,27 @@ S5    The common SDC bounds both register port  Medium  One variable for the cro
       and views change
 ====  ========================================  ======  ========================================  ================================  ======
 
-A row is closed when its covering runs pass, and every row waits for the
-verdicts of the grade's sign-off in ``make signoff-148``. The runs made so
-far are listed below.
+Every row is closed by the runs of record of release 1.5, made from commit
+8f56145 by ``make signoff SIGNOFF_RECORD=--record`` from an empty build
+folder, and by the runs named below.
 
 ====  ==============================================  ============================================
 No.   Run                                             Result
 ====  ==============================================  ============================================
-S1    Rate run at MISS_DEPTH 8, 6.734 ns, 40 to       1.4995 samples per cycle (49,152 samples in
-      49 cycles                                       32,780 cycles), at least 1.4 required
-S2    Placement trial g148-trial-01, SRAM outputs     +0.286 ns, no endpoint failing, placement
-                                                      estimates and ideal clocks
-S3    None yet                                        -
-S4    Placement trial g148-trial-01, read inputs      +0.243 ns against 3.771 ns, 0.023 ns above
-                                                      the extraction aim of 0.22 ns
-S5    write_sdc of the four released mode files       Identical before and after the change
+S1    Rate run at MISS_DEPTH 8, 6.734 ns, 40 to 49    1.4995 samples per cycle (49,152 samples in
+      cycles, in the runs of record                   32,780 cycles), at least 1.4 required; the
+                                                      sign-off bench's workload at 6.734 ns 1.5025
+S2    Placement trial g148-trial-01 and sign-off      SRAM outputs +0.286 ns at the trial and
+      g148-signoff-01                                 +0.526 ns on the routed base, no endpoint
+                                                      failing; SIGNOFF PASS
+S3    Sign-off g148-eco-signoff-01                    SIGNOFF PASS, with the sdc check against
+                                                      3.771 ns in and 3.098 ns out
+S4    Path-class report of the grade's base, and      Read inputs at 3.771 ns +0.243 ns at the
+      sign-off g148-eco-signoff-01                    trial and +0.557 ns on the routed base;
+                                                      +0.534 ns at the late revision's sign-off
+S5    write_sdc of the four released mode files,      Identical before and after the change; the
+      released views and DEFs rebuilt, and the        released netlists, views and DEFs byte for
+      grade's sign-off                                byte those of release 1.4; SIGNOFF PASS
 ====  ==============================================  ============================================
 
 The review also noted smaller points, which the plan took in. The latency

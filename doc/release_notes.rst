@@ -35,6 +35,12 @@ Release  Tag   Commit      Runs of record          Commit of    Release runs
                            eco-signoff-07,                      release-1.4-eco,
                            irq-signoff-02,                      release-1.4-irq,
                            eco-irq-signoff-02                   release-1.4-eco-irq
+1.5      none  none        signoff-09,             8f56145      not run yet
+                           eco-signoff-08,
+                           irq-signoff-03,
+                           eco-irq-signoff-03,
+                           g148-signoff-01,
+                           g148-eco-signoff-01
 =======  ====  ==========  ======================  ===========  ======================
 
 The revisions are listed below with the releases that deliver them. The two
@@ -56,6 +62,9 @@ Revision                  Floorplan  VERSION  Releases  Made as
 ``tarqeq_gdc_eco_irq``    Late       0x0101   1.3, 1.4  Release 1.2's late ECO on ``tarqeq_gdc_irq``
                                                         in 1.3, replaced in 1.4 by the same spare
                                                         change on release 1.2's late revision
+``tarqeq_gdc_148``        Base       0x0101   1.5       New layout at 148.5 MHz on the same floorplan
+``tarqeq_gdc_148_eco``    Late       0x0101   1.5       Late pin change in metal on
+                                                        ``tarqeq_gdc_148``, with five spare repeaters
 ========================  =========  =======  ========  ==============================================
 
 Release 1.0
@@ -567,3 +576,114 @@ Open at release 1.4
 
 No own check is open, and ``signoff/pending`` does not exist. The weaknesses
 that stay are listed in the README, each with the document that states it.
+
+Release 1.5
+===========
+
+Sign-off
+--------
+
+The runs of record of release 1.5 are signoff-09, eco-signoff-08,
+irq-signoff-03, eco-irq-signoff-03, g148-signoff-01 and g148-eco-signoff-01,
+made from commit 8f56145 by ``make signoff SIGNOFF_RECORD=--record`` with 4
+threads in a fresh clone and an empty build folder (run record Sign-off runs
+of record, release 1.5). Each gave ``SIGNOFF PASS``, and the project's own
+checks, the grade's rate run and the read-back of all six revisions' views
+passed after them. The four released revisions rebuilt byte for byte and
+gave the figures of release 1.4.
+
+The release run from a clean checkout and an empty build folder under the
+release bars has not run yet. Release 1.5 therefore has no tag, and the
+grade is not released.
+
+Changes
+-------
+
+Release 1.5 adds a speed grade of the block with core_clk at 148.5 MHz
+(6.734 ns), for an SoC that clocks the engine from its HD video clock
+(Tarqeq-GDC Specification, section Speed grade of 148.5 MHz). It has the
+function of VERSION 0x0101, at ``MISS_DEPTH`` 8, and two revisions on the
+135 MHz floorplan. ``tarqeq_gdc_148`` is a new implementation on every
+layer with the outline, pins, pin order, macro places and TopMetal layers of
+the 135 MHz base revision. ``tarqeq_gdc_148_eco`` is the late pin change on
+its signed-off routed database, behind a checksum gate on its DEF, in metal
+on five spare buffers. The grade's design description, constraints by mode,
+sign-off configurations and flow (``make g148-TARGET``) are new, and ``make
+signoff`` signs off all six revisions.
+
+The released revisions rebuild byte for byte. The crossing and reset bounds
+became variables of each mode's SDC file (7.407 ns in the released files),
+which the timer writes back as before. The clock tree stage no longer takes
+a repair buffer on an input for the port's own buffer, and the late change
+takes a limit on a moved input's pin wire that is empty for the released
+late revision. Neither changes a released layout, and the four released DEFs
+equal their release 1.2 and 1.4 sums in every run.
+
+The revisions of this release are listed below.
+
+==========================  =========  =======  ==============  ==============================================
+Revision                    Floorplan  VERSION  core_clk        Made from
+==========================  =========  =======  ==============  ==============================================
+``tarqeq_gdc``              Base       0x0100   135 MHz         Release 1.2, as released
+``tarqeq_gdc_eco``          Late       0x0100   135 MHz         Release 1.2, as released
+``tarqeq_gdc_irq``          Base       0x0101   135 MHz         Release 1.4, as released
+``tarqeq_gdc_eco_irq``      Late       0x0101   135 MHz         Release 1.4, as released
+``tarqeq_gdc_148``          Base       0x0101   148.5 MHz       A new layout on the 135 MHz floorplan
+``tarqeq_gdc_148_eco``      Late       0x0101   148.5 MHz       The late pin change on ``tarqeq_gdc_148``
+==========================  =========  =======  ==============  ==============================================
+
+Figures
+-------
+
+The grade's figures are compared below with those of the 135 MHz
+revisions of the same function.
+
+============================  =====================  =====================  =====================  =====================
+Figure                        Base, 135 MHz, 0x0101  Base, 148.5 MHz        Late, 135 MHz, 0x0101  Late, 148.5 MHz
+============================  =====================  =====================  =====================  =====================
+Run                           irq-signoff-03         g148-signoff-01        eco-irq-signoff-03     g148-eco-signoff-01
+core_clk period               7.407 ns               6.734 ns               7.407 ns               6.734 ns
+AXI budgets, in and out       45%, 35%               45%, 35%               55%, 45%               3.771 ns, 3.098 ns
+Setup slack, func, slow       +0.990 ns              +0.476 ns              +0.335 ns              +0.476 ns
+Setup slack, shift, slow      +1.941 ns              +1.364 ns              +1.941 ns              +1.364 ns
+Hold slack, both modes, fast  +0.089 ns              +0.062 ns              +0.089 ns              +0.063 ns
+core_clk insertion, skew,     1.751, 0.370 ns        1.781, 0.413 ns        1.751, 0.370 ns        1.781, 0.413 ns
+slow
+Power, workload               64.82 mW               71.04 mW               64.89 mW               71.12 mW
+Cell area                     788,770 um2            792,216 um2            788,770 um2            792,216 um2
+Signal wire length            3.267 m                3.182 m                3.369 m                3.284 m
+Spares in use                 4                      0                      4                      5
+Workload, samples per cycle   1.50 (36 to 44         1.50 (36 to 44),       same RTL               same RTL
+                              cycles)                1.4995 (40 to 49)
+Hand-off views read back      74 of 74               74 of 74               75 of 75               74 of 74
+============================  =====================  =====================  =====================  =====================
+
+The grade's worst setup path ends in the coordinate generator on both
+floorplans, and the SRAM outputs follow (Tarqeq-GDC Specification, section
+Placement trial). Power rises with the clock by 9.6%, less than the 10% of
+the frequency, because the workload's activity per cycle is the same and
+leakage is small.
+
+Views
+-----
+
+The views of the grade are built by ``make g148-views`` and ``make
+g148-eco-views`` (or ``make signoff``) into the folders below, with the
+file names of the released views.
+
+===================  =============================================  =============================================
+Views                ``tarqeq_gdc_148``                             ``tarqeq_gdc_148_eco``
+===================  =============================================  =============================================
+Routed database      ``build/g148/finish/tarqeq_gdc_final.odb``     ``build/g148/eco/tarqeq_gdc_eco_final.odb``
+GDS                  ``build/g148/gds/tarqeq_gdc.gds``              ``build/g148/eco_gds/tarqeq_gdc_eco.gds``
+Abstract, Liberty,   ``build/g148/views/``                          ``build/g148/eco_views/``
+SPEF, netlist, SDC
+Spare list           ``build/g148/views/tarqeq_gdc_spares.txt``     ``build/g148/eco_views/tarqeq_gdc_spares.txt``
+===================  =============================================  =============================================
+
+Open at release 1.5
+-------------------
+
+The release run of release 1.5 is open, and with it the tag. No own check
+is open. The weaknesses that stay are listed in the README, each with the
+document that states it.

@@ -93,3 +93,9 @@ g148-eco-01,commit-bae12e2,signoff of the grade's late revision (electrical fail
 g148-base-02,commit-a7c1349,signoff of the grade's base (all passed but record; read-back 74 of 74),0.476,0.000,0.062,0,0,792216,0.582,grade_148.rst
 g148-eco-02,commit-a7c1349,signoff of the grade's late revision (all passed but record; read-back 71 of 74),0.476,0.000,0.063,0,0,792216,0.582,grade_148.rst
 g148-eco-03,commit-8f56145,signoff of the grade's late revision with 5 spare repeaters (all passed but record; read-back 74 of 74),0.476,0.000,0.063,0,0,792216,0.582,grade_148.rst
+signoff-09,commit-8f56145,signoff of record of the base revision (SIGNOFF PASS; figures of release 1.4),0.990,0.000,0.089,0,0,788770,0.581,signoff_09.rst
+eco-signoff-08,commit-8f56145,signoff of record of the late revision (SIGNOFF PASS; figures of release 1.4),0.335,0.000,0.089,0,0,788770,0.581,signoff_09.rst
+irq-signoff-03,commit-8f56145,signoff of record of the error interrupt revision (SIGNOFF PASS),0.990,0.000,0.089,0,0,788770,0.581,signoff_09.rst
+eco-irq-signoff-03,commit-8f56145,signoff of record of the late error interrupt revision (SIGNOFF PASS),0.335,0.000,0.089,0,0,788770,0.581,signoff_09.rst
+g148-signoff-01,commit-8f56145,signoff of record of tarqeq_gdc_148 (SIGNOFF PASS; read-back 74 of 74; rate 1.4995),0.476,0.000,0.062,0,0,792216,0.582,signoff_09.rst
+g148-eco-signoff-01,commit-8f56145,signoff of record of tarqeq_gdc_148_eco (SIGNOFF PASS; 5 spares in metal; read-back 74 of 74),0.476,0.000,0.063,0,0,792216,0.582,signoff_09.rst

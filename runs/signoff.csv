@@ -14,6 +14,36 @@ tarqeq_gdc,setup_slack_ns,0.989906
 tarqeq_gdc,synth_cells,32894
 tarqeq_gdc,timed_endpoints,34216
 tarqeq_gdc,wire_length_um,3.2663e+06
+tarqeq_gdc_148,bench_cycles,32714
+tarqeq_gdc_148,bench_samples_per_cycle,1.5025
+tarqeq_gdc_148,cell_area_um2,792216
+tarqeq_gdc_148,core_area_um2,3.32025e+06
+tarqeq_gdc_148,die_area_um2,3.40203e+06
+tarqeq_gdc_148,excepted_endpoints,5808
+tarqeq_gdc_148,exceptions,8
+tarqeq_gdc_148,hold_slack_ns,0.062367
+tarqeq_gdc_148,max_delays_ns,6.734
+tarqeq_gdc_148,period_ns,6.734
+tarqeq_gdc_148,power_mw,71.0412
+tarqeq_gdc_148,setup_slack_ns,0.47647
+tarqeq_gdc_148,synth_cells,33001
+tarqeq_gdc_148,timed_endpoints,34216
+tarqeq_gdc_148,wire_length_um,3.18179e+06
+tarqeq_gdc_148_eco,bench_cycles,32714
+tarqeq_gdc_148_eco,bench_samples_per_cycle,1.5025
+tarqeq_gdc_148_eco,cell_area_um2,792216
+tarqeq_gdc_148_eco,core_area_um2,3.32025e+06
+tarqeq_gdc_148_eco,die_area_um2,3.40203e+06
+tarqeq_gdc_148_eco,excepted_endpoints,5808
+tarqeq_gdc_148_eco,exceptions,8
+tarqeq_gdc_148_eco,hold_slack_ns,0.06255
+tarqeq_gdc_148_eco,max_delays_ns,6.734
+tarqeq_gdc_148_eco,period_ns,6.734
+tarqeq_gdc_148_eco,power_mw,71.1216
+tarqeq_gdc_148_eco,setup_slack_ns,0.47647
+tarqeq_gdc_148_eco,synth_cells,33001
+tarqeq_gdc_148_eco,timed_endpoints,34216
+tarqeq_gdc_148_eco,wire_length_um,3.28368e+06
 tarqeq_gdc_eco,bench_cycles,32727
 tarqeq_gdc_eco,bench_samples_per_cycle,1.5019
 tarqeq_gdc_eco,cell_area_um2,788770
