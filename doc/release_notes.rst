@@ -35,12 +35,12 @@ Release  Tag   Commit      Runs of record          Commit of    Release runs
                            eco-signoff-07,                      release-1.4-eco,
                            irq-signoff-02,                      release-1.4-irq,
                            eco-irq-signoff-02                   release-1.4-eco-irq
-1.5      none  none        signoff-09,             8f56145      not run yet
-                           eco-signoff-08,
-                           irq-signoff-03,
-                           eco-irq-signoff-03,
-                           g148-signoff-01,
-                           g148-eco-signoff-01
+1.5      v1.5  the tag     signoff-09,             8f56145      release-1.5,
+                           eco-signoff-08,                      release-1.5-eco,
+                           irq-signoff-03,                      release-1.5-irq,
+                           eco-irq-signoff-03,                  release-1.5-eco-irq,
+                           g148-signoff-01,                     release-1.5-148,
+                           g148-eco-signoff-01                  release-1.5-148-eco
 =======  ====  ==========  ======================  ===========  ======================
 
 The revisions are listed below with the releases that deliver them. The two
@@ -583,7 +583,7 @@ Release 1.5
 Sign-off
 --------
 
-The runs of record of release 1.5 are signoff-09, eco-signoff-08,
+Release 1.5 is tag ``v1.5``. Its runs of record are signoff-09, eco-signoff-08,
 irq-signoff-03, eco-irq-signoff-03, g148-signoff-01 and g148-eco-signoff-01,
 made from commit 8f56145 by ``make signoff SIGNOFF_RECORD=--record`` with 4
 threads in a fresh clone and an empty build folder (run record Sign-off runs
@@ -592,9 +592,8 @@ checks, the grade's rate run and the read-back of all six revisions' views
 passed after them. The four released revisions rebuilt byte for byte and
 gave the figures of release 1.4.
 
-The release run from a clean checkout and an empty build folder under the
-release bars has not run yet. Release 1.5 therefore has no tag, and the
-grade is not released.
+The release run of the tag, from a clean checkout and an empty build folder
+under the release bars, is recorded in the run record Release run, v1.5.
 
 Changes
 -------
