@@ -35,7 +35,7 @@ Release  Tag   Commit      Runs of record          Commit of    Release runs
                            eco-signoff-07,                      release-1.4-eco,
                            irq-signoff-02,                      release-1.4-irq,
                            eco-irq-signoff-02                   release-1.4-eco-irq
-1.5      v1.5  the tag     signoff-09,             8f56145      release-1.5,
+1.5      v1.5  9add27f     signoff-09,             8f56145      release-1.5,
                            eco-signoff-08,                      release-1.5-eco,
                            irq-signoff-03,                      release-1.5-irq,
                            eco-irq-signoff-03,                  release-1.5-eco-irq,
@@ -583,17 +583,24 @@ Release 1.5
 Sign-off
 --------
 
-Release 1.5 is tag ``v1.5``. Its runs of record are signoff-09, eco-signoff-08,
-irq-signoff-03, eco-irq-signoff-03, g148-signoff-01 and g148-eco-signoff-01,
-made from commit 8f56145 by ``make signoff SIGNOFF_RECORD=--record`` with 4
-threads in a fresh clone and an empty build folder (run record Sign-off runs
-of record, release 1.5). Each gave ``SIGNOFF PASS``, and the project's own
-checks, the grade's rate run and the read-back of all six revisions' views
-passed after them. The four released revisions rebuilt byte for byte and
-gave the figures of release 1.4.
+Release 1.5 is commit 9add27f, tagged ``v1.5``. Its runs of record are
+signoff-09, eco-signoff-08, irq-signoff-03, eco-irq-signoff-03,
+g148-signoff-01 and g148-eco-signoff-01, made from commit 8f56145 by ``make
+signoff SIGNOFF_RECORD=--record`` with 4 threads in a fresh clone and an
+empty build folder (run record Sign-off runs of record, release 1.5). Each
+gave ``SIGNOFF PASS``, and the project's own checks, the grade's rate run
+and the read-back of all six revisions' views passed after them. The four
+released revisions rebuilt byte for byte and gave the figures of release
+1.4.
 
-The release run of the tag, from a clean checkout and an empty build folder
-under the release bars, is recorded in the run record Release run, v1.5.
+The release run, ``make signoff SIGNOFF_RELEASE=--release SIGNOFF_JOBS=3``
+with 4 threads from a clean checkout of the tag and an empty build folder
+(61 min), gave ``SIGNOFF PASS`` for all six revisions under the release
+bars, with the lock and record checks passing, every own check and all six
+read-backs passing, and every final DEF, synthesized netlist and hand-off
+view byte for byte that of the runs of record (run record Release run,
+v1.5). A first attempt with six runs side by side ran out of memory and is
+listed as release-1.5-try.
 
 Changes
 -------

@@ -99,3 +99,10 @@ irq-signoff-03,commit-8f56145,signoff of record of the error interrupt revision 
 eco-irq-signoff-03,commit-8f56145,signoff of record of the late error interrupt revision (SIGNOFF PASS),0.335,0.000,0.089,0,0,788770,0.581,signoff_09.rst
 g148-signoff-01,commit-8f56145,signoff of record of tarqeq_gdc_148 (SIGNOFF PASS; read-back 74 of 74; rate 1.4995),0.476,0.000,0.062,0,0,792216,0.582,signoff_09.rst
 g148-eco-signoff-01,commit-8f56145,signoff of record of tarqeq_gdc_148_eco (SIGNOFF PASS; 5 spares in metal; read-back 74 of 74),0.476,0.000,0.063,0,0,792216,0.582,signoff_09.rst
+release-1.5-try,commit-9add27f,release signoff with six runs side by side; out of memory: the kernel ended the three late revisions' runs (the other three gave SIGNOFF PASS),,,,,,,,release_1_5.rst
+release-1.5,commit-9add27f,release signoff (SIGNOFF PASS),0.990,0.000,0.089,0,0,788770,0.581,release_1_5.rst
+release-1.5-eco,commit-9add27f,release signoff of the late revision (SIGNOFF PASS; metal-only),0.335,0.000,0.089,0,0,788770,0.581,release_1_5.rst
+release-1.5-irq,commit-9add27f,release signoff of the error interrupt revision (SIGNOFF PASS; metal-only on 4 spares),0.990,0.000,0.089,0,0,788770,0.581,release_1_5.rst
+release-1.5-eco-irq,commit-9add27f,release signoff of the late error interrupt revision (SIGNOFF PASS; read-back 75 of 75),0.335,0.000,0.089,0,0,788770,0.581,release_1_5.rst
+release-1.5-148,commit-9add27f,release signoff of tarqeq_gdc_148 (SIGNOFF PASS; read-back 74 of 74; rate 1.4995),0.476,0.000,0.062,0,0,792216,0.582,release_1_5.rst
+release-1.5-148-eco,commit-9add27f,release signoff of tarqeq_gdc_148_eco (SIGNOFF PASS; 5 spares in metal; read-back 74 of 74),0.476,0.000,0.063,0,0,792216,0.582,release_1_5.rst
