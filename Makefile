@@ -89,7 +89,12 @@ PLACED_NETLIST := $(BUILD)/place/$(TOP)_placed.v
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-export NETLIST SDC_FUNC SDC_SHIFT MISS_DEPTH THREADS BUILD
+# The layout settings; a derivative's make names its own settings file in
+# FLOW_VARIANT, which flow/config.tcl reads last
+FLOW_VARIANT ?=
+FLOW_CONFIG  := flow/config.tcl $(FLOW_VARIANT)
+
+export NETLIST SDC_FUNC SDC_SHIFT MISS_DEPTH THREADS BUILD FLOW_VARIANT
 
 include tools/tools.mk
 

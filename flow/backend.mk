@@ -52,7 +52,7 @@ BACKEND_ENV = THREADS='$(THREADS)' SDC_FUNC='$(SDC_FUNC)' SDC_SHIFT='$(SDC_SHIFT
               FINAL_ODB='$(FINAL_ODB)' FINAL_SPEF='$(FINAL_SPEF)' VIEWS_DIR='$(VIEWS_DIR)' \
               PNR_HOOKS='$(PNR_HOOKS)'
 
-BACKEND_SCRIPTS := flow/config.tcl flow/checks.tcl flow/wire_rc.tcl tools/tools.mk $(PNR_HOOKS)
+BACKEND_SCRIPTS := $(FLOW_CONFIG) flow/checks.tcl flow/wire_rc.tcl tools/tools.mk $(PNR_HOOKS)
 
 # A failed stage removes its database, so that no later stage reads an old one.
 # $(1): stage, $(2): script, $(3): folder, $(4): more variables

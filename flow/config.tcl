@@ -199,3 +199,14 @@ set spare_tie_fanout     8
 # Every standard-cell row lies within this Manhattan distance, in um, of the
 # centre of a group
 set spare_reach          250.0
+
+# ----------------------------------------------------------------------------
+# Derivative settings
+# ----------------------------------------------------------------------------
+
+# A derivative of the block keeps its own settings in a file that FLOW_VARIANT
+# names; it is read last and overrides the settings above. The released
+# revisions name none.
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+    source $::env(FLOW_VARIANT)
+}

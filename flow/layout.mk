@@ -19,7 +19,7 @@ LAYOUT_ENV = FLOORPLAN_DIR=$(FLOORPLAN_DIR) PLACE_DIR=$(PLACE_DIR)
 # Floorplan
 # =============================================================================
 
-floorplan_FILES  = $(NETLIST) flow/config.tcl flow/checks.tcl flow/floorplan.tcl flow/macros.tcl \
+floorplan_FILES  = $(NETLIST) $(FLOW_CONFIG) flow/checks.tcl flow/floorplan.tcl flow/macros.tcl \
                    flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl $(LEF_FILES) $(SYNTH_LIB_FILES)
 floorplan_VALUES = THREADS=$(THREADS) $(PNR_VERSION)
 
@@ -39,7 +39,7 @@ floorplan: $(FLOORPLAN_ODB)
 # Placement
 # =============================================================================
 
-place_FILES  = $(FLOORPLAN_ODB) $(SDC_LAYOUT) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON) flow/config.tcl flow/checks.tcl flow/wire_rc.tcl \
+place_FILES  = $(FLOORPLAN_ODB) $(SDC_LAYOUT) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON) $(FLOW_CONFIG) flow/checks.tcl flow/wire_rc.tcl \
                flow/place.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/shift_check.tcl flow/tie_merge.tcl \
                $(call layout_libs,$(SRAM_LIBS_SLOW))
 place_VALUES = THREADS=$(THREADS) $(PNR_VERSION)
@@ -89,7 +89,7 @@ layout-image: $(PLACED_DEF)
 	    || { tail -20 $(PLACE_DIR)/image.log; exit 1; }
 	@test $$(stat -c %s $(LAYOUT_IMAGE)) -lt 307200 || { echo "$(LAYOUT_IMAGE) is 300 KB or more"; exit 1; }
 
-FPCHECK_ARGS = --config flow/config.tcl --lef $(LEF_FILES)
+FPCHECK_ARGS = $(addprefix --config ,$(FLOW_CONFIG)) --lef $(LEF_FILES)
 FPCHECK      = $(PYTHON) scripts/check_floorplan.py $(FPCHECK_ARGS) \
                --floorplan-def $(FLOORPLAN_DEF) --placed-def $(PLACED_DEF)
 

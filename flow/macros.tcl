@@ -366,15 +366,20 @@ foreach placed $stack_layout {
     }
 }
 
-# Low density in the north-west corner of the north band
-lassign $eco_span eco_from eco_to
+# Low density in the north-west corner of the north band, where the late
+# change needs room; a derivative without a late revision sets no span
 set eco_scale [expr {$core_width / $pin_reference_width}]
-foreach placed $stack_layout {
-    lassign $placed kind name row_ly row_uy
-    if {$kind eq "row" && $name eq "north"} {
-        create_blockage -region [list [expr {$core_lx + $eco_from * $eco_scale}] $row_ly \
-            [expr {$core_lx + $eco_to * $eco_scale}] $core_uy] -max_density $eco_density
+if {[llength $eco_span] == 2} {
+    lassign $eco_span eco_from eco_to
+    foreach placed $stack_layout {
+        lassign $placed kind name row_ly row_uy
+        if {$kind eq "row" && $name eq "north"} {
+            create_blockage -region [list [expr {$core_lx + $eco_from * $eco_scale}] $row_ly \
+                [expr {$core_lx + $eco_to * $eco_scale}] $core_uy] -max_density $eco_density
+        }
     }
+} elseif {[llength $eco_span] != 0} {
+    error "eco_span is neither empty nor a span: $eco_span"
 }
 
 cut_rows -halo_width_y $macro_row_gap
@@ -429,8 +434,10 @@ set region_boxes [lmap box $region_boxes {
     }
 }]
 lappend region_boxes [list west_side $core_lx $core_ly [expr {$channel_west - $column_width}] $core_uy]
-lappend region_boxes [list eco_corner [expr {$core_lx + $eco_from * $eco_scale}] $north_row_ly \
-    [expr {$core_lx + $eco_to * $eco_scale}] $core_uy]
+if {[llength $eco_span] == 2} {
+    lappend region_boxes [list eco_corner [expr {$core_lx + $eco_from * $eco_scale}] $north_row_ly \
+        [expr {$core_lx + $eco_to * $eco_scale}] $core_uy]
+}
 lappend region_boxes [list channel $channel_west $core_ly $channel_east $core_uy]
 lappend region_boxes [list east_side [expr {$channel_east + $column_width}] $core_ly $core_ux $core_uy]
 

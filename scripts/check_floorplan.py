@@ -12,13 +12,15 @@ from collections import defaultdict
 # Targets
 # ----------------------------------------------------------------------------
 
-UTILIZATION = 0.52
-UTILIZATION_TOLERANCE = 0.01
+# The released outline's targets. A derivative's settings file gives its own
+# as fpcheck_* settings (see read_targets); these are the defaults.
+UTILIZATION_RANGE = (0.51, 0.53)
 PLACED_UTILIZATION_MAX = 0.62
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.01
 CORE_SIZE = (2305.44, 1440.18)
 DIE_SIZE = (2325.60, 1462.86)
+RELEASED_TARGETS = (UTILIZATION_RANGE, PLACED_UTILIZATION_MAX, ASPECT, CORE_SIZE, DIE_SIZE)
 HALO = 20.0
 MACRO_GAP_MIN = 14.0
 CHANNEL = 180.0
@@ -109,6 +111,9 @@ def tcl_words(text):
     return words
 
 
+VARIANT_HOOK = "if {[info exists ::env(FLOW_VARIANT)]"
+
+
 def read_config(path):
     """Reads the 'set NAME VALUE' lines; any other command is refused."""
     settings = {}
@@ -127,6 +132,10 @@ def read_config(path):
     if current.strip():
         raise CheckError("the settings end inside braces")
     for statement in statements:
+        # The hook that reads a derivative's settings file; the check takes
+        # that file as a --config of its own
+        if statement.startswith(VARIANT_HOOK):
+            continue
         words = tcl_words(statement)
         if len(words) != 3 or words[0] != "set":
             raise CheckError(f"unparsed settings line: {statement.strip()[:60]}")
@@ -134,10 +143,45 @@ def read_config(path):
     return settings
 
 
+def read_configs(paths):
+    """Reads the settings files in order; a later file overrides an earlier one."""
+    settings = {}
+    for path in paths:
+        settings.update(read_config(path))
+    return settings
+
+
 def setting(settings, name):
     if name not in settings:
         raise CheckError(f"flow/config.tcl has no setting {name}")
     return settings[name]
+
+
+def number_pair(settings, name):
+    words = setting(settings, name).split()
+    if len(words) != 2:
+        raise CheckError(f"{name} is not two numbers: {settings[name]}")
+    return (float(words[0]), float(words[1]))
+
+
+def read_targets(settings):
+    """Sets the outline targets: the released ones, or a derivative's own
+    fpcheck_core_size, fpcheck_die_size, fpcheck_utilization (least and
+    most at the floorplan), fpcheck_placed_utilization_max and fpcheck_aspect."""
+    global UTILIZATION_RANGE, PLACED_UTILIZATION_MAX, ASPECT, CORE_SIZE, DIE_SIZE
+    UTILIZATION_RANGE, PLACED_UTILIZATION_MAX, ASPECT, CORE_SIZE, DIE_SIZE = RELEASED_TARGETS
+    if "fpcheck_core_size" in settings:
+        CORE_SIZE = number_pair(settings, "fpcheck_core_size")
+    if "fpcheck_die_size" in settings:
+        DIE_SIZE = number_pair(settings, "fpcheck_die_size")
+    if "fpcheck_utilization" in settings:
+        UTILIZATION_RANGE = number_pair(settings, "fpcheck_utilization")
+        if UTILIZATION_RANGE[0] > UTILIZATION_RANGE[1]:
+            raise CheckError(f"fpcheck_utilization {UTILIZATION_RANGE} has its least above its most")
+    if "fpcheck_placed_utilization_max" in settings:
+        PLACED_UTILIZATION_MAX = float(setting(settings, "fpcheck_placed_utilization_max"))
+    if "fpcheck_aspect" in settings:
+        ASPECT = float(setting(settings, "fpcheck_aspect"))
 
 
 def macro_slots(settings):
@@ -554,8 +598,9 @@ def macro_area(floorplan):
 def check_utilization(start, placed, report):
     if start is not None:
         value = (netlist_area(start) + macro_area(start)) / core_area(start)
-        if abs(value - UTILIZATION) > UTILIZATION_TOLERANCE:
-            report.fail("utilization", f"{value:.4f} at the floorplan, target {UTILIZATION} +- {UTILIZATION_TOLERANCE}")
+        low, high = UTILIZATION_RANGE
+        if not low <= value <= high:
+            report.fail("utilization", f"{value:.4f} at the floorplan, target {low} to {high}")
         report.note("utilization", f"{value:.4f} at the floorplan, synthesized cells and macros")
     if placed is not None:
         cells = sum(placed.library.area(cell["master"]) for cell in placed.cells.values())
@@ -1046,7 +1091,8 @@ def selftest(cases, config, library):
         expect = header["expect"]
         report = Report(quiet=True)
         try:
-            settings = read_config(header.get("config", config))
+            settings = read_configs(header["config"].split() if "config" in header else config)
+            read_targets(settings)
             design = Design(path)
             run_checks(header["checks"].split(","), settings, library, design, design, report)
         except CheckError as error:
@@ -1067,7 +1113,8 @@ def selftest(cases, config, library):
 
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed DEF and the layout settings to the floorplan and scan targets.")
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", required=True, action="append",
+                        help="settings file; a later one overrides an earlier one")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--floorplan-def")
     parser.add_argument("--placed-def")
@@ -1075,7 +1122,8 @@ def main():
     parser.add_argument("--selftest", nargs="*")
     args = parser.parse_args()
     try:
-        settings = read_config(args.config)
+        settings = read_configs(args.config)
+        read_targets(settings)
         library = Library()
         for path in args.lef:
             library.read(path)
