@@ -235,6 +235,7 @@ include flow/eco.mk
 include flow/handoff.mk
 include flow/irq.mk
 include flow/grade.mk
+include flow/compact.mk
 include eco/mutants.mk
 
 fpcheck: place
@@ -313,13 +314,15 @@ configs-check:
 	signoff validate $(ECO_IRQ_SIGNOFF_CONFIG)
 	signoff validate $(GRADE_SIGNOFF_CONFIG)
 	signoff validate $(GRADE_ECO_SIGNOFF_CONFIG)
+	signoff validate $(COMPACT_SIGNOFF_CONFIG)
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 # The stages after placement (cts, route, gds) come from flow/backend.mk, and
 # the late revision's (eco, eco-gds) from flow/eco.mk
-SIGNOFF_STAGES := synth floorplan place cts route gds eco-gds irq-synth irq-gds eco-irq-gds $(GRADE_STAGES)
+SIGNOFF_STAGES := synth floorplan place cts route gds eco-gds irq-synth irq-gds eco-irq-gds $(GRADE_STAGES) \
+                  $(COMPACT_STAGES)
 
 # The sign-off command on each revision, then the project's own checks of
 # what it does not measure
@@ -346,11 +349,11 @@ signoff-eco-run:
 
 signoff: $(SIGNOFF_STAGES)
 	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) signoff-base-run signoff-eco-run signoff-irq-run signoff-eco-irq-run \
-	    signoff-148-run signoff-148-eco-run
+	    signoff-148-run signoff-148-eco-run signoff-compact-run
 	$(MAKE) --no-print-directory backend-checks eco-backend-checks eco-gap hold-gap handoff \
-	    irq-backend-checks eco-irq-gap irq-handoff grade-checks
+	    irq-backend-checks eco-irq-gap irq-handoff grade-checks compact-checks
 	$(MAKE) --no-print-directory -k handoff-readback eco-handoff-readback irq-handoff-readback eco-irq-handoff-readback \
-	    grade-readback
+	    grade-readback compact-readback
 
 # GDS and views of every revision for chip integration
 handoff: gds views eco-gds eco-views
@@ -364,7 +367,8 @@ irq-handoff: irq-gds irq-views eco-irq-gds eco-irq-views
 # =============================================================================
 
 CI_STEPS := tools-check lint cases-check script-checks configs-check signoff-fast irq-signoff-fast irq-mutants grade-signoff-fast \
-            synth equiv-synth place equiv-place tie-check early fpcheck spare-check grade-classes-check g148-synth
+            synth equiv-synth place equiv-place tie-check early fpcheck spare-check grade-classes-check g148-synth \
+            compact-signoff-fast compact-synth compact-fpcheck-cases
 
 ci: $(CI_STEPS)
 
