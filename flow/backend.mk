@@ -148,12 +148,30 @@ define SPEF_CORNER_RUN
 @mv -f $@.new $@
 endef
 
-views_FILES  = $(FINAL_ODB) flow/views.tcl $(BACKEND_SCRIPTS) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON) \
+views_FILES  = $(FINAL_ODB) $(if $(VIEW_EXTRACTOR),$(EXTRACTED_SPEF)) flow/views.tcl $(BACKEND_SCRIPTS) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON) \
                $(LIBS_SLOW) $(LIBS_TYP) $(LIBS_FAST)
 views_VALUES = THREADS=$(THREADS) $(PNR_VERSION)
 
+# The views take the finish stage's extraction, unless VIEW_EXTRACTOR names
+# an open extractor that extracts the routed DEF again (flow/extract.tcl).
+# The released revisions name none.
+VIEW_EXTRACTOR ?=
+EXTRACTED_SPEF := $(FINISH_DIR)/$(TOP)_extracted.spef
+VIEW_SPEF      := $(if $(VIEW_EXTRACTOR),$(EXTRACTED_SPEF),$(FINAL_SPEF))
+
+extract_FILES  = $(FINAL_DEF) flow/extract.tcl $(FLOW_CONFIG) flow/checks.tcl $(LEF_FILES) $(PLATFORM)/rcx_patterns.rules
+extract_VALUES = $(if $(VIEW_EXTRACTOR),$(shell $(VIEW_EXTRACTOR) -version))
+
+$(EXTRACTED_SPEF): $(BUILD)/extract.inputs
+	@echo "extract: $(VIEW_EXTRACTOR), log in $(FINISH_DIR)/extract.log"
+	@EXTRACT_LEFS='$(LEF_FILES)' EXTRACT_DEF='$(FINAL_DEF)' EXTRACT_SPEF='$@.new' THREADS='$(THREADS)' \
+	    $(VIEW_EXTRACTOR) -no_init -no_splash -exit -threads $(THREADS) flow/extract.tcl > $(FINISH_DIR)/extract.log 2>&1 \
+	    || { rm -f $@.new; tail -20 $(FINISH_DIR)/extract.log; exit 1; }
+	@grep -q '^\*D_NET' $@.new || { echo "$@: no net extracted"; exit 1; }
+	@mv -f $@.new $@
+
 $(VIEWS_DIR)/$(TOP)_%.spef: $(BUILD)/views.inputs
-	$(call SPEF_CORNER_RUN,$(FINAL_SPEF),$*)
+	$(call SPEF_CORNER_RUN,$(VIEW_SPEF),$*)
 
 $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)_%.spef $(BUILD)/views.inputs
 	$(call BACKEND_RUN,views_$*,flow/views.tcl,$(VIEWS_DIR),VIEW=$*)
@@ -170,6 +188,7 @@ $(VIEWS_DIR)/$(TOP)_spares.txt: $(FINAL_DEF) scripts/spare_list.py
 	python3 scripts/spare_list.py $(FINAL_DEF) --revision base --output $@
 
 views: finish
+	$(if $(VIEW_EXTRACTOR),@$(MAKE) --no-print-directory $(EXTRACTED_SPEF))
 	@$(MAKE) --no-print-directory $(VIEW_FILES)
 	@ls -l $(VIEWS_DIR)
 

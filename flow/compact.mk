@@ -19,7 +19,13 @@ COMPACT_BUILD          := $(BUILD)/compact
 COMPACT_SETTINGS       := flow/compact.tcl
 COMPACT_SIGNOFF_CONFIG := signoff/$(COMPACT_TOP).toml
 
+# The hand-off SPEF is extracted again from the routed DEF by OpenROAD's
+# extractor: the router's own extraction reads 2.3% more capacitance than
+# sign-off's on the same DEF and rules, which on the derivative's worst path
+# (30 stages in the coordinate generator) put the views' slow SPEF 0.060 ns
+# under sign-off's slack, past the read-back's tolerance of 0.050 ns
 COMPACT_VARS = BUILD=$(COMPACT_BUILD) DESIGN=$(IRQ_DESIGN) FLOW_VARIANT=$(COMPACT_SETTINGS) \
+               VIEW_EXTRACTOR=openroad \
                SIGNOFF_CONFIG=$(COMPACT_SIGNOFF_CONFIG) \
                LAYOUT_IMAGE=doc/images/$(COMPACT_TOP)_placed.png \
                LAYOUT_PICTURE=doc/images/$(COMPACT_TOP)_layout.png \
