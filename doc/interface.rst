@@ -537,3 +537,18 @@ counts periods of 6.734 ns. The register port's bounds are counted in rising
 edges of reg_clk and hold as given, because the core's part of each handshake
 and reset is a fixed number of core_clk cycles, which take less time at
 6.734 ns. The minimum reset length of 120 ns holds as well.
+
+Compact derivative
+==================
+
+The compact derivative, ``tarqeq_gdc_compact``, has the ports, registers,
+protocols, resets and interrupt of the error interrupt revisions
+``tarqeq_gdc_irq`` and ``tarqeq_gdc_eco_irq``, since it is built from the
+same RTL at the same ``MISS_DEPTH`` (Tarqeq-GDC Specification, section
+Compact derivative). VERSION reads 0x0101 and CONFIG reads 0x0008, so it
+takes the driver of VERSION 0x0101. Its core_clk is 135 MHz (7.407 ns) and
+reg_clk 50 MHz, and every value of this document that depends on the core
+clock holds as given for the 135 MHz revisions, among them the AXI budgets
+of 45% in and 35% out, the register port's 8 ns and the reset ports'
+maximum delay of 7.407 ns. Only its outline, pin positions and power pins
+differ (Tarqeq-GDC Integration Notes, section Compact derivative).

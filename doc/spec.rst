@@ -1839,3 +1839,186 @@ therefore gives each moved input whose wire to its first cell is longer than
 350 um the free spare buffer nearest its pin as a repeater, reconnected in
 metal. Five spares at 164 to 343 um from the pins serve, and the views then
 read back within 1 ps. The change adds, removes, resizes and moves no cell.
+
+Compact derivative
+==================
+
+Purpose
+-------
+
+Release 1.6 adds a derivative of the block, ``tarqeq_gdc_compact``, for a
+cost-reduced SoC that gives the engine a smaller slot. It has the function
+of VERSION 0x0101 at 135 MHz: the RTL and testbench are the patched copies
+of section `Error interrupt ECO`_ at ``MISS_DEPTH`` 8, synthesized at
+7.407 ns with the constraints by mode of the 135 MHz block. The outline is a
+1.6:1 rectangle, long side north, at 58% starting utilization in place of
+52%. The derivative has its own LEF, pin positions and power pins, so it is
+not a drop-in for the released revisions, and it has no late revision. No
+RTL change belongs to it: a path that the layout could not close at this
+outline would be a finding against the outline.
+
+Outline
+-------
+
+The outline follows the rule of section `Core size`_ with the synthesized
+cell area of the 0x0101 netlist as the floorplan stage counts it,
+592,099 um2, and the sides rounded to the placement grid::
+
+    area   = (1,138,933 + 592,099) / 0.58 = 2,984,538 um2
+    width  = sqrt(2,984,538 * 1.6)        = 2,185.44 um (4,553 sites of 0.48 um)
+    height = 2,185.44 / 1.6               = 1,364.58 um (361 rows of 3.78 um)
+
+=========================  ======================================  ======================================
+Item                       Compact derivative                      Released block
+=========================  ======================================  ======================================
+Core                       2,185.44 um by 1,364.58 um (1.602:1)    2,305.44 um by 1,440.18 um (1.601:1)
+Die                        2,205.60 um by 1,387.26 um              2,325.60 um by 1,462.86 um
+Die area                   3,059,741 um2                           3,402,027 um2
+Margin to the die edge     10.08 um east and west, 11.34 um        the same
+                           north and south
+Utilization, floorplan     0.5805                                  0.5207
+=========================  ======================================  ======================================
+
+The die is 10.1% smaller than the released one and lies under the goal of
+3,085,000 um2 of the derivative's sign-off limits. The starting utilization
+is measured as for the released block: synthesized cells, with each flop
+counted as the flop that synthesis gave, and macros over the core. Counting
+each flop as the scan flop that replaces it after the floorplan, the cells
+take 693,966 um2 and the core would be 0.615 full. The derivative's
+settings (``flow/compact.tcl``) hold the core's width and height, and the
+floorplan check holds the die, the core, a starting utilization of 0.58 to
+0.59, the aspect of 1.6:1 within 1% and a placed utilization of at most
+0.68 as the derivative's own targets. The last allows the same 10 points of
+growth from the start to placement as the released bound of 0.62 over 0.52.
+
+Why not 62%
+-----------
+
+The macro rows, spines A and B at their released heights, their halos and
+the row gaps take 1,045.77 um of core height on any outline, since the
+macro heights and the spines' Metal3 tracks fix them (1,053.33 um with the
+derivative's higher spine B of section `Compact regions`_). Spine F and the north band share what is
+left, and must hold their own cells at the spine density of 60%::
+
+    62%:  core 2,113.44 by 1,319.22 um; spine F and north band 273.45 um
+          room at 60% = (273.45 * 2,113.44 + 98,860) * 0.60 = 406,100 um2
+    58%:  core 2,185.44 by 1,364.58 um; spine F and north band 318.81 um
+          room at 60% = (318.81 * 2,185.44 + 107,420) * 0.60 = 482,500 um2
+
+The second term is the free part of the north row beside its two macros.
+The cells that the spine rule counts in spine F and the north band are
+539,063 um2 with the released table of regions, and 437,898 um2 once the
+line-use table is counted in the east side region (section `Compact
+regions`_). At 62% either is over the room (133% and 108% of it), so the
+floorplan stage stops with "the spines need ... um more". At 58% the second
+fits, at a density of 54.5%; the first did not, and the floorplan stage
+stopped 47.0 um short before the table was changed (run record Compact
+derivative, first build).
+
+Compact regions
+---------------
+
+The floorplan is the released one written for this outline: the same macro
+stack, orientations and columns, the centre channel of 180 um, the spine
+density rule, the soft blockages at the channel mouths and the power grid's
+straps at the same pitch. Two settings differ, each for a cause found on
+the first floorplan and placement (run record Compact derivative, first
+build).
+
+* The line-use table is counted in the east side region, not in spine F.
+  The placer put 82% of it there in the released placement of record, and
+  the released table left spine F and the north band 47.0 um short at 58%.
+* Spine B is two rows higher, 100.46 um as laid in place of 92.90 um. On
+  the narrower core its nets need 19% more wire per um of width, and the
+  first placement's trial global route left 702 tracks over in it; with the
+  two rows, which spine F gives up, 170 tracks, under the released base's
+  243.
+
+The north-west low-density corner that the late pin change needed is not
+kept, since the derivative has no late revision. The regions and their
+densities are listed below, from the floorplan stage's table (the spine
+rule's cell area, flops counted as scan flops, over the region's room) and
+from the placement of record, run compact-place-02 (cells placed over the
+free area of each region's box).
+
+==============  ============================  ============================  ============  ===========
+Region          Size                          Contents                      Rule density  Placed
+==============  ============================  ============================  ============  ===========
+North band      96.68 um high, and the north  AXI port registers, fill      0.558         0.396
+                row beside its macros         unit, read arbiter, mesh
+                                              fetch, write master, packer
+Spine A         92.90 um high                 Even banks' registers,        0.234         0.392
+                                              crossbar
+Spine B         100.46 um high                Odd banks' registers,         0.217         0.413
+                                              crossbar
+Spine F         214.57 um high                Coordinate generator, tag     0.555         0.497
+                                              unit, tracker, FIFO control
+West side       218.24 um wide                Register port, CSR            59,828 um2    0.398
+East side       218.24 um wide                Line-use table, mesh data     101,147 um2   0.424
+Centre channel  180 um wide                   Channel traffic               none          0.406
+==============  ============================  ============================  ============  ===========
+
+Every spine and the north band stay under 60% at the floorplan and after
+placement. Spines A and B keep the low densities that routing needs; the
+side regions and the channel, which the rule does not size, rise from 0.23
+to 0.35 released to 0.40 to 0.42. The macro rows keep their heights of
+section `Regions`_, and the side regions are 60 um narrower than the
+released 278.24 um.
+
+Compact pins
+------------
+
+The pins keep their edges, layers and order (section `Pins`_), with the
+north edge spans scaled to the shorter core width of 2,185.44 um. The pin
+positions below are in die coordinates, read from the routed DEF of run
+compact-layout-01.
+
+=====================  ======  =======  =====  =============================  ==========
+Group                  Edge    Layer    Pins   Position (um)                  Pitch (um)
+=====================  ======  =======  =====  =============================  ==========
+AXI write master       North   Metal4   193    x 441.60 to 920.64             2.495
+AXI read master        North   Metal4   175    x 968.64 to 1,447.68           2.753
+Register port, irq     West    Metal3   48     y 488.88 to 898.38             8.713
+core_clk, core_rst_n,  South   Metal4   4      x 1,095.84 to 1,110.24         4.80
+scan_en, scan_mode
+scan_in, scan_out      South   Metal4   18     x 30.24 to 111.84              4.80
+=====================  ======  =======  =====  =============================  ==========
+
+The write group's pitch of 2.495 um is 5.2 Metal4 tracks of 0.48 um, and
+the read group's 5.7, so each AXI pin keeps at least 5 tracks.
+
+Compact power grid and clock tree
+---------------------------------
+
+The power grid is that of section `Power grid`_ on the smaller core: the
+same layers, widths, pitches and offsets, so TopMetal2 carries 18 straps of
+each rail in place of 19, and every SRAM has its Metal5 stripes. The clock
+tree is built by the released stage with the same settings. The project's
+clock tree script measured the routed layout of run compact-layout-01 as
+below, over every core_clk register and macro clock pin, on the routed
+layout's own extraction.
+
+======  ======  =================  ===========  ===========
+Corner  Sinks   Insertion (ns)     Skew (ns)    Limit (ns)
+======  ======  =================  ===========  ===========
+Slow    6,980   1.725              0.373        3.0, 0.6
+Fast    6,980   0.855              0.229        3.0, 0.6
+======  ======  =================  ===========  ===========
+
+Insertion delay is 0.026 ns shorter and skew 0.003 ns larger than on the
+released base revision (1.751 ns and 0.370 ns), on a core 75.6 um lower
+and 120 um narrower.
+
+What is unchanged
+-----------------
+
+The clocks and their names, the modes, the clock uncertainty, the 5% OCV
+derates, the corners, the AXI budgets of 45% in and 35% out, the register
+port's 8 ns, the limits of 3.0 ns insertion delay and 0.6 ns skew, the
+routing layers (signals on Metal1 to Metal5, supplies on TopMetal1 and
+TopMetal2), the IR drop limit of 3%, the limit of 62,000 cells, full scan
+with nine chains, clock gating, the spare gates after routing of section
+`ECO readiness`_ and the hold repair of release 1.1 are those of the
+released 135 MHz block. Its ports and registers are those of the error
+interrupt revisions (Tarqeq-GDC Interface Specification, section Compact
+derivative).

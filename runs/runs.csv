@@ -106,3 +106,10 @@ release-1.5-irq,commit-9add27f,release signoff of the error interrupt revision (
 release-1.5-eco-irq,commit-9add27f,release signoff of the late error interrupt revision (SIGNOFF PASS; read-back 75 of 75),0.335,0.000,0.089,0,0,788770,0.581,release_1_5.rst
 release-1.5-148,commit-9add27f,release signoff of tarqeq_gdc_148 (SIGNOFF PASS; read-back 74 of 74; rate 1.4995),0.476,0.000,0.062,0,0,792216,0.582,release_1_5.rst
 release-1.5-148-eco,commit-9add27f,release signoff of tarqeq_gdc_148_eco (SIGNOFF PASS; 5 spares in metal; read-back 74 of 74),0.476,0.000,0.063,0,0,792216,0.582,release_1_5.rst
+compact-fp-01,synth-b89c0adb,floorplan of tarqeq_gdc_compact with the released region table (stopped: the spines need 47.0 um more),,,,,,,0.581,compact_derivative.rst
+compact-place-01,synth-b89c0adb,place of tarqeq_gdc_compact with the line-use table counted in the east side region (trial route 702 tracks in spine B),0.898,0.000,,702,,724651,0.625,compact_derivative.rst
+compact-route-01,synth-b89c0adb,route stage on compact-place-01 to see the router at 702 trial tracks (0 overflow; 0 violations; replaced by compact-place-02),0.595,0.000,0.120,0,0,,,compact_derivative.rst
+compact-place-02,synth-b89c0adb,place of tarqeq_gdc_compact with spine B two rows higher (trial route 170 tracks; no path class failing),0.897,0.000,,170,,723017,0.624,compact_derivative.rst
+compact-layout-01,synth-b89c0adb,clock tree; routing; spares; fill; GDS and views of compact-place-02 (flow extraction),0.990,0.000,0.080,0,0,788215,0.646,compact_derivative.rst
+compact-signoff-01,commit-5b836ab,signoff of tarqeq_gdc_compact (all passed but record: no row yet; read-back failed spef slow worst setup by 0.010 ns over the tolerance),0.909,0.000,0.102,0,0,788215,0.646,compact_derivative.rst
+compact-readback-02,commit-1f80462,read-back of tarqeq_gdc_compact's views with the SPEF extracted again from the routed DEF (73 of 73 passed),0.909,0.000,0.102,,,,,compact_derivative.rst
