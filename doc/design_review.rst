@@ -316,3 +316,70 @@ reset lengths of the Tarqeq-GDC Specification and the frame times of the
 Tarqeq-GDC Interface Specification are derived again at 6.734 ns. A larger
 ``MISS_DEPTH`` would raise the starting utilization in the fixed outline, so
 the grade's sizing gives its cell count.
+
+Compact derivative
+==================
+
+Release 1.6 adds a compact derivative of the block on a 1.6:1 outline at
+58% starting utilization (Tarqeq-GDC Specification, section Compact
+derivative). Its plan was reviewed against the requirements, the plan and
+the block as released at 1.5 before work on it, and named 62% at the time.
+Each case was checked against the floorplan scripts and the run records,
+and the plan was changed to 58%. The cases are listed below.
+
+====  ========================================  ======  ========================================  ================================  ======
+No.   Failing case                              Sev.    Fix                                       Covered by                        Status
+====  ========================================  ======  ========================================  ================================  ======
+C1    The macro rows, spines A and B, halos     High    The outline is sized from the spine       The derivative's first floorplan  closed
+      and row gaps take about 1,046 um of core          rule at 58%, where spine F and the        runs with their table by region,
+      height on any outline. At 62% spine F             north band get about 319 um. Cells        the floorplan check on the
+      and the north band get about 273 um,              that the rule counts there without a      derivative
+      room for about 406,000 um2 of cells at            reason to sit there are counted in
+      60%, while their own cells are more, so           other regions before the outline grows
+      the floorplan stage stops
+C2    The plan judged the outline by an         Medium  Spines A and B and the channel keep       The region table and trial        closed
+      average density, while spines A and B             their released densities, the buffer      global route of the derivative's
+      and the channel are held low by                   trees and hold cells are budgeted as      first placement, in its run
+      routing, and counted on removing buffer           released, and the outline is judged by    record
+      trees that the fanout limit needs                 the table by region
+C3    No locked limits file could sign off a    Medium  The derivative has its own locked         Sign-off of tarqeq_gdc_compact    closed
+      smaller outline, and the floorplan                limits with a die-area goal of at most    against its locked limits, and
+      check's bounds are the released                   3,085,000 um2. The floorplan check        the floorplan check on the
+      block's                                           takes the derivative's outline,           released base and on the
+                                                        utilization, aspect and placed-           derivative, good and bad
+                                                        utilization bound from its settings,
+                                                        with defaults that leave the released
+                                                        checks as they are
+====  ========================================  ======  ========================================  ================================  ======
+
+The runs that cover each row are named below (run record Compact
+derivative, first build).
+
+====  ==============================================  ============================================
+No.   Run                                             Result
+====  ==============================================  ============================================
+C1    Floorplan runs compact-fp-01 and                compact-fp-01 stopped 47.0 um short with the
+      compact-place-02, and the floorplan check       released table (67% of the room at 60%).
+      on compact-place-02                             With the line-use table counted in the east
+                                                      side region, where the released placement
+                                                      put 82% of it, spine F reads 0.555 and the
+                                                      north band 0.558 by the rule, 0.497 and
+                                                      0.396 placed. The floorplan check passed
+                                                      11 of 11 with the derivative's targets
+C2    Region table and trial global route of          Spines A and B 0.392 and 0.413 placed, the
+      compact-place-01 and compact-place-02           channel 0.406. The trial route left 702
+                                                      tracks over in spine B on compact-place-01
+                                                      and 170 once spine B had two more rows
+                                                      (released base 243). The buffer trees were
+                                                      left to the flow as released
+C3    Sign-off compact-signoff-02, ``make             SIGNOFF PASS against
+      compact-fpcheck-cases``, ``make fpcheck``       ``signoff/tarqeq_gdc_compact.limits.toml``
+      on the released base                            (die 3,059,741 um2). The check passed on the
+                                                      derivative's floorplan and failed on a copy
+                                                      with the released die; on the released base
+                                                      it passed 11 of 11 with the released targets
+====  ==============================================  ============================================
+
+The review also noted that the north edge holds the 368 AXI pins at 2.4 um
+or more each on Metal4, so the pin order is kept (2.495 um and 2.753 um as
+placed), and that IR drop and insertion delay have margin on a smaller die.

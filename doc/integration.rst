@@ -806,3 +806,106 @@ inputs (Tarqeq-GDC Specification, section Late revision of the grade), so
 its spare list marks them in use and 781 spare gates stay free. The grade's
 sign-off figures are given in the Tarqeq-GDC Release Notes, section Release
 1.5.
+
+Compact derivative
+==================
+
+Outline and fit
+---------------
+
+Release 1.6 adds a derivative of the block, ``tarqeq_gdc_compact``, for a
+cost-reduced SoC with a smaller slot. It has the function, ports, registers
+and driver of VERSION 0x0101 (section `Error interrupt revisions`_) at
+135 MHz, and the clocks, resets, scan pins and budgets of the 135 MHz base
+revision (sections `Clocks`_ and `Resets`_). It keeps the module name
+``tarqeq_gdc`` and the GDS top cell, but has an outline, pin positions and
+power pins of its own, so it is not a drop-in for the released revisions:
+the parent takes its own LEF. It has no late revision.
+
+============================  ==========================================
+Item                          ``tarqeq_gdc_compact``
+============================  ==========================================
+Die                           2,205.60 um by 1,387.26 um, 3,059,741 um2
+Core                          2,185.44 um by 1,364.58 um, origin at
+                              (10.08, 11.34) um
+core_clk, reg_clk             135 MHz (7.407 ns), 50 MHz
+AXI input and output delay    45% (3.333 ns), 35% (2.592 ns)
+Register port and ``irq``     8 ns in and out
+Layers                        signals Metal1 to Metal5, supplies
+                              TopMetal1 and TopMetal2
+============================  ==========================================
+
+The halo and routing blockage of section `Halo and routing blockage`_ hold
+as given, on the derivative's own outline.
+
+Pins and power pins
+-------------------
+
+The pins keep the edges, layers and order of section `Top-level
+floorplan`_. Their positions in die coordinates, read from the routed DEF
+of run compact-layout-01, are listed below (Tarqeq-GDC Specification,
+section Compact pins).
+
+=====================  ======  =======  =====  ==================================
+Group                  Edge    Layer    Pins   Position, die coordinates (um)
+=====================  ======  =======  =====  ==================================
+AXI write master       North   Metal4   193    x 441.60 to 920.64, pitch 2.495
+AXI read master        North   Metal4   175    x 968.64 to 1,447.68, pitch 2.753
+Register port, irq     West    Metal3   48     y 488.88 to 898.38, pitch 8.713
+core_clk, core_rst_n,  South   Metal4   4      x 1,095.84, 1,100.64, 1,105.44,
+scan_en, scan_mode                             1,110.24
+scan_in, scan_out      South   Metal4   18     x 30.24 to 111.84, pitch 4.80,
+                                               in pairs from chain 0
+=====================  ======  =======  =====  ==================================
+
+North edge pins stand at y 1,386.90 um and south edge pins at y 0.36 um, on
+the die edge; west edge pins at x 0.36 um. The supply pins are the TopMetal2
+straps, as in section `Supply pins`_, 18 of each rail on the smaller core.
+
+=====  =========  ======  =====  =====  =================  =================
+Rail   Layer      Straps  Width  Pitch  Centres, y         Extent, x
+=====  =========  ======  =====  =====  =================  =================
+VDD    TopMetal2  18      2.20   75.60  62.74 to 1,347.94  10.08 to 2,195.52
+VSS    TopMetal2  18      2.20   75.60  24.94 to 1,310.14  10.08 to 2,195.52
+=====  =========  ======  =====  =====  =================  =================
+
+Compact views
+-------------
+
+The derivative's files are built by the targets of section `Views`_ through
+the prefix ``compact-``, which runs them in the build folder
+``build/compact``. They have the file names of the released views.
+
+======================  ===============================================  ==========================
+Item                    ``tarqeq_gdc_compact``                           Target
+======================  ===============================================  ==========================
+Views                   ``build/compact/views/``                         ``make compact-views``
+GDS                     ``build/compact/gds/tarqeq_gdc.gds``             ``make compact-gds``
+Routed database         ``build/compact/finish/tarqeq_gdc_final.odb``    ``make compact-finish``
+Routed DEF              ``build/compact/finish/tarqeq_gdc_final.def``    ``make compact-finish``
+======================  ===============================================  ==========================
+
+The views folder holds ``tarqeq_gdc.lef``, ``tarqeq_gdc_slow.lib``,
+``tarqeq_gdc_typ.lib``, ``tarqeq_gdc_fast.lib``, the SPEF files of the same
+corners, ``tarqeq_gdc.v``, ``tarqeq_gdc_pg.v``, ``tarqeq_gdc_func.sdc``,
+``tarqeq_gdc_shift.sdc`` and ``tarqeq_gdc_spares.txt``. The views are timed
+with the 135 MHz block's constraints, ``constraints/tarqeq_gdc_func.sdc`` and
+``constraints/tarqeq_gdc_shift.sdc``, and each timing view is written in a
+session of its own corner. The read-back of section `Read-back`_ runs on
+them in ``make signoff-compact`` and ``make signoff``.
+
+Layout of the derivative
+------------------------
+
+The routed layout of ``tarqeq_gdc_compact`` is shown below, drawn from its
+GDS by ``make compact-picture``. The macro stack, columns and channel are
+those of the released floorplan on the smaller core; spine B is two rows
+higher, and the side regions are 60 um narrower (Tarqeq-GDC Specification,
+section Compact regions).
+
+.. image:: images/tarqeq_gdc_compact_layout.png
+   :width: 600
+   :alt: Routed layout of tarqeq_gdc_compact
+
+The derivative's sign-off figures are given in the Tarqeq-GDC Release Notes,
+section Release 1.6.
