@@ -41,6 +41,13 @@ Release  Tag   Commit      Runs of record          Commit of    Release runs
                            eco-irq-signoff-03,                  release-1.5-eco-irq,
                            g148-signoff-01,                     release-1.5-148,
                            g148-eco-signoff-01                  release-1.5-148-eco
+1.6      open  open        signoff-10,             0844eec      open
+                           eco-signoff-09,
+                           irq-signoff-04,
+                           eco-irq-signoff-04,
+                           g148-signoff-02,
+                           g148-eco-signoff-02,
+                           compact-signoff-02
 =======  ====  ==========  ======================  ===========  ======================
 
 The revisions are listed below with the releases that deliver them. The two
@@ -53,18 +60,20 @@ section Interrupt).
 Revision                  Floorplan  VERSION  Releases  Made as
 ========================  =========  =======  ========  ==============================================
 ``tarqeq_gdc``            Base       0x0100   1.0 to    Full layout, with spare cells from release 1.2
-                                              1.4
+                                              1.6
 ``tarqeq_gdc_eco``        Late       0x0100   1.0 to    ECO on the base revision, on every layer in
-                                              1.4       1.0 and 1.1 and metal-only from 1.2
-``tarqeq_gdc_irq``        Base       0x0101   1.3, 1.4  Metal-only change on four spare gates of
-                                                        release 1.2's base revision, with Metal4
+                                              1.6       1.0 and 1.1 and metal-only from 1.2
+``tarqeq_gdc_irq``        Base       0x0101   1.3 to    Metal-only change on four spare gates of
+                                              1.6       release 1.2's base revision, with Metal4
                                                         kept from 1.4
-``tarqeq_gdc_eco_irq``    Late       0x0101   1.3, 1.4  Release 1.2's late ECO on ``tarqeq_gdc_irq``
-                                                        in 1.3, replaced in 1.4 by the same spare
+``tarqeq_gdc_eco_irq``    Late       0x0101   1.3 to    Release 1.2's late ECO on ``tarqeq_gdc_irq``
+                                              1.6       in 1.3, replaced in 1.4 by the same spare
                                                         change on release 1.2's late revision
-``tarqeq_gdc_148``        Base       0x0101   1.5       New layout at 148.5 MHz on the same floorplan
-``tarqeq_gdc_148_eco``    Late       0x0101   1.5       Late pin change in metal on
+``tarqeq_gdc_148``        Base       0x0101   1.5, 1.6  New layout at 148.5 MHz on the same floorplan
+``tarqeq_gdc_148_eco``    Late       0x0101   1.5, 1.6  Late pin change in metal on
                                                         ``tarqeq_gdc_148``, with five spare repeaters
+``tarqeq_gdc_compact``    Compact    0x0101   1.6       New layout at 135 MHz on a 1.6:1 outline at
+                                                        58% starting utilization, 3.06 mm2
 ========================  =========  =======  ========  ==============================================
 
 Release 1.0
@@ -693,3 +702,128 @@ Open at release 1.5
 The release run of release 1.5 is open, and with it the tag. No own check
 is open. The weaknesses that stay are listed in the README, each with the
 document that states it.
+
+Release 1.6
+===========
+
+Sign-off
+--------
+
+Release 1.6 adds the compact derivative ``tarqeq_gdc_compact`` and hands off
+seven configurations. Its runs of record are signoff-10, eco-signoff-09,
+irq-signoff-04, eco-irq-signoff-04, g148-signoff-02, g148-eco-signoff-02
+and compact-signoff-02, made from commit 0844eec by ``make signoff
+SIGNOFF_RECORD=--record`` with 4 threads in a fresh clone and an empty build
+folder (run record Sign-off runs of record, release 1.6). Each gave
+``SIGNOFF PASS``, and the project's own checks and the read-back of all
+seven configurations' views passed after them. The six released revisions
+rebuilt byte for byte and gave the figures of release 1.5. The derivative's
+netlist and final DEF are byte for byte those of its development runs.
+
+Changes
+-------
+
+The derivative has the function of VERSION 0x0101 (the error interrupt's
+RTL and testbench at ``MISS_DEPTH`` 8) at 135 MHz with the released
+constraints by mode, on a 1.6:1 outline at 58% starting utilization
+(Tarqeq-GDC Specification, section Compact derivative). Its settings are
+``flow/compact.tcl``, its flow ``make compact-TARGET`` in ``build/compact``,
+and its sign-off configuration ``signoff/tarqeq_gdc_compact.toml``, which
+includes the locked ``signoff/tarqeq_gdc_compact.limits.toml``. No RTL
+changed.
+
+The flow reads a derivative's settings file last (``FLOW_VARIANT``), makes
+the north-west low-density corner only where a span is set, and can take
+the views' SPEF from an open extractor of the routed DEF
+(``VIEW_EXTRACTOR``). The floorplan check takes its targets from the
+settings and reads several settings files. With none of these set, the six
+released revisions rebuild byte for byte.
+
+The derivative differs from the released floorplan in two settings, each
+for a cause found on its first floorplan and placement (run record Compact
+derivative, first build): the line-use table is counted in the east side
+region, where the released placement put it, and spine B is two rows higher
+for the horizontal tracks that its nets need on the narrower core. Its
+hand-off SPEF is extracted from the routed DEF by OpenROAD, whose
+extraction is sign-off's; the router's own extraction read 2.3% more
+capacitance and failed the read-back by 0.010 ns on the derivative's worst
+path (Tarqeq-GDC Tools, the step table).
+
+Figures
+-------
+
+The derivative's figures are compared below with those of the 135 MHz base
+revision of the same function.
+
+===============================  ===================  ===================
+Figure                           ``tarqeq_gdc_irq``   ``tarqeq_gdc_compact``
+===============================  ===================  ===================
+Run                              irq-signoff-04       compact-signoff-02
+Die                              2,325.60 x 1,462.86  2,205.60 x 1,387.26
+                                 um, 3,402,027 um2    um, 3,059,741 um2
+Core aspect                      1.601:1              1.602:1
+Utilization, start and routed    52.1%, 58.1%         58.05%, 64.6%
+Setup slack, func, slow          +0.990 ns            +0.909 ns
+Setup slack, shift, slow         +1.941 ns            +1.757 ns
+Hold slack, both modes, fast     +0.089 ns            +0.102 ns
+core_clk insertion, skew, slow   1.751, 0.370 ns      1.725, 0.373 ns
+Cells, synthesis and placed      33,277, 42,466       33,277, 43,163
+Cell area, placed                788,770 um2          788,215 um2
+Power, workload                  64.82 mW             64.60 mW
+IR drop, worst rail              0.176%               0.166%
+Signal wire length               3.267 m              3.227 m
+Spare cells                      1,023, 4 in use      958, none in use
+Hand-off views read back         74 of 74             73 of 73
+===============================  ===================  ===================
+
+The derivative's densities by region at its placement of record
+(compact-place-02) are spine F 0.497, spine A 0.392, spine B 0.413, the
+north band 0.396, the west side 0.398, the east side 0.424 and the centre
+channel 0.406. Its trial global route left 170 tracks over, at the east end
+of spine B. The setup slack of each path class at that placement (placement
+estimates, ideal clocks) and on the routed layout (the flow's extraction,
+propagated clocks), at the slow corner, is listed below.
+
+==========================================  =========  ============
+Path class                                  Placement  Routed
+==========================================  =========  ============
+Register to register, coordinate generator  +0.897     +1.007
+Register to register, all                   +0.897     +1.007
+SRAM outputs                                +1.121     +1.179
+SRAM inputs                                 +2.074     +2.239
+AXI inputs                                  +1.046     +0.990
+AXI outputs                                 +3.021     +2.893
+Register port, reg_clk to core_clk          +1.379     +1.989
+Register port, core_clk to reg_clk          +3.598     +4.801
+Reset recovery, core reset                  +1.312     +1.718
+Clock-gate enables                          +2.534     +1.346
+Hit, conflict and stall decision            +1.164     +1.243
+==========================================  =========  ============
+
+Views
+-----
+
+The derivative's views are built by ``make compact-views`` (or ``make
+signoff``) with the file names of the released views.
+
+===================  =================================================
+Views                ``tarqeq_gdc_compact``
+===================  =================================================
+Routed database      ``build/compact/finish/tarqeq_gdc_final.odb``
+GDS                  ``build/compact/gds/tarqeq_gdc.gds``
+Abstract, Liberty,   ``build/compact/views/``
+SPEF, netlist, SDC
+Spare list           ``build/compact/views/tarqeq_gdc_spares.txt``
+===================  =================================================
+
+Open at release 1.6
+-------------------
+
+The release run of release 1.6, ``make signoff SIGNOFF_RELEASE=--release``
+from a clean checkout and an empty build folder, has not been made, and with
+it the tag ``v1.6``. No own check is open. The weaknesses that stay are
+listed in the README, each with the document that states it; the
+derivative adds three: the released revisions' hand-off SPEF reads 2.2% more
+capacitance than sign-off's extraction, the derivative's side regions and
+channel are 0.40 to 0.42 full at placement, and its 58% counts synthesized
+flops (61.5% as scan flops).

@@ -113,3 +113,10 @@ compact-place-02,synth-b89c0adb,place of tarqeq_gdc_compact with spine B two row
 compact-layout-01,synth-b89c0adb,clock tree; routing; spares; fill; GDS and views of compact-place-02 (flow extraction),0.990,0.000,0.080,0,0,788215,0.646,compact_derivative.rst
 compact-signoff-01,commit-5b836ab,signoff of tarqeq_gdc_compact (all passed but record: no row yet; read-back failed spef slow worst setup by 0.010 ns over the tolerance),0.909,0.000,0.102,0,0,788215,0.646,compact_derivative.rst
 compact-readback-02,commit-1f80462,read-back of tarqeq_gdc_compact's views with the SPEF extracted again from the routed DEF (73 of 73 passed),0.909,0.000,0.102,,,,,compact_derivative.rst
+signoff-10,commit-0844eec,signoff of record of the base revision (SIGNOFF PASS; figures of release 1.5),0.990,0.000,0.089,0,0,788770,0.581,signoff_10.rst
+eco-signoff-09,commit-0844eec,signoff of record of the late revision (SIGNOFF PASS; figures of release 1.5),0.335,0.000,0.089,0,0,788770,0.581,signoff_10.rst
+irq-signoff-04,commit-0844eec,signoff of record of the error interrupt revision (SIGNOFF PASS),0.990,0.000,0.089,0,0,788770,0.581,signoff_10.rst
+eco-irq-signoff-04,commit-0844eec,signoff of record of the late error interrupt revision (SIGNOFF PASS),0.335,0.000,0.089,0,0,788770,0.581,signoff_10.rst
+g148-signoff-02,commit-0844eec,signoff of record of tarqeq_gdc_148 (SIGNOFF PASS; read-back 74 of 74; rate 1.4995),0.476,0.000,0.062,0,0,792216,0.582,signoff_10.rst
+g148-eco-signoff-02,commit-0844eec,signoff of record of tarqeq_gdc_148_eco (SIGNOFF PASS; 5 spares in metal; read-back 74 of 74),0.476,0.000,0.063,0,0,792216,0.582,signoff_10.rst
+compact-signoff-02,commit-0844eec,signoff of record of tarqeq_gdc_compact (SIGNOFF PASS; floorplan check 11 of 11; read-back 73 of 73),0.909,0.000,0.102,0,0,788215,0.646,signoff_10.rst

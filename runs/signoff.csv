@@ -44,6 +44,21 @@ tarqeq_gdc_148_eco,setup_slack_ns,0.47647
 tarqeq_gdc_148_eco,synth_cells,33001
 tarqeq_gdc_148_eco,timed_endpoints,34216
 tarqeq_gdc_148_eco,wire_length_um,3.28368e+06
+tarqeq_gdc_compact,bench_cycles,32727
+tarqeq_gdc_compact,bench_samples_per_cycle,1.5019
+tarqeq_gdc_compact,cell_area_um2,788215
+tarqeq_gdc_compact,core_area_um2,2.98221e+06
+tarqeq_gdc_compact,die_area_um2,3.05974e+06
+tarqeq_gdc_compact,excepted_endpoints,5808
+tarqeq_gdc_compact,exceptions,8
+tarqeq_gdc_compact,hold_slack_ns,0.101928
+tarqeq_gdc_compact,max_delays_ns,7.407
+tarqeq_gdc_compact,period_ns,7.407
+tarqeq_gdc_compact,power_mw,64.6032
+tarqeq_gdc_compact,setup_slack_ns,0.908929
+tarqeq_gdc_compact,synth_cells,33277
+tarqeq_gdc_compact,timed_endpoints,34216
+tarqeq_gdc_compact,wire_length_um,3.2274e+06
 tarqeq_gdc_eco,bench_cycles,32727
 tarqeq_gdc_eco,bench_samples_per_cycle,1.5019
 tarqeq_gdc_eco,cell_area_um2,788770
