@@ -41,13 +41,13 @@ Release  Tag   Commit      Runs of record          Commit of    Release runs
                            eco-irq-signoff-03,                  release-1.5-eco-irq,
                            g148-signoff-01,                     release-1.5-148,
                            g148-eco-signoff-01                  release-1.5-148-eco
-1.6      open  open        signoff-10,             0844eec      open
-                           eco-signoff-09,
-                           irq-signoff-04,
-                           eco-irq-signoff-04,
-                           g148-signoff-02,
-                           g148-eco-signoff-02,
-                           compact-signoff-02
+1.6      v1.6  the tag     signoff-10,             0844eec      release-1.6,
+                           eco-signoff-09,                      release-1.6-eco,
+                           irq-signoff-04,                      release-1.6-irq,
+                           eco-irq-signoff-04,                  release-1.6-eco-irq,
+                           g148-signoff-02,                     release-1.6-148,
+                           g148-eco-signoff-02,                 release-1.6-148-eco,
+                           compact-signoff-02                   release-1.6-compact
 =======  ====  ==========  ======================  ===========  ======================
 
 The revisions are listed below with the releases that deliver them. The two
@@ -709,8 +709,8 @@ Release 1.6
 Sign-off
 --------
 
-Release 1.6 adds the compact derivative ``tarqeq_gdc_compact`` and hands off
-seven configurations. Its runs of record are signoff-10, eco-signoff-09,
+Release 1.6 is tag ``v1.6``. It adds the compact derivative
+``tarqeq_gdc_compact`` and hands off seven configurations. Its runs of record are signoff-10, eco-signoff-09,
 irq-signoff-04, eco-irq-signoff-04, g148-signoff-02, g148-eco-signoff-02
 and compact-signoff-02, made from commit 0844eec by ``make signoff
 SIGNOFF_RECORD=--record`` with 4 threads in a fresh clone and an empty build
@@ -719,6 +719,9 @@ folder (run record Sign-off runs of record, release 1.6). Each gave
 seven configurations' views passed after them. The six released revisions
 rebuilt byte for byte and gave the figures of release 1.5. The derivative's
 netlist and final DEF are byte for byte those of its development runs.
+
+The release run of the tag, from a clean checkout and an empty build folder
+under the release bars, is recorded in the run record Release run, v1.6.
 
 Changes
 -------
@@ -819,9 +822,7 @@ Spare list           ``build/compact/views/tarqeq_gdc_spares.txt``
 Open at release 1.6
 -------------------
 
-The release run of release 1.6, ``make signoff SIGNOFF_RELEASE=--release``
-from a clean checkout and an empty build folder, has not been made, and with
-it the tag ``v1.6``. No own check is open. The weaknesses that stay are
+No own check is open. The weaknesses that stay are
 listed in the README, each with the document that states it; the
 derivative adds three: the released revisions' hand-off SPEF reads 2.2% more
 capacitance than sign-off's extraction, the derivative's side regions and
