@@ -720,8 +720,16 @@ seven configurations' views passed after them. The six released revisions
 rebuilt byte for byte and gave the figures of release 1.5. The derivative's
 netlist and final DEF are byte for byte those of its development runs.
 
-The release run of the tag, from a clean checkout and an empty build folder
-under the release bars, is recorded in the run record Release run, v1.6.
+The release run of the tag, ``make signoff SIGNOFF_RELEASE=--release
+SIGNOFF_JOBS=3`` from a clean checkout of commit 538028f and an empty build
+folder, gave ``SIGNOFF PASS`` under the release bars for all seven
+configurations (release-1.6, release-1.6-eco, release-1.6-irq,
+release-1.6-eco-irq, release-1.6-148, release-1.6-148-eco and
+release-1.6-compact), with the figures of the runs of record; every own
+check and the read-back of all seven configurations' views passed after it.
+Its final DEFs, netlists and views are byte for byte those of the runs of
+record, apart from the date line of the derivative's SPEF files, and its
+GDS files equal theirs on every layer (run record Release run, v1.6).
 
 Changes
 -------
@@ -822,9 +830,8 @@ Spare list           ``build/compact/views/tarqeq_gdc_spares.txt``
 Open at release 1.6
 -------------------
 
-No own check is open. The weaknesses that stay are
-listed in the README, each with the document that states it; the
-derivative adds three: the released revisions' hand-off SPEF reads 2.2% more
+No own check is open. The weaknesses that stay are listed in the README,
+each with the document that states it; the derivative adds three: the released revisions' hand-off SPEF reads 2.2% more
 capacitance than sign-off's extraction, the derivative's side regions and
 channel are 0.40 to 0.42 full at placement, and its 58% counts synthesized
 flops (61.5% as scan flops).

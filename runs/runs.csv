@@ -120,3 +120,10 @@ eco-irq-signoff-04,commit-0844eec,signoff of record of the late error interrupt 
 g148-signoff-02,commit-0844eec,signoff of record of tarqeq_gdc_148 (SIGNOFF PASS; read-back 74 of 74; rate 1.4995),0.476,0.000,0.062,0,0,792216,0.582,signoff_10.rst
 g148-eco-signoff-02,commit-0844eec,signoff of record of tarqeq_gdc_148_eco (SIGNOFF PASS; 5 spares in metal; read-back 74 of 74),0.476,0.000,0.063,0,0,792216,0.582,signoff_10.rst
 compact-signoff-02,commit-0844eec,signoff of record of tarqeq_gdc_compact (SIGNOFF PASS; floorplan check 11 of 11; read-back 73 of 73),0.909,0.000,0.102,0,0,788215,0.646,signoff_10.rst
+release-1.6,commit-538028f,release signoff (SIGNOFF PASS),0.990,0.000,0.089,0,0,788770,0.581,release_1_6.rst
+release-1.6-eco,commit-538028f,release signoff of the late revision (SIGNOFF PASS; metal-only),0.335,0.000,0.089,0,0,788770,0.581,release_1_6.rst
+release-1.6-irq,commit-538028f,release signoff of the error interrupt revision (SIGNOFF PASS; metal-only on 4 spares),0.990,0.000,0.089,0,0,788770,0.581,release_1_6.rst
+release-1.6-eco-irq,commit-538028f,release signoff of the late error interrupt revision (SIGNOFF PASS; read-back 75 of 75),0.335,0.000,0.089,0,0,788770,0.581,release_1_6.rst
+release-1.6-148,commit-538028f,release signoff of tarqeq_gdc_148 (SIGNOFF PASS; read-back 74 of 74; rate 1.4995),0.476,0.000,0.062,0,0,792216,0.582,release_1_6.rst
+release-1.6-148-eco,commit-538028f,release signoff of tarqeq_gdc_148_eco (SIGNOFF PASS; 5 spares in metal; read-back 74 of 74),0.476,0.000,0.063,0,0,792216,0.582,release_1_6.rst
+release-1.6-compact,commit-538028f,release signoff of tarqeq_gdc_compact (SIGNOFF PASS; floorplan check 11 of 11; read-back 73 of 73),0.909,0.000,0.102,0,0,788215,0.646,release_1_6.rst
