@@ -198,6 +198,12 @@ script-checks:
 	    --same 6/0 10/0 --free-cells 'sg13g2_*' --output $(SCRIPT_CHECK_DIR)/maskdiff_free.txt > /dev/null
 	$(call EXPECT_FAIL,$(KLAYOUT_PYTHON) scripts/mask_diff.py $(SCRIPT_CHECK_DIR)/maskdiff_base.gds \
 	    $(SCRIPT_CHECK_DIR)/maskdiff_late_bad.gds --same 6/0 10/0 --free-cells 'RM_*' --output $(SCRIPT_CHECK_DIR)/maskdiff_fixed.txt)
+	python3 scripts/current_density.py --lef $(TECH_LEF) --shapes tests/cases/current_shapes.tsv \
+	    --currents VDD=tests/cases/current_good.csv --output $(SCRIPT_CHECK_DIR)/current_good.rpt > /dev/null
+	$(call EXPECT_FAIL,python3 scripts/current_density.py --lef $(TECH_LEF) --shapes tests/cases/current_shapes.tsv \
+	    --currents VDD=tests/cases/current_over.csv --output $(SCRIPT_CHECK_DIR)/current_over.rpt)
+	$(call EXPECT_FAIL,python3 scripts/current_density.py --lef $(TECH_LEF) --shapes tests/cases/current_shapes.tsv \
+	    --currents VDD=tests/cases/current_unread.csv --output $(SCRIPT_CHECK_DIR)/current_unread.rpt)
 
 .PHONY: lint bench model cases-check script-checks
 
@@ -236,6 +242,7 @@ include flow/handoff.mk
 include flow/irq.mk
 include flow/grade.mk
 include flow/compact.mk
+include flow/power.mk
 include eco/mutants.mk
 
 fpcheck: place
@@ -354,6 +361,7 @@ signoff: $(SIGNOFF_STAGES)
 	    irq-backend-checks eco-irq-gap irq-handoff grade-checks compact-checks
 	$(MAKE) --no-print-directory -k handoff-readback eco-handoff-readback irq-handoff-readback eco-irq-handoff-readback \
 	    grade-readback compact-readback
+	$(MAKE) --no-print-directory feed-check current-density
 
 # GDS and views of every revision for chip integration
 handoff: gds views eco-gds eco-views

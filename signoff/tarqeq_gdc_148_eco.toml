@@ -2,13 +2,27 @@
 # tarqeq_gdc_148_eco.toml  Sign-off of the late pin revision of the 148.5 MHz grade
 # =============================================================================
 
-include = "signoff/tarqeq_gdc_148.limits.toml"
+include = ["signoff/tarqeq_gdc_148.limits.toml", "signoff/feeds/tarqeq_gdc_148_eco.toml"]
 design  = "grade/tarqeq_gdc_148.json"
 
 [files]
 synth = "build/g148/synth/tarqeq_gdc.v"
 def   = "build/g148/eco/tarqeq_gdc_eco_final.def"
 gds   = "build/g148/eco_gds/tarqeq_gdc_eco.gds"
+
+# =============================================================================
+# Power and static IR drop
+# =============================================================================
+
+# A parent meets the TopMetal2 straps only at their west and east ends, so
+# each rail is fed at both ends of each strap, and the power is drawn at the
+# slow corner of the targets. The current-density check runs power and IR
+# again with power_corner set to the fast corner, which draws the most.
+[vars]
+power_corner = "slow_1p08V_125C"
+
+[power]
+corner = "$power_corner"
 
 # =============================================================================
 # Modes

@@ -6,13 +6,27 @@
 # at 135 MHz with the released block's constraints by mode, on a 1.6:1
 # outline at 58% starting utilization, laid out anew. It has its own pins
 # and power pins and no late revision, so no frozen start.
-include = "signoff/tarqeq_gdc_compact.limits.toml"
+include = ["signoff/tarqeq_gdc_compact.limits.toml", "signoff/feeds/tarqeq_gdc_compact.toml"]
 design  = "eco/tarqeq_gdc_irq.json"
 
 [files]
 synth = "build/compact/synth/tarqeq_gdc.v"
 def   = "build/compact/finish/tarqeq_gdc_final.def"
 gds   = "build/compact/gds/tarqeq_gdc.gds"
+
+# =============================================================================
+# Power and static IR drop
+# =============================================================================
+
+# A parent meets the TopMetal2 straps only at their west and east ends, so
+# each rail is fed at both ends of each strap, and the power is drawn at the
+# slow corner of the targets. The current-density check runs power and IR
+# again with power_corner set to the fast corner, which draws the most.
+[vars]
+power_corner = "slow_1p08V_125C"
+
+[power]
+corner = "$power_corner"
 
 # =============================================================================
 # Modes

@@ -2,13 +2,27 @@
 # tarqeq_gdc_irq.toml  Sign-off of the error interrupt revision
 # =============================================================================
 
-include = "signoff/tarqeq_gdc.limits.toml"
+include = ["signoff/tarqeq_gdc.limits.toml", "signoff/feeds/tarqeq_gdc_irq.toml"]
 design  = "eco/tarqeq_gdc_irq.json"
 
 [files]
 synth = "build/irq/synth/tarqeq_gdc.v"
 def   = "build/irq/eco/tarqeq_gdc_irq_final.def"
 gds   = "build/irq/gds/tarqeq_gdc_irq.gds"
+
+# =============================================================================
+# Power and static IR drop
+# =============================================================================
+
+# A parent meets the TopMetal2 straps only at their west and east ends, so
+# each rail is fed at both ends of each strap, and the power is drawn at the
+# slow corner of the targets. The current-density check runs power and IR
+# again with power_corner set to the fast corner, which draws the most.
+[vars]
+power_corner = "slow_1p08V_125C"
+
+[power]
+corner = "$power_corner"
 
 # =============================================================================
 # Modes
