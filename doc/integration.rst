@@ -417,43 +417,58 @@ VDD    TopMetal2  19      2.20   75.60  62.74 to 1,423.54  10.08 to 2,315.52
 VSS    TopMetal2  19      2.20   75.60  24.94 to 1,385.74  10.08 to 2,315.52
 =====  =========  ======  =====  =====  =================  =================
 
-The currents below come from sign-off's static IR analysis, at the power of
-the workload run at the typical corner (1.2 V, 25 C). A strap's current is the
-sum over the TopVia2 vias below it.
+The parent must join every strap at both ends, at x 10.08 um and
+x 2,315.52 um, with TopMetal2 of at least the strap's width (2.2 um) drawn
+in the 10.08 um between the strap's end and the die edge. Nothing else may
+be drawn on TopMetal2 over the die. Fed at one end, the largest strap alone
+would drop about 2.9% of 1.08 V at 125 C, which leaves nothing of the
+block's 3% (Tarqeq-GDC Specification, section Strap width and pitch).
+
+The currents below come from sign-off's static IR analysis of
+``tarqeq_gdc_irq``, with each strap fed at both ends, at the power of the
+workload run at the slow corner (1.08 V, 125 C), which the targets name,
+and at the fast corner (1.32 V, -40 C), which draws the most (run record
+Feed points and current density). The released revisions differ from these
+by under 0.2%, the 148.5 MHz grade draws 10% more. A strap's current is the
+sum at its two ends.
 
 ======================  ====================  ====================
-Current                 Base, signoff-06      Late, eco-signoff-05
+Current                 Slow corner           Fast corner
 ======================  ====================  ====================
-Workload power          64.82 mW              64.89 mW
-Each rail, total        54.02 mA              54.07 mA
-Largest VDD strap       4.94 mA               4.94 mA
-Largest VSS strap       4.30 mA               4.30 mA
+Workload power          53.64 mW              80.65 mW
+Each rail, total        49.67 mA              61.10 mA
+Largest strap           3.00 mA               3.69 mA
+Largest strap end       1.60 mA               1.98 mA
 ======================  ====================  ====================
 
 The workload power leaves out glitches, because its activity comes from a
-simulation without cell delays.
+simulation without cell delays. Until release 1.6 these figures were taken
+at the typical corner (64.82 mW for the base revision).
 
 Static IR drop
 --------------
 
 Static IR drop inside the block must stay within 3% on each rail, measured
-from its supply pins. That 3% is the block's share of the chip's budget
-(Tarqeq-GDC Specification, section Power grid). Sign-off held every strap at
-the ideal supply over its whole length and drew the workload power. The drop
-it found is listed below.
+from the strap ends. That 3% is the block's share of the chip's budget
+(Tarqeq-GDC Specification, section Power grid). Sign-off holds the 76 strap
+ends at the supply and draws the slow corner's workload power. The drop it
+found is listed below, with the figure at 125 C, since sign-off takes the
+kit's room-temperature resistances.
 
-====  =====  =========================  =========================
-Rail  Share  Base, signoff-06           Late, eco-signoff-05
-====  =====  =========================  =========================
-VDD   3%     0.120% (1.44 mV)           0.120% (1.44 mV)
-VSS   3%     0.176% (2.11 mV)           0.176% (2.12 mV)
-====  =====  =========================  =========================
+======================  =================  =================  ==========
+Configuration           VDD                VSS                At 125 C
+======================  =================  =================  ==========
+135 MHz revisions       0.513% (5.54 mV)   0.495% (5.34 mV)   0.69%
+148.5 MHz grade         0.533% (5.76 mV)   0.520% (5.61 mV)   0.72%
+Compact derivative      0.444% (4.80 mV)   0.459% (4.96 mV)   0.62%
+======================  =================  =================  ==========
 
-The drop of the levels above, from the chip's supply down to every point of
-each strap, adds to the block's. The chip's budget must keep its own share for
-that drop after the block's 3%. Because the analysis held each strap at the
-supply along its whole length, a parent grid that feeds the straps only at
-their ends must count the drop along the straps in its own share.
+The drop of the levels above, from the chip's supply down to the strap
+ends, is the parent's and adds to the block's. The block's analysis holds
+every strap end at one voltage, so a difference between the parent's feed
+points adds to the block's drop by up to that difference. The block's own
+drop leaves 2.3% of its 3% unused at 125 C, which the chip may give to the
+parent's feed, both the drop to the strap ends and their differences.
 
 Hand-off views
 ==============

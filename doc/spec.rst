@@ -1235,8 +1235,112 @@ Metal5 stripes                Horizontal   2.0 um     20 um       Every SRAM
 ============================  ===========  =========  ==========  ============
 
 The block's supply pins are its TopMetal2 straps. Static IR drop must stay
-within 3% on each rail, and that figure is the block's own share of the
-chip's budget.
+within 3% on each rail at the slow corner (1.08 V, 125 C), and that figure is
+the block's own share of the chip's budget.
+
+Feed points
+-----------
+
+TopMetal2 is the kit's top metal, so a parent can meet the straps only at
+their ends, 10.08 um inside the west and east die edges. Each rail is fed at
+both ends of each of its 19 straps, 38 points a rail, and nowhere else. The
+points stand in ``signoff/feeds/NAME.toml`` for each sign-off configuration,
+taken from its routed DEF by ``flow/feed_points.tcl`` (``make feed-points``),
+and ``make feed-check`` holds them to the DEFs. Sign-off draws the workload
+power at the slow corner and solves the grid from those points.
+
+Strap width and pitch
+---------------------
+
+A strap of length L and width W, with sheet resistance rho, fed at both ends
+and loaded evenly with a current I, drops I x R / 8 at its middle, where
+R = rho x L / W. The table below gives the inputs, from sign-off's power and
+IR runs of ``tarqeq_gdc_irq`` at the slow and the fast corner (run record
+Feed points and current density).
+
+=======================================  ==============================
+Input                                    Value
+=======================================  ==============================
+Strap length L                           2,305.44 um
+TopMetal2 sheet resistance rho           0.0145 ohm/sq (kit, room
+                                         temperature)
+Resistance at 125 C                      x 1.353 (kit's aluminium
+                                         parasitic resistor, TC1
+                                         0.00353 /K, 25 to 125 C)
+Rail current, slow corner                49.67 mA (53.64 mW at 1.08 V)
+Rail current, fast corner                61.10 mA (80.65 mW at 1.32 V)
+Largest strap current, slow corner       3.00 mA
+Largest strap-end current, fast corner   1.98 mA
+TopMetal2 DC limit                       16 mA/um
+=======================================  ==============================
+
+With the released 2.2 um (R = 15.2 ohm), the largest strap drops 5.7 mV at
+its middle at the kit's resistance, 0.53% of 1.08 V, and 7.7 mV (0.71%) at
+125 C. Fed at one end the drop would be four times that, 2.9% at 125 C for
+that strap alone, which leaves nothing of the 3% for the layers below, so
+every strap must be fed at both ends. Holding the strap's own share to 1%
+at 125 C needs W of at least 1.353 x rho x L x I / (8 x 10.8 mV) = 1.6 um.
+The DC limit needs far less: the largest end current of 1.98 mA needs
+0.12 um. The drop, not the current, sets the width, and 2.2 um keeps 27%
+margin on the 1.6 um.
+
+The pitch of 75.6 um gives each rail 19 straps, so a strap carries about a
+nineteenth of the rail current. Doubling the pitch would double each
+strap's current and its drop (1.4% at 125 C) while the TopMetal1 straps,
+on the same pitch, would reach half as many of the Metal5 stripes over the
+macros. The straps of both rails take 5.8% of TopMetal2.
+
+The whole grid's drop from the feed points is listed below for every
+configuration, as sign-off measured it at the kit's resistances and scaled
+by 1.353 for 125 C, against the 3% limit.
+
+======================  ==========  ==========  ===============
+Configuration           VDD         VSS         Largest at 125 C
+======================  ==========  ==========  ===============
+``tarqeq_gdc``          0.513%      0.495%      0.69%
+``tarqeq_gdc_eco``      0.513%      0.495%      0.69%
+``tarqeq_gdc_irq``      0.513%      0.495%      0.69%
+``tarqeq_gdc_eco_irq``  0.513%      0.495%      0.69%
+``tarqeq_gdc_148``      0.533%      0.519%      0.72%
+``tarqeq_gdc_148_eco``  0.533%      0.520%      0.72%
+``tarqeq_gdc_compact``  0.444%      0.459%      0.62%
+======================  ==========  ==========  ===============
+
+Current density
+---------------
+
+Sign-off does not judge current density. ``scripts/current_density.py``
+checks every segment and via of sign-off's current files against the
+technology LEF's DCCURRENTDENSITY AVERAGE of its layer, and ``make
+current-density`` runs it for every configuration at the fast corner, whose
+current is the largest (23% above the slow corner's), from a power and IR
+run of its own. A segment counts with the width of the supply wire or pin
+that holds it across its direction, or the narrowest shape at one end, or
+the layer's minimum width. A via counts its array's cuts.
+
+The LEF gives no unit. It defines a cut layer's value per um2 of cut, but
+read so, one 0.19 um Via1 cut would carry 0.0144 mA, a twenty-eighth of a
+minimum-width Metal2 wire (0.2 um x 2 mA/um = 0.4 mA) that lands on it. Read
+per cut, a Via1 to Via4 cut carries exactly that wire's 0.4 mA, TopVia1
+1.4 mA and TopVia2 10 mA, so the check takes the values per cut. The report
+also prints each via layer's ratio read per um2, where the grid's five-cut
+stacks under the Metal1 rails stand at 1.23 of the limit at the fast
+corner.
+
+=============  ===================  ============================
+Layer          Limit                Worst ratio, fast corner
+=============  ===================  ============================
+Metal1         1 mA/um              0.46 (a cell's supply pin)
+Metal4         2 mA/um              0.05 (an SRAM's supply pin)
+Via1 to Via4   0.4 mA per cut       0.04
+TopVia1        1.4 mA per cut       0.13
+TopMetal1      15 mA/um             0.03
+TopVia2        10 mA per cut        0.05
+TopMetal2      16 mA/um             0.06
+=============  ===================  ============================
+
+The figures are those of ``tarqeq_gdc_irq``; the other configurations
+stand within 0.01 of them, the worst ratio of any being 0.462.
 
 Scan chains
 ===========
