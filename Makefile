@@ -243,6 +243,7 @@ include flow/irq.mk
 include flow/grade.mk
 include flow/compact.mk
 include flow/power.mk
+include lp/src.mk
 include eco/mutants.mk
 
 fpcheck: place
