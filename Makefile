@@ -204,6 +204,13 @@ script-checks:
 	    --currents VDD=tests/cases/current_over.csv --output $(SCRIPT_CHECK_DIR)/current_over.rpt)
 	$(call EXPECT_FAIL,python3 scripts/current_density.py --lef $(TECH_LEF) --shapes tests/cases/current_shapes.tsv \
 	    --currents VDD=tests/cases/current_unread.csv --output $(SCRIPT_CHECK_DIR)/current_unread.rpt)
+	python3 tests/cases/power_ratio_cases.py $(SCRIPT_CHECK_DIR)
+	python3 scripts/power_ratio.py --revision $(SCRIPT_CHECK_DIR)/power_ratio_good.json \
+	    --reference $(SCRIPT_CHECK_DIR)/power_ratio_reference.json --max 0.90 --output $(SCRIPT_CHECK_DIR)/power_ratio_good.txt
+	$(call EXPECT_FAIL,python3 scripts/power_ratio.py --revision $(SCRIPT_CHECK_DIR)/power_ratio_over.json \
+	    --reference $(SCRIPT_CHECK_DIR)/power_ratio_reference.json --max 0.90 --output $(SCRIPT_CHECK_DIR)/power_ratio_over.txt)
+	$(call EXPECT_FAIL,python3 scripts/power_ratio.py --revision $(SCRIPT_CHECK_DIR)/power_ratio_corner.json \
+	    --reference $(SCRIPT_CHECK_DIR)/power_ratio_reference.json --max 0.90 --output $(SCRIPT_CHECK_DIR)/power_ratio_corner.txt)
 
 .PHONY: lint bench model cases-check script-checks
 
@@ -242,8 +249,9 @@ include flow/handoff.mk
 include flow/irq.mk
 include flow/grade.mk
 include flow/compact.mk
-include flow/power.mk
 include lp/src.mk
+include flow/lp.mk
+include flow/power.mk
 include eco/mutants.mk
 
 fpcheck: place
@@ -323,6 +331,8 @@ configs-check:
 	signoff validate $(GRADE_SIGNOFF_CONFIG)
 	signoff validate $(GRADE_ECO_SIGNOFF_CONFIG)
 	signoff validate $(COMPACT_SIGNOFF_CONFIG)
+	signoff validate $(LP_SIGNOFF_CONFIG)
+	signoff validate $(LP_ECO_SIGNOFF_CONFIG)
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
@@ -330,7 +340,7 @@ early: $(PLACED_DEF)
 # The stages after placement (cts, route, gds) come from flow/backend.mk, and
 # the late revision's (eco, eco-gds) from flow/eco.mk
 SIGNOFF_STAGES := synth floorplan place cts route gds eco-gds irq-synth irq-gds eco-irq-gds $(GRADE_STAGES) \
-                  $(COMPACT_STAGES)
+                  $(COMPACT_STAGES) $(LP_STAGES)
 
 # The sign-off command on each revision, then the project's own checks of
 # what it does not measure
@@ -357,11 +367,11 @@ signoff-eco-run:
 
 signoff: $(SIGNOFF_STAGES)
 	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) signoff-base-run signoff-eco-run signoff-irq-run signoff-eco-irq-run \
-	    signoff-148-run signoff-148-eco-run signoff-compact-run
+	    signoff-148-run signoff-148-eco-run signoff-compact-run signoff-lp-run signoff-lp-eco-run
 	$(MAKE) --no-print-directory backend-checks eco-backend-checks eco-gap hold-gap handoff \
-	    irq-backend-checks eco-irq-gap irq-handoff grade-checks compact-checks
+	    irq-backend-checks eco-irq-gap irq-handoff grade-checks compact-checks lp-checks
 	$(MAKE) --no-print-directory -k handoff-readback eco-handoff-readback irq-handoff-readback eco-irq-handoff-readback \
-	    grade-readback compact-readback
+	    grade-readback compact-readback lp-readback
 	$(MAKE) --no-print-directory feed-check current-density
 
 # GDS and views of every revision for chip integration
@@ -377,7 +387,7 @@ irq-handoff: irq-gds irq-views eco-irq-gds eco-irq-views
 
 CI_STEPS := tools-check lint cases-check script-checks configs-check signoff-fast irq-signoff-fast irq-mutants grade-signoff-fast \
             synth equiv-synth place equiv-place tie-check early fpcheck spare-check grade-classes-check g148-synth \
-            compact-signoff-fast compact-synth compact-fpcheck-cases
+            compact-signoff-fast compact-synth compact-fpcheck-cases lp-signoff-fast lp-synth
 
 ci: $(CI_STEPS)
 

@@ -168,6 +168,16 @@ set place_seed            1
 set wns_target            -0.37
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Leaf clusters of 8 meet the fanout limit of 8 in the cell library; the
+# cluster diameter and the skew bound are in um and ns
+set cts_cluster_size      8
+set cts_cluster_diameter  60
+set cts_max_skew          0.30
+
+# ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
 
@@ -199,6 +209,9 @@ set spare_tie_fanout     8
 # Every standard-cell row lies within this Manhattan distance, in um, of the
 # centre of a group
 set spare_reach          250.0
+# A group with no room within a quarter pitch across may look this many
+# pitches across; 0 drops it
+set spare_fallback_across 0
 
 # ----------------------------------------------------------------------------
 # Derivative settings

@@ -37,7 +37,6 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 # hook the tree is built without a bound.
 set flow_stage cts
 set cts_tool_options {}
-set cts_max_skew 0.30
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
     source $::env(PNR_HOOKS)
 } else {
@@ -162,15 +161,14 @@ detailed_placement
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# Leaf clusters of 8 meet the fanout limit of 8 in the cell library. The
-# trunk runs on Metal4 and Metal5, up the centre channel from the clock pin
-# at the middle of the south edge.
+# The trunk runs on Metal4 and Metal5, up the centre channel from the clock
+# pin at the middle of the south edge
 set_routing_layers -signal $signal_layers -clock Metal4-Metal5
 clock_tree_synthesis \
     -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -sink_clustering_size 8 \
-    -sink_clustering_max_diameter 60 \
+    -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
     -apply_ndr half \
     {*}$cts_tool_options
 

@@ -7,7 +7,8 @@
 #   make current-density    every configuration's grid currents at the fast
 #                           corner against the technology LEF's DC limits
 
-POWER_CONFIGS := $(TOP) $(ECO_TOP) $(IRQ_TOP) $(ECO_IRQ_TOP) $(GRADE_TOP) $(GRADE_ECO_TOP) $(COMPACT_TOP)
+POWER_CONFIGS := $(TOP) $(ECO_TOP) $(IRQ_TOP) $(ECO_IRQ_TOP) $(GRADE_TOP) $(GRADE_ECO_TOP) $(COMPACT_TOP) \
+                 $(LP_TOP) $(LP_ECO_TOP)
 FEED_DIR      := $(BUILD)/feeds
 CURRENT_DIR   := $(BUILD)/current
 FAST_CORNER   := fast_1p32V_m40C

@@ -244,8 +244,9 @@ for {set j 0} {$core_ly + ($j + 0.5) * $pitch_y < $core_uy} {incr j} {
 # Sites and cells
 # ----------------------------------------------------------------------------
 
-# The free span nearest a point that fits a width: {row x cost} or {}
-proc spare_site {x y width} {
+# The free span nearest a point that fits a width, at most across from it
+# across: {row x cost} or {}
+proc spare_site {x y width across} {
     global spare_rows spare_blocked spare_taken pitch_x pitch_y
     set best {}
     foreach row $spare_rows {
@@ -255,7 +256,7 @@ proc spare_site {x y width} {
         if {$dy > $pitch_y / 2} {
             continue
         }
-        set reach [expr {$pitch_x / 4 + $width}]
+        set reach [expr {$across + $width}]
         foreach span [spare_window_spans $row [expr {$x - $reach}] [expr {$x + $reach}]] {
             lassign $span a b
             set low [expr {$origin + int(ceil(double($a - $origin) / $site)) * $site}]
@@ -266,7 +267,7 @@ proc spare_site {x y width} {
             set at [expr {$origin + round(double($x - $width / 2 - $origin) / $site) * $site}]
             set at [expr {min(max($at, $low), $high)}]
             set dx [expr {abs($at + $width / 2 - $x)}]
-            if {$dx > $pitch_x / 4} {
+            if {$dx > $across} {
                 continue
             }
             set cost [expr {$dx + $dy}]
@@ -283,21 +284,39 @@ set spare_groups {}
 set spare_dropped 0
 set spare_list {}
 set group_index 0
+# A group that finds no room within a quarter pitch across may look as far
+# as spare_fallback_across pitches, where that is set
+set spare_reaches [list [expr {$pitch_x / 4}]]
+if {$spare_fallback_across > 0} {
+    lappend spare_reaches [expr {round($pitch_x * $spare_fallback_across)}]
+}
+set spare_widened 0
 foreach point $spare_points {
     lassign $point x y kind
     # A site for every run of the group, or none
-    set sites {}
-    set taken_before $spare_taken
-    foreach run [spare_layout_runs [dict get $spare_layouts $kind]] {
-        set width [spare_layout_width $run]
-        set site [spare_site $x $y $width]
-        if {$site eq {}} {
-            set sites {}
+    foreach across $spare_reaches {
+        set sites {}
+        set taken_before $spare_taken
+        foreach run [spare_layout_runs [dict get $spare_layouts $kind]] {
+            set width [spare_layout_width $run]
+            set site [spare_site $x $y $width $across]
+            if {$site eq {}} {
+                set sites {}
+                set spare_taken $taken_before
+                break
+            }
+            lassign $site row at
+            lappend spare_taken [list $at [lindex $row 1] [expr {$at + $width}] [lindex $row 3]]
+            lappend sites [list $run $row $at $width]
+        }
+        if {[llength $sites] > 0} {
+            if {$across != [lindex $spare_reaches 0]} {
+                incr spare_widened
+                puts [format "spares: the group near (%.1f, %.1f) um found room %.1f um across" \
+                    [expr {$x / double($spare_dbu)}] [expr {$y / double($spare_dbu)}] [expr {$across / double($spare_dbu)}]]
+            }
             break
         }
-        lassign $site row at
-        lappend spare_taken [list $at [lindex $row 1] [expr {$at + $width}] [lindex $row 3]]
-        lappend sites [list $run $row $at $width]
     }
     if {[llength $sites] == 0} {
         set spare_taken $taken_before
@@ -438,6 +457,9 @@ puts $report [format "%-34s %10d" "Groups" [llength $spare_groups]]
 puts $report [format "%-34s %10d" "Groups, base mix" [dict get $kinds base]]
 puts $report [format "%-34s %10d" "Groups, dense mix" [dict get $kinds dense]]
 puts $report [format "%-34s %10d" "Grid points dropped" $spare_dropped]
+if {$spare_fallback_across > 0} {
+    puts $report [format "%-34s %10d" "Groups placed farther across" $spare_widened]
+}
 puts $report [format "%-34s %10d" "Spare cells without tie cells" [expr {[llength $spare_list] - $tie_count}]]
 puts $report [format "%-34s %10d" "Tie nets checked" $spare_checked]
 puts $report [format "%-34s %10.1f" "Grid pitch across (um)" $spare_pitch_x]
