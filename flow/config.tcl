@@ -177,6 +177,10 @@ set cts_cluster_size      8
 set cts_cluster_diameter  60
 set cts_max_skew          0.30
 
+# Share of the paths with setup slack that power recovery may size down
+# after the tree's repairs, in percent; 0 leaves every size as repaired
+set recover_power_percent 0
+
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------

@@ -231,6 +231,75 @@ set hold_margin 0.0
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# Power recovery sizes cells down where setup has slack to spare. Cells on
+# an AXI port path, from a port to the first register or from the last
+# register to a port, keep their size, since the late pin change needs
+# their margin.
+if {$recover_power_percent > 0} {
+    set held {}
+    set visited [dict create]
+    set frontier {}
+    foreach bterm [$block getBTerms] {
+        if {[string match {[rw][dr]_axi_*} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+            lappend frontier [list [$bterm getNet] [$bterm getIoType]]
+        }
+    }
+    while {[llength $frontier] > 0} {
+        set frontier [lassign $frontier item]
+        lassign $item net direction
+        foreach iterm [$net getITerms] {
+            set forward [expr {$direction eq "INPUT" && [$iterm isInputSignal]}]
+            set backward [expr {$direction eq "OUTPUT" && [$iterm isOutputSignal]}]
+            if {!$forward && !$backward} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[dict exists $visited [$inst getName]]} {
+                continue
+            }
+            dict set visited [$inst getName] 1
+            if {![$inst isDoNotTouch]} {
+                lappend held $inst
+            }
+            if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            foreach other [$inst getITerms] {
+                set next [$other getNet]
+                if {$next eq "NULL" || [$next getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                if {($forward && [$other isOutputSignal]) || ($backward && [$other isInputSignal])} {
+                    lappend frontier [list $next $direction]
+                }
+            }
+        }
+    }
+    set status {}
+    set before {}
+    foreach inst $held {
+        $inst setDoNotTouch 1
+        lappend status [$inst getPlacementStatus]
+        lappend before [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        $inst setPlacementStatus LOCKED
+    }
+    puts "power recovery: [llength $held] cells on AXI port paths held"
+    repair_timing -recover_power $recover_power_percent -skip_cell_moves
+    detailed_placement
+    set changed 0
+    foreach inst $held state $status was $before {
+        $inst setDoNotTouch 0
+        $inst setPlacementStatus $state
+        if {$was ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+            incr changed
+        }
+    }
+    if {$changed > 0} {
+        flow_fail "power recovery sized or moved $changed cells on AXI port paths"
+    }
+}
+
 detailed_placement
 check_placement
 

@@ -25,3 +25,11 @@ set cts_cluster_diameter  120
 # x 1,738 um in spine A without room within a quarter pitch, and a row
 # 271.9 um from the nearest group. Such a group may look half a pitch across.
 set spare_fallback_across 0.5
+
+# ----------------------------------------------------------------------------
+# Sizing
+# ----------------------------------------------------------------------------
+
+# Half of the paths with setup slack give it up for smaller cells after the
+# tree's repairs. A trial sized 326 cells down and 54 up, and saved 0.18 mW.
+set recover_power_percent 50
