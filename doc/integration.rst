@@ -924,3 +924,68 @@ section Compact regions).
 
 The derivative's sign-off figures are given in the Tarqeq-GDC Release Notes,
 section Release 1.6.
+
+Low-power revision
+==================
+
+Revisions and fit
+-----------------
+
+Release 1.7 adds a low-power revision of the 135 MHz block with the
+function of VERSION 0x0101, so it takes the driver of that version (section
+`Error interrupt revisions`_). ``tarqeq_gdc_lp`` is a new implementation on
+every layer on the floorplan of ``tarqeq_gdc_irq``, and
+``tarqeq_gdc_lp_eco`` moves the write group to the west end of the north
+edge as section `Late revision`_ describes, in metal on the signed-off
+routed database of ``tarqeq_gdc_lp``.
+
+Each is a drop-in replacement for its counterpart: ``tarqeq_gdc_lp`` for
+``tarqeq_gdc_irq`` and ``tarqeq_gdc_lp_eco`` for ``tarqeq_gdc_eco_irq``.
+They keep the module name ``tarqeq_gdc``, the GDS top cell, the ports, the
+die outline of 2,325.60 um by 1,462.86 um, the shape, position and order of
+every pin, the macro placement and the TopMetal2 supply straps of section
+`Supply pins`_, so the parent takes either LEF in the same place. ``make
+lp-drop-in`` compares the macro placements and the TopMetal layers, their
+vias, pins and texts of ``tarqeq_gdc_lp``'s GDS with those of
+``tarqeq_gdc_irq``. The cells, clock tree and wires are the revision's own,
+so its timing views, insertion delay and spare list differ from those of
+the error interrupt revisions.
+
+The clocks, budgets, resets and scan pins are those of the 135 MHz
+revisions: 45% in and 35% out on the base, 55% in and 45% out on the late
+revision, 8 ns on the register port and ``irq``, and 7.407 ns on the reset
+ports. The revision's workload power at the slow corner is held to 90% of
+its counterpart's (Tarqeq-GDC Specification, section Low-power revision).
+
+Views and constraints
+---------------------
+
+The views of the revision are built by the targets of section `Views`_
+through the prefix ``lp-``, which runs them in the build folder
+``build/lp``. They have the same file names as the released views.
+
+======================  ============================================  ========================
+Item                    Base, ``tarqeq_gdc_lp``                       Target
+======================  ============================================  ========================
+Views                   ``build/lp/views/``                           ``make lp-views``
+GDS                     ``build/lp/gds/tarqeq_gdc.gds``               ``make lp-gds``
+Routed DEF              ``build/lp/finish/tarqeq_gdc_final.def``      ``make lp-finish``
+======================  ============================================  ========================
+
+======================  ============================================  ========================
+Item                    Late, ``tarqeq_gdc_lp_eco``                   Target
+======================  ============================================  ========================
+Views                   ``build/lp/eco_views/``                       ``make lp-eco-views``
+GDS                     ``build/lp/eco_gds/tarqeq_gdc_eco.gds``       ``make lp-eco-gds``
+Routed DEF              ``build/lp/eco/tarqeq_gdc_eco_final.def``     ``make lp-eco``
+======================  ============================================  ========================
+
+The views are timed with the constraints of the error interrupt revisions,
+``constraints/tarqeq_gdc_func.sdc`` and ``constraints/tarqeq_gdc_shift.sdc``
+for the base, and ``constraints/tarqeq_gdc_eco_func.sdc`` and
+``constraints/tarqeq_gdc_eco_shift.sdc`` for the late revision. The SPEF of
+the views is extracted again from the routed DEF by OpenROAD's extractor, as
+for the compact derivative, so that the views' slack equals sign-off's. The
+base's placement and repair read ``constraints/tarqeq_gdc_lp_layout.sdc``,
+which raises the read group's budgets to 4.294 ns in and 3.553 ns out so
+that the late change needs no sizing on them.

@@ -552,3 +552,18 @@ clock holds as given for the 135 MHz revisions, among them the AXI budgets
 of 45% in and 35% out, the register port's 8 ns and the reset ports'
 maximum delay of 7.407 ns. Only its outline, pin positions and power pins
 differ (Tarqeq-GDC Integration Notes, section Compact derivative).
+
+Low-power revision
+==================
+
+The low-power revisions, ``tarqeq_gdc_lp`` and ``tarqeq_gdc_lp_eco``, have
+the ports, registers, protocols, resets and interrupt of the error interrupt
+revisions ``tarqeq_gdc_irq`` and ``tarqeq_gdc_eco_irq``. VERSION reads
+0x0101 and CONFIG reads 0x0008, so they take the driver of VERSION 0x0101.
+Their core_clk is 135 MHz (7.407 ns) and reg_clk 50 MHz. ``tarqeq_gdc_lp``
+keeps the AXI budgets of 45% in and 35% out, and ``tarqeq_gdc_lp_eco`` the
+late revision's 55% in and 45% out, with the write group's pins at the west
+end of the north edge. The changes inside (Tarqeq-GDC Specification,
+section Low-power revision) only leave SRAM reads and register loads out
+where their result is already held, and every bench run takes the same
+number of cycles on the revision as on the error interrupt revision.

@@ -2126,3 +2126,145 @@ with nine chains, clock gating, the spare gates after routing of section
 released 135 MHz block. Its ports and registers are those of the error
 interrupt revisions (Tarqeq-GDC Interface Specification, section Compact
 derivative).
+
+Low-power revision
+==================
+
+Configurations
+--------------
+
+Two configurations keep the ports, registers, VERSION 0x0101 and function of
+the error interrupt revisions at 135 MHz and draw less power. Each must stay
+at or under 90% of its counterpart's workload power at the slow corner, from
+runs of the same commit.
+
+==========================  =======================  =================================  ===============
+Configuration               Drop-in for              Built from                         AXI budgets
+==========================  =======================  =================================  ===============
+``tarqeq_gdc_lp``           ``tarqeq_gdc_irq``       a new layout on every layer        45% in, 35% out
+``tarqeq_gdc_lp_eco``       ``tarqeq_gdc_eco_irq``   the late pin change on the routed  55% in, 45% out
+                                                     base, behind its checksum
+==========================  =======================  =================================  ===============
+
+A drop-in has the outline, pin shapes and order, macro placement and
+TopMetal power pins of its counterpart. The revision's RTL is the error
+interrupt's copy with one more patch, ``lp/tarqeq_gdc_lp.patch``, and its
+layout reads ``flow/lp.tcl`` after the released settings. Its base is laid
+out against the late read budgets of 55% in and 45% out plus the late
+change's extraction aim of 0.22 ns (``constraints/tarqeq_gdc_lp_layout.sdc``),
+so that the late change needs no sizing of the read group, and no power
+setting sizes or moves a cell on an AXI port path.
+
+Power of the error interrupt revision
+-------------------------------------
+
+Sign-off's power of ``tarqeq_gdc_irq`` on the workload at the slow corner
+(1.08 V, 125 C) is 53.64 mW, split by group as below (trial run
+feeds-slow-tarqeq_gdc_irq on the released layout, run record Low-power
+revision).
+
+==============  ========  ======
+Group           mW        Share
+==============  ========  ======
+Macros          16.06     29.9%
+Clock network   10.55     19.7%
+Sequential      22.61     42.2%
+Combinational   4.42      8.2%
+Leakage         0.06      0.1%
+==============  ========  ======
+
+The clock tree's buffers draw 10.39 mW of the standard cells' 37.58 mW, and
+each module below 3.7 mW. By macro, with each macro's enables on the
+workload (``make macro-enables``, 32,727 cycles), the table below holds.
+
+=======================  ===========  =========  =========  ==========
+Macros                   mW each      Reads      Writes     Enabled
+=======================  ===========  =========  =========  ==========
+Data banks (8)           0.66 - 0.68  8,688 to   1,816 to   32.1% to
+                                      8,853      1,820      32.6%
+Request FIFOs (2)        4.64         28,370     28,370     96.9%
+Tag banks (2)            0.19         4,511 to   908 to     16.6%
+                                      4,535      910
+Output FIFO              1.00         6,144      6,144      37.5%
+Mesh buffer              0.04         3,584      108        11.3%
+=======================  ===========  =========  =========  ==========
+
+The request FIFOs draw more than all eight data banks, since every sample
+that waits for a fill passes through them, a write and a read a cycle. The
+sequential group is mostly the flops' clock pins, 3.2 uW a flop, and 2,735
+of the 7,018 flops sit behind the RTL's 59 clock gates.
+
+SRAM output rule
+----------------
+
+The kit's SRAM model changes ``A_DOUT`` only on a clock edge with ``A_MEN``
+and ``A_REN`` high, and shows the written word when ``A_WEN`` is high too.
+The wrappers ``gdc_sram_1p`` and ``gdc_sram_2p`` drive ``A_REN`` low on a
+write, so a write or an idle cycle leaves the output as last read. This is
+the rule of the SRAM wrapper. The released tag pipeline relies on it: a slot
+that read a tag bank can wait in stage 1 across a tag write of that bank,
+for example while the miss tracker is full, and capture ``A_DOUT`` later.
+Data word reuse and the gated capture registers below rely on it too.
+
+Data word reuse
+---------------
+
+Each data bank keeps the address of its last read and a valid bit. A bank
+request for that address, with no fill write to that word since, leaves the
+macro disabled, and the output as last read serves it two cycles later as
+before. A fill write to the held word clears the valid bit, and a fill to
+another word of the bank does not, since the output stays as last read.
+Reset and the plane start clear it too. A split pair whose two slots need
+two words of one bank reads the second word, which then becomes the held
+word. The hit path keeps its 12 cycles and a fill's last beat still
+releases its waiting samples within 5 cycles.
+
+On the workload the data banks read 22,777 times in place of 70,168 (67.5%
+fewer), and their enables fall by 55.9%, since the fill writes stay.
+
+Capture registers
+-----------------
+
+The 64-bit capture register beside each SRAM wrapper loaded every cycle. It
+now loads only in the cycle after a read, behind a clock gate whose enable
+is the registered read, a one-cycle path with a fanout of one. By the SRAM
+output rule the register holds the same value in every cycle as before.
+
+Power settings of the layout
+----------------------------
+
+The clock tree's leaf clusters may span 120 um in place of 60 um. At 60 um
+the tree of core_clk had 1,834 leaf buffers for 6,980 sinks, 3.8 sinks each,
+far below the fanout limit of 8; at 120 um it has 1,156, and 1,488 buffers
+in all in place of 2,288, with the same skew of 0.32 ns. The skew bound of
+0.30 ns stays.
+
+Savings
+-------
+
+The table below gives each lever's estimated and measured saving at the
+slow corner. The measured figures are differences between placed and routed
+trials on the workload (run record Low-power revision); the two RTL levers
+came in one trial and are split by sign-off's power groups.
+
+=================================  ===========================  ================================
+Lever                              Estimate                     Measured
+=================================  ===========================  ================================
+Late read budgets in the base      none                         +0.56 mW (54.20 against 53.64)
+Clock tree clusters of 120 um      about 1,000 fewer leaf       -1.23 mW (clock network -1.15)
+                                   buffers
+Data word reuse                    13% planned at typical;      -3.50 mW (macros)
+                                   data banks 5.4 mW, reads
+                                   67.5% fewer
+Gated capture registers            about 670 flops, 2 to 3 mW   -2.26 mW (sequential -1.71,
+                                                                clock network -0.55)
+Held-word logic                    none                         +0.23 mW (combinational)
+Clock gates inferred by synthesis  2,950 enable flops on a      not taken: 262 gates, 27 more
+                                   free clock, 13.1 mW          flops gated, about 0.2 mW
+=================================  ===========================  ================================
+
+``tarqeq_gdc_lp`` draws 47.44 mW in the trial, 88.4% of ``tarqeq_gdc_irq``,
+and its late change 47.51 mW, 88.5% of ``tarqeq_gdc_eco_irq`` (53.70 mW).
+Synthesis infers few gates because most enables pass through the reset
+synchronizers' scan bypass, which the inference does not take; that lever
+stays open for a later revision.

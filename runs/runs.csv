@@ -127,3 +127,22 @@ release-1.6-eco-irq,commit-538028f,release signoff of the late error interrupt r
 release-1.6-148,commit-538028f,release signoff of tarqeq_gdc_148 (SIGNOFF PASS; read-back 74 of 74; rate 1.4995),0.476,0.000,0.062,0,0,792216,0.582,release_1_6.rst
 release-1.6-148-eco,commit-538028f,release signoff of tarqeq_gdc_148_eco (SIGNOFF PASS; 5 spares in metal; read-back 74 of 74),0.476,0.000,0.063,0,0,792216,0.582,release_1_6.rst
 release-1.6-compact,commit-538028f,release signoff of tarqeq_gdc_compact (SIGNOFF PASS; floorplan check 11 of 11; read-back 73 of 73),0.909,0.000,0.102,0,0,788215,0.646,release_1_6.rst
+lp-power-00,synth-b89c0adb,finish of the 0x0101 RTL against the late read budgets with released settings; power 54.20 mW at the slow corner,0.378,0.000,0.054,0,0,796867,0.583,low_power.rst
+lp-power-01,synth-b89c0adb,finish as lp-power-00 with leaf clusters of 120 um (1488 clock buffers); power 52.97 mW,0.416,0.000,0.100,0,0,788194,0.580,low_power.rst
+lp-power-02,synth-f581f88d,finish as lp-power-01 on the revision's RTL (word reuse; gated capture registers); power 47.44 mW (88.4%),0.151,0.000,0.105,0,0,798545,0.584,low_power.rst
+lp-power-03,synth-f581f88d,finish as lp-power-02 with power recovery on 50% of the paths (380 cells resized); power 47.26 mW (88.1%),0.365,0.000,0.076,0,0,796693,0.583,low_power.rst
+lp-power-02e,synth-f581f88d,late pin change on lp-power-02 (193 pins moved; 0 instances disturbed); power 47.51 mW (88.5% of tarqeq_gdc_eco_irq),,,0.105,0,0,,,low_power.rst
+feeds-slow-tarqeq_gdc,commit-c1b9bb0,power and IR of release 1.6's layout fed at the strap ends at the slow corner,,,,,,,,feed_points.rst
+feeds-fast-tarqeq_gdc,commit-c1b9bb0,power and IR of release 1.6's layout fed at the strap ends at the fast corner; current density checked,,,,,,,,feed_points.rst
+feeds-slow-tarqeq_gdc_eco,commit-c1b9bb0,power and IR of release 1.6's layout fed at the strap ends at the slow corner,,,,,,,,feed_points.rst
+feeds-fast-tarqeq_gdc_eco,commit-c1b9bb0,power and IR of release 1.6's layout fed at the strap ends at the fast corner; current density checked,,,,,,,,feed_points.rst
+feeds-slow-tarqeq_gdc_irq,commit-c1b9bb0,power and IR of release 1.6's layout fed at the strap ends at the slow corner,,,,,,,,feed_points.rst
+feeds-fast-tarqeq_gdc_irq,commit-c1b9bb0,power and IR of release 1.6's layout fed at the strap ends at the fast corner; current density checked,,,,,,,,feed_points.rst
+feeds-slow-tarqeq_gdc_eco_irq,commit-c1b9bb0,power and IR of release 1.6's layout fed at the strap ends at the slow corner,,,,,,,,feed_points.rst
+feeds-fast-tarqeq_gdc_eco_irq,commit-c1b9bb0,power and IR of release 1.6's layout fed at the strap ends at the fast corner; current density checked,,,,,,,,feed_points.rst
+feeds-slow-tarqeq_gdc_148,commit-c1b9bb0,power and IR of release 1.6's layout fed at the strap ends at the slow corner,,,,,,,,feed_points.rst
+feeds-fast-tarqeq_gdc_148,commit-c1b9bb0,power and IR of release 1.6's layout fed at the strap ends at the fast corner; current density checked,,,,,,,,feed_points.rst
+feeds-slow-tarqeq_gdc_148_eco,commit-c1b9bb0,power and IR of release 1.6's layout fed at the strap ends at the slow corner,,,,,,,,feed_points.rst
+feeds-fast-tarqeq_gdc_148_eco,commit-c1b9bb0,power and IR of release 1.6's layout fed at the strap ends at the fast corner; current density checked,,,,,,,,feed_points.rst
+feeds-slow-tarqeq_gdc_compact,commit-c1b9bb0,power and IR of release 1.6's layout fed at the strap ends at the slow corner,,,,,,,,feed_points.rst
+feeds-fast-tarqeq_gdc_compact,commit-c1b9bb0,power and IR of release 1.6's layout fed at the strap ends at the fast corner; current density checked,,,,,,,,feed_points.rst
