@@ -116,7 +116,7 @@ lp-power:
 
 lp-checks: lp-src lp-signoff-links
 	@$(LP_MAKE) backend-checks eco-backend-checks eco-gap equiv-eco handoff
-	@$(MAKE) --no-print-directory lp-classes lp-drop-in lp-power
+	@$(MAKE) --no-print-directory lp-classes lp-drop-in lp-power lp-reuse-reads
 
 lp-readback: lp-src lp-signoff-links
 	@$(LP_MAKE) -k handoff-readback eco-handoff-readback

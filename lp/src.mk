@@ -127,3 +127,36 @@ $(eval $(call LP_ENABLES_RULE,lp,$(LP_DESIGN)))
 macro-enables: macro-enables-irq macro-enables-lp
 
 .PHONY: macro-enables macro-enables-irq macro-enables-lp
+
+# =============================================================================
+# Data bank reads under word reuse
+# =============================================================================
+
+# Word reuse changes no port, so only the macro enables show it. Each data
+# bank's reads per output sample must stay under a bound in the workload and
+# in the reuse cases whose fills land on other words of the held word's bank.
+# Sign-off's bench may not bind probes into the design, so these runs stand
+# outside it. The table gives the range over the eight banks for the
+# revision, for the revision with reuse off, and for the revision with every
+# fill write dropping its bank's held word.
+#
+#   Run        Revision          Reuse off         Any fill drops    Bound
+#   workload   0.0572 - 0.0587   0.1768 - 0.1801   0.0656 - 0.0679   0.0625
+#   other      0.0102 - 0.0109   0.1367 - 0.1547   0.0125 - 0.0219   0.016
+#   stall      0.0102 - 0.0109   0.1367 - 0.1547   0.0129 - 0.0168   0.016
+#
+# The workload's bound, one read in 16 samples, lies 6% above the revision
+# and 5% below any single bank whose fills all drop its held word. The
+# cases' bound is 1.5 times the revision's reads.
+LP_READS_DIR  := $(LP_DIR)/reads
+LP_READS_RUNS := '+test=workload +data_reads_max=0.0625' \
+                 '+test=reuse +case=other +data_reads_max=0.016' \
+                 '+test=reuse +case=stall +data_reads_max=0.016'
+
+lp-reuse-reads: lp-src
+	@rm -rf $(LP_READS_DIR) && mkdir -p $(LP_READS_DIR)
+	@$(call LP_DESIGN_COPY,$(LP_DESIGN),$(LP_READS_DIR)/design.json,tb/gdc_enable_count.sv,$(LP_READS_RUNS))
+	VERILATE='$(SIM_VERILATE)' BENCH_DESIGN=$(LP_READS_DIR)/design.json BENCH_BUILD=$(LP_READS_DIR) \
+	    bash scripts/run_bench.sh
+
+.PHONY: lp-reuse-reads

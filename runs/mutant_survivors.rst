@@ -97,3 +97,34 @@ of a slot that reaches the head in its fill's release cycle, or the time from
 allocation to the AR request. The testbench's twelve runs took 34.8 to 38.7 s
 in ``scripts/run_bench.sh`` on a loaded machine, close to the limit of 40 s,
 while the sign-off command measured 12.0 s for them.
+
+Low-power revision
+==================
+
+Sign-off's mutant check on ``tarqeq_gdc_lp`` (runs lp-fast-01 and
+lp-signoff-01) caught 26 of 30 mutants over all modules and 18 of 20 in
+control logic. Survivors 0, 7, 9, 20 and 110 are those of the error
+interrupt revision above, renumbered (110 was 106 and 107). One is new::
+
+    survivor 103 (control): gdc_bank_array.v:172: g_bank[6].held_hit
+    inverted in 'plane_start | held_hit', in the logic of held_valid
+
+It clears bank 6's held word in almost every cycle, so the bank reads its
+macro again where it could have reused the word. The data stay right and no
+port or cycle changes, so no bench that sign-off runs can see it: sign-off
+runs mutants without assertions, and its design check refuses a bench that
+binds probes into the design. The revision's own check ``make
+lp-reuse-reads`` runs the workload and the ``other`` and ``stall`` reuse
+cases with ``tb/gdc_enable_count.sv`` bound to the macros, and bounds each
+data bank's reads per output sample (0.0625 on the workload, where the
+revision reads 0.0572 to 0.0587 and reuse off 0.1768 to 0.1801; 0.016 in the
+cases, against 0.0102 to 0.0109 and 0.1367 to 0.1547). A copy of the
+revision with mutant 103 fails all three runs (bank 6 at 0.1771 and
+0.1395), and so does ``lp/faults/reuse_cancel_any.patch``, which drops the
+held word on every fill (0.0679, 0.0219 and 0.0168); the clean revision
+passes. Survivor 103 therefore stays a survivor of sign-off's check,
+caught by the project's own.
+
+The bound on the workload lies 6% above the revision and 5% below a bank
+whose every fill drops its held word, so a weaker loss of reuse, under
+about 5% of a bank's reads, would pass it.

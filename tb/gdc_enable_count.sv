@@ -65,15 +65,27 @@ module gdc_enable_probe #(
 endmodule
 
 // ----------------------------------------------------------------------------
-// Table of all macros at the end of the run
+// Data bank reads of each frame and the table of all macros
 // ----------------------------------------------------------------------------
 
 module gdc_enable_count;
 
     import gdc_enable_count_pkg::*;
 
-    string path;
-    int    handle;
+    localparam string DATA_BANK_MASTER = "RM_IHPSG13_1P_256x64_c2_bm_bist";
+    localparam int    DATA_BANKS       = 8;
+
+    string  path;
+    int     handle;
+    real    reads_bound;
+    bit     bounded;
+    bit     frame_seen     = 0;
+    int     frames_checked = 0;
+    longint frame_start_reads [string];
+
+    initial begin
+        bounded = $value$plusargs("data_reads_max=%f", reads_bound);
+    end
 
     always @(posedge tarqeq_gdc_tb.core_clk) begin
         if (gdc_tb_pkg::frame_active) begin
@@ -81,11 +93,65 @@ module gdc_enable_count;
         end
     end
 
+    // Data banks are found by their master, since a netlist renames the
+    // instances. The probes count on rising edges inside the frame only, so
+    // on the falling edge the counts are settled and stay still between
+    // frames.
+    always @(negedge tarqeq_gdc_tb.core_clk) begin
+        if (!gdc_tb_pkg::frame_active) begin
+            if (frame_seen) begin
+                frame_reads_check();
+            end
+            foreach (macro_master[name]) begin
+                frame_start_reads[name] = macro_reads[name];
+            end
+        end
+        frame_seen = gdc_tb_pkg::frame_active;
+    end
+
+    // A frame cut short by a core reset is divided by all its samples, which
+    // only lowers its figure
+    function automatic void frame_reads_check();
+        int     banks = 0;
+        real    rate;
+        real    least = 1.0e9;
+        real    most  = 0.0;
+        string  most_name;
+
+        foreach (macro_master[name]) begin
+            if (macro_master[name] != DATA_BANK_MASTER) begin
+                continue;
+            end
+            banks++;
+            rate = real'(macro_reads[name] - frame_start_reads[name])
+                   / real'((gdc_tb_pkg::frame_samples > 0) ? gdc_tb_pkg::frame_samples : 1);
+            least = (rate < least) ? rate : least;
+            if (rate >= most) begin
+                most = rate;
+                most_name = name;
+            end
+        end
+        frames_checked++;
+        $display("enable count: frame of %0d samples, %0.4f to %0.4f data bank reads per output sample, most in %s",
+                 gdc_tb_pkg::frame_samples, least, most, most_name);
+        if (banks != DATA_BANKS) begin
+            gdc_tb_pkg::bench::fail($sformatf("enable count: %0d data bank macros found, expected %0d", banks, DATA_BANKS));
+        end else if (bounded && most > reads_bound) begin
+            gdc_tb_pkg::bench::fail($sformatf("%s read %0.4f words per output sample, word reuse keeps it at most %0.4f",
+                                              most_name, most, reads_bound));
+        end
+    endfunction
+
     // A count that cannot be written fails the run, so no table is taken
     // from a run that did not count
     final begin
+        if (bounded && frames_checked == 0) begin
+            $error("enable count: +data_reads_max given, but no frame ended");
+        end
         if (!$value$plusargs("enables=%s", path)) begin
-            $error("enable count: no +enables=FILE given");
+            if (!bounded) begin
+                $error("enable count: neither +enables=FILE nor +data_reads_max=BOUND given");
+            end
         end else if (macro_master.size() == 0) begin
             $error("enable count: no SRAM macro found in the design");
         end else if (outside_enables != 0) begin
