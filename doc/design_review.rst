@@ -383,3 +383,78 @@ C3    Sign-off compact-signoff-02, ``make             SIGNOFF PASS against
 The review also noted that the north edge holds the 368 AXI pins at 2.4 um
 or more each on Metal4, so the pin order is kept (2.495 um and 2.753 um as
 placed), and that IR drop and insertion delay have margin on a smaller die.
+
+Feed points of release 1.6
+==========================
+
+A review of release 1.6 found one fault in its sign-off, listed below.
+
+====  ========================================  ======  ========================================  ================================  ======
+No.   Failing case                              Sev.    Fix                                       Covered by                        Status
+====  ========================================  ======  ========================================  ================================  ======
+W1    Static IR drop was measured with every    High    Each configuration's sign-off feeds       The runs of record of release     open
+      TopMetal2 strap held at the supply along          each rail at both ends of each strap,     1.7 with the new feed points,
+      its whole length, where a parent can              at the slow corner. The specification     and the current-density check
+      meet a strap only at its ends, and at             derives the straps' width and pitch       on each configuration and on its
+      the typical corner, where the targets             from the currents, the drop and the       bad input
+      stand at the slow one. The straps were            kit's DC limits, and a project script
+      not derived and current density was               checks current density at the fast
+      checked nowhere                                   corner
+====  ========================================  ======  ========================================  ================================  ======
+
+The trial runs feeds-slow-NAME and feeds-fast-NAME on release 1.6's layouts
+gave 0.444% to 0.533% at the slow corner (0.62% to 0.72% with the 125 C
+factor) and a worst current-density ratio of 0.462 at the fast corner, and
+``make script-checks`` fails the current-density check on an over-limit
+and on an unreadable input (run record Feed points and current density).
+The row closes with the runs of record of release 1.7.
+
+Low-power revision
+==================
+
+Release 1.7 adds a low-power revision on both floorplans (Tarqeq-GDC
+Specification, section Low-power revision). Its plan was reviewed against
+the requirements, the plan and the block as released at 1.6 before work on
+it, and then set 85% of the 0x0101 base's power with tag and data word
+reuse as its largest levers. Each case was checked against the RTL, the
+specification and the kit's SRAM model, and the plan was changed. The cases
+are listed below.
+
+====  ========================================  ======  ========================================  ================================  ======
+No.   Failing case                              Sev.    Fix                                       Covered by                        Status
+====  ========================================  ======  ========================================  ================================  ======
+P1    The estimate counted savings that the     High    Tag word reuse is named as released       The breakdown of                  open
+      released design already makes: the tag            logic; the target is 90% of the 0x0101    ``tarqeq_gdc_irq`` at the
+      unit skips a bank read when the tag               counterpart at the same corner, with      sign-off corner, and the power
+      word repeats, and the data banks read             data word reuse as the one RTL lever      comparison of the runs of record
+      only the words a sample needs                     and the flow for the rest
+P2    The SRAM output on write and idle         Medium  The specification states the wrapper's    Bench cases with a fill to the    closed
+      cycles was left open, though the                  rule (the output changes only on a        held word between two reads, and
+      released tag wait relies on it                    read) and names the released wait;        with a fill to another word of
+                                                        reuse is cancelled only by a fill to      the same bank
+                                                        the held word
+P3    The low-power revision had no version     Medium  ``tarqeq_gdc_lp_eco``, the late pin       The sign-off of                   open
+      for the late floorplan                            change on the low-power base's routed     ``tarqeq_gdc_lp_eco`` and its
+                                                        database behind its checksum, the base    mask comparison with
+                                                        laid out to the late read budgets         ``tarqeq_gdc_lp``
+====  ========================================  ======  ========================================  ================================  ======
+
+The runs that cover each row so far are named below (run record Low-power
+revision).
+
+====  ==============================================  ============================================
+No.   Run                                             Result
+====  ==============================================  ============================================
+P1    Trial feeds-slow-tarqeq_gdc_irq and ``make      53.64 mW at the slow corner: macros 16.06,
+      macro-enables``; trials lp-power-00 to          clock network 10.55, sequential 22.61,
+      lp-power-03                                     combinational 4.42 mW; data banks 5.37 mW
+                                                      and request FIFOs 9.27 mW. The revision's
+                                                      trials reach 47.26 mW, 88.1%
+P2    The bench cases fill and other of the           625 reads after a fill dropped the held word
+      revision's patch, in the edges run              and 555 reuses after a fill to another word
+                                                      of the bank; the faults reuse_fill_kept and
+                                                      reuse_write_clobber fail the bench
+P3    Late change lp-power-02e on the trial base      193 write pins moved, no instance
+                                                      disturbed, 47.51 mW (88.5%); sign-off of
+                                                      the late revision not yet run
+====  ==============================================  ============================================

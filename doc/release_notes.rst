@@ -835,3 +835,54 @@ each with the document that states it; the derivative adds three: the released r
 capacitance than sign-off's extraction, the derivative's side regions and
 channel are 0.40 to 0.42 full at placement, and its 58% counts synthesized
 flops (61.5% as scan flops).
+
+Release 1.7
+===========
+
+Sign-off
+--------
+
+Release 1.7 is in progress and has no tag yet. Its runs of record and its
+release run are not made. The trial runs so far are listed below and in the run records Feed points
+and current density and Low-power revision.
+
+Changes
+-------
+
+Every configuration's sign-off feeds each rail at both ends of each of its
+TopMetal2 straps, where a parent can meet them, in place of the whole
+strap, and draws its power at the slow corner (1.08 V, 125 C) in place of
+the typical one. The feed points stand in ``signoff/feeds/NAME.toml``,
+taken from each routed DEF by ``flow/feed_points.tcl``; ``make feed-check``
+holds them to the DEFs. The released layouts, netlists and views do not
+change. Their power and IR figures do, as below for the trials
+feeds-slow-NAME, beside release 1.6's figures at the typical corner.
+
+======================  ==================  ==================
+Configuration           1.6, typical        1.7 trial, slow
+======================  ==================  ==================
+``tarqeq_gdc``          64.82 mW, 0.176%    53.64 mW, 0.513%
+``tarqeq_gdc_eco``      64.89 mW, 0.176%    53.70 mW, 0.513%
+``tarqeq_gdc_irq``      64.82 mW, 0.176%    53.64 mW, 0.513%
+``tarqeq_gdc_eco_irq``  64.89 mW, 0.176%    53.70 mW, 0.513%
+``tarqeq_gdc_148``      71.04 mW, 0.179%    58.78 mW, 0.533%
+``tarqeq_gdc_148_eco``  71.12 mW, 0.179%    58.85 mW, 0.533%
+``tarqeq_gdc_compact``  64.60 mW, 0.166%    53.47 mW, 0.459%
+======================  ==================  ==================
+
+``make current-density`` runs power and IR again at the fast corner and
+checks every segment and via against the technology LEF's DC limits
+(worst ratio 0.462). The specification derives the straps' width and pitch
+(Tarqeq-GDC Specification, section Strap width and pitch), and the
+integration notes require both ends of every strap.
+
+The low-power revision adds ``tarqeq_gdc_lp`` and ``tarqeq_gdc_lp_eco``
+with the function of VERSION 0x0101 (Tarqeq-GDC Specification, section
+Low-power revision): data word reuse in the data banks and gated SRAM
+capture registers in ``lp/tarqeq_gdc_lp.patch``, leaf clusters of 120 um
+and power recovery off the AXI paths in ``flow/lp.tcl``, and a base laid out
+to the late read budgets. Its trial on the final settings drew 47.26 mW,
+88.1% of ``tarqeq_gdc_irq``. The clock tree's cluster settings, power
+recovery and a wider search for spare groups are new settings of
+``flow/config.tcl`` whose defaults leave the released layouts byte for
+byte as they were.
