@@ -102,14 +102,44 @@ clock (13.1 mW) pass through the reset synchronizers' scan bypass, which the
 inference does not take: without the bypass a scratch copy gated 5,249
 flops. The lever was not taken, and no layout was made with it.
 
-Sign-off trial
-==============
+Sign-off trials
+===============
 
 ``signoff run signoff/tarqeq_gdc_lp.toml`` on the layout of lp-power-02
-(lp-signoff-01, before power recovery was set): every check that ran passed
-but record, which has no row yet (results below).
+(lp-signoff-01, before power recovery was set) passed 29 checks and failed
+only record, which had no row. On the final settings, whose base equals
+lp-power-03 byte for byte, the base with ``--record`` (lp-signoff-02) and
+the late revision without it (lp-eco-signoff-01) and then with it
+(lp-eco-signoff-02) gave the figures below.
+
+==========================  ==================  ==================
+Figure                      ``tarqeq_gdc_lp``   ``tarqeq_gdc_lp_eco``
+==========================  ==================  ==================
+Verdict                     SIGNOFF PASS        SIGNOFF PASS
+Setup, func, slow corner    +0.745 ns           +0.584 ns
+Hold, fast corner           +0.080 ns           +0.080 ns
+Workload power, slow        47.26 mW            47.32 mW
+Against the counterpart     88.1% of 53.64 mW   88.1% of 53.70 mW
+IR drop, VDD and VSS        0.472%, 0.466%      0.472%, 0.466%
+Cells after synthesis       33,394              33,394
+Mutants, all and control    26 of 30, 18 of 20  26 of 30, 18 of 20
+==========================  ==================  ==================
+
+The late change moved the 193 write pins and routed their nets again, with
+no instance added, removed, resized or moved and no spare reconnected, so
+0 instances are disturbed, and the frozen check found no change to the
+ports, logic, clock tree, base layers, pins, pin order or outline. Its
+masks differ from the base's only on Metal1 to Metal5, their vias and the
+Metal4 pins and texts, with every placed cell in the same place. The
+drop-in check found the base's macros and TopMetal layers, vias, pins and
+texts equal to those of ``tarqeq_gdc_irq``, and only standard cells in
+other places. The base's own checks (clock tree, scan flush, four-state
+run, spare cells on the layout and on a bad copy) passed.
 
 Not done here
 =============
 
-The runs of record and the late change on the final base.
+The power ratio check needs sign-off runs of ``tarqeq_gdc_irq`` and
+``tarqeq_gdc_eco_irq`` at the slow corner from the same build; the runs of
+record of all nine configurations, the read-back of the revision's views,
+and the release run are still to come.

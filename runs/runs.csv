@@ -146,3 +146,8 @@ feeds-slow-tarqeq_gdc_148_eco,commit-c1b9bb0,power and IR of release 1.6's layou
 feeds-fast-tarqeq_gdc_148_eco,commit-c1b9bb0,power and IR of release 1.6's layout fed at the strap ends at the fast corner; current density checked,,,,,,,,feed_points.rst
 feeds-slow-tarqeq_gdc_compact,commit-c1b9bb0,power and IR of release 1.6's layout fed at the strap ends at the slow corner,,,,,,,,feed_points.rst
 feeds-fast-tarqeq_gdc_compact,commit-c1b9bb0,power and IR of release 1.6's layout fed at the strap ends at the fast corner; current density checked,,,,,,,,feed_points.rst
+lp-fast-01,commit-b8e17b1,sign-off fast checks of tarqeq_gdc_lp (bench 16 of 16; mutants 26 of 30 and 18 of 20; survivor 103 new),,,,,,,,mutant_survivors.rst
+lp-signoff-01,synth-f581f88d,signoff of tarqeq_gdc_lp on lp-power-02 (29 passed; record failed: no row yet; 47.44 mW),0.779,0.000,0.103,0,0,798545,0.584,low_power.rst
+lp-signoff-02,commit-a1f43f3,signoff of tarqeq_gdc_lp with --record on the final settings (SIGNOFF PASS; 47.26 mW; 88.1% of the 0x0101 trial),0.745,0.000,0.080,0,0,796692,0.583,low_power.rst
+lp-eco-signoff-01,commit-a1f43f3,signoff of tarqeq_gdc_lp_eco (30 passed; record failed: no row yet; 0 instances disturbed),0.584,0.000,0.080,0,0,796692,0.583,low_power.rst
+lp-eco-signoff-02,commit-a1f43f3,signoff of tarqeq_gdc_lp_eco with --record (SIGNOFF PASS; 47.32 mW; 88.1% of the 0x0101 trial),0.584,0.000,0.080,0,0,796692,0.583,low_power.rst

@@ -104,3 +104,33 @@ tarqeq_gdc_irq,setup_slack_ns,0.989906
 tarqeq_gdc_irq,synth_cells,33277
 tarqeq_gdc_irq,timed_endpoints,34216
 tarqeq_gdc_irq,wire_length_um,3.26736e+06
+tarqeq_gdc_lp,bench_cycles,32727
+tarqeq_gdc_lp,bench_samples_per_cycle,1.5019
+tarqeq_gdc_lp,cell_area_um2,796692
+tarqeq_gdc_lp,core_area_um2,3.32025e+06
+tarqeq_gdc_lp,die_area_um2,3.40203e+06
+tarqeq_gdc_lp,excepted_endpoints,5824
+tarqeq_gdc_lp,exceptions,8
+tarqeq_gdc_lp,hold_slack_ns,0.080021
+tarqeq_gdc_lp,max_delays_ns,7.407
+tarqeq_gdc_lp,period_ns,7.407
+tarqeq_gdc_lp,power_mw,47.261
+tarqeq_gdc_lp,setup_slack_ns,0.74538
+tarqeq_gdc_lp,synth_cells,33394
+tarqeq_gdc_lp,timed_endpoints,34592
+tarqeq_gdc_lp,wire_length_um,3.2099e+06
+tarqeq_gdc_lp_eco,bench_cycles,32727
+tarqeq_gdc_lp_eco,bench_samples_per_cycle,1.5019
+tarqeq_gdc_lp_eco,cell_area_um2,796692
+tarqeq_gdc_lp_eco,core_area_um2,3.32025e+06
+tarqeq_gdc_lp_eco,die_area_um2,3.40203e+06
+tarqeq_gdc_lp_eco,excepted_endpoints,5824
+tarqeq_gdc_lp_eco,exceptions,8
+tarqeq_gdc_lp_eco,hold_slack_ns,0.080156
+tarqeq_gdc_lp_eco,max_delays_ns,7.407
+tarqeq_gdc_lp_eco,period_ns,7.407
+tarqeq_gdc_lp_eco,power_mw,47.324
+tarqeq_gdc_lp_eco,setup_slack_ns,0.583865
+tarqeq_gdc_lp_eco,synth_cells,33394
+tarqeq_gdc_lp_eco,timed_endpoints,34592
+tarqeq_gdc_lp_eco,wire_length_um,3.31078e+06
