@@ -349,15 +349,10 @@ SIGNOFF_STAGES := synth floorplan place cts route gds eco-gds irq-synth irq-gds 
 SIGNOFF_RECORD ?=
 SIGNOFF_RELEASE ?=
 
-# SIGNOFF_JOBS=2 or more runs revisions side by side. Recording runs keep to
-# one at a time, since all write runs/signoff.csv.
+# SIGNOFF_JOBS=2 or more runs configurations side by side, recording runs
+# too: the sign-off command locks runs/signoff.csv while it rewrites a
+# configuration's rows.
 SIGNOFF_JOBS ?= 1
-
-ifneq ($(SIGNOFF_RECORD),)
-ifneq ($(SIGNOFF_JOBS),1)
-$(error a recording run needs SIGNOFF_JOBS=1)
-endif
-endif
 
 signoff-base-run:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(BUILD)/signoff/$(TOP)

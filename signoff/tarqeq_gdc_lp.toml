@@ -160,3 +160,25 @@ what   = "constant_output"
 names  = ["wr_axi_awaddr[0]", "wr_axi_awaddr[1]", "wr_axi_awaddr[2]", "wr_axi_awaddr[3]",
           "wr_axi_awlen[4]", "wr_axi_awlen[5]", "wr_axi_awlen[6]", "wr_axi_awlen[7]"]
 reason = "write bursts start on 16-byte boundaries and carry at most 16 beats, so these address and length bits are always 0"
+
+# =============================================================================
+# Faults of the word reuse
+# =============================================================================
+
+# Each patch changes the revision's patch and fails the bench: a fill to the
+# held word that leaves it held, a split pair's second word served from the
+# first, and a capture register that loads a cycle early
+[[fault]]
+patch = "lp/faults/reuse_fill_kept.patch"
+build = "make lp-src"
+fails = "bench"
+
+[[fault]]
+patch = "lp/faults/reuse_split_second.patch"
+build = "make lp-src"
+fails = "bench"
+
+[[fault]]
+patch = "lp/faults/capture_early_1p.patch"
+build = "make lp-src"
+fails = "bench"
