@@ -24,12 +24,19 @@ LP_ECO_SIGNOFF_CONFIG := signoff/$(LP_ECO_TOP).toml
 # Workload power of each revision against its 0x0101 counterpart
 LP_POWER_MAX := 0.90
 
+# The late change gives each moved write input whose pin wire is longer
+# than this, in um, a spare buffer beside the pin, as the 148.5 MHz grade's
+# does. Without it the late revision's Liberty views read the write inputs'
+# setup up to 0.025 ns slower than its netlist, past the read-back's
+# tolerance of 0.010 ns, since a view gives a pin one lumped capacitance.
+LP_PIN_WIRE_LIMIT := 350
+
 # The hand-off SPEF is extracted again by OpenROAD's extractor, as for the
 # compact derivative, so that the views' slack equals sign-off's
 LP_VARS = BUILD=$(LP_BUILD) DESIGN=$(LP_DESIGN) FLOW_VARIANT=$(LP_SETTINGS) \
           SDC_LAYOUT=constraints/$(LP_TOP)_layout.sdc \
           SIGNOFF_CONFIG=$(LP_SIGNOFF_CONFIG) ECO_SIGNOFF_CONFIG=$(LP_ECO_SIGNOFF_CONFIG) \
-          ECO_BASE_SUM=$(LP_BASE_SUM) VIEW_EXTRACTOR=openroad \
+          ECO_BASE_SUM=$(LP_BASE_SUM) ECO_PIN_WIRE_LIMIT=$(LP_PIN_WIRE_LIMIT) VIEW_EXTRACTOR=openroad \
           LAYOUT_IMAGE=doc/images/$(LP_TOP)_placed.png \
           LAYOUT_PICTURE=doc/images/$(LP_TOP)_layout.png \
           SPARE_PICTURE=doc/images/$(LP_TOP)_spares.png \
