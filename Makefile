@@ -131,6 +131,10 @@ bench:
 model:
 	bash model/murphi/run.sh
 
+# Each faulty copy of the word reuse model must fail with its expected error
+model-faults:
+	bash model/murphi/run_faults.sh
+
 cases-check:
 	python3 tests/cases/gen_cases.py --check
 
@@ -212,7 +216,7 @@ script-checks:
 	$(call EXPECT_FAIL,python3 scripts/power_ratio.py --revision $(SCRIPT_CHECK_DIR)/power_ratio_corner.json \
 	    --reference $(SCRIPT_CHECK_DIR)/power_ratio_reference.json --max 0.90 --output $(SCRIPT_CHECK_DIR)/power_ratio_corner.txt)
 
-.PHONY: lint bench model cases-check script-checks
+.PHONY: lint bench model model-faults cases-check script-checks
 
 # =============================================================================
 # Synthesis

@@ -606,7 +606,8 @@ Models
 ------
 
 The miss protocol (tag unit, miss tracker, fill unit, request FIFO heads and
-line-use table) is checked by two Murphi models in ``model/murphi``, which
+line-use table) is checked by two Murphi models in ``model/murphi``, and the
+word reuse by a third (section `Word reuse model`_), which
 ``make model`` compiles and runs outside CI. The run fails when a model
 reports an error, does not finish within 300 s, or gives no state count.
 Every counterexample became a directed case of the testbench, listed in the
@@ -743,6 +744,60 @@ check the following.
   filters are not modelled. The output credit is a free input.
 * Plane start is modelled only while the cache is idle, which the RTL
   enforces (section `Plane control`_).
+
+Word reuse model
+----------------
+
+The word reuse model (``word_reuse.m``), which ``make model`` runs with the
+other two, holds the released tag word reuse and the held data word of the
+low-power revision at cycle level. Stage 0 reads the tag bank unless its
+word equals that of the slot before it, and never while stage 1 waits on the
+macro output or a tag write takes the port. Stage 2 compares against the tag
+data register, its row-valid snapshot and the written-tag overlay. The data
+bank keeps the address and valid flag of the word it read last; a read of
+that word leaves the macro disabled and takes the output as last read, and a
+fill write to the word clears the flag, as do reset and the plane start.
+Both macros change their outputs only on a read (section `SRAM output
+rule`_). The data check compares every word that a sample gets, read or
+reused, with its line as filled, and the ownership, order and progress
+checks of the pipeline model apply as well. It passes with 1,668,783 states
+in 10 s on 4 threads, and the three models take 100 s together.
+
+``make model-faults`` runs ten copies of the model with one rule broken,
+kept as ``model/murphi/mutants/*.patch``, and each fails with its expected
+error, as listed below.
+
+==================================  ==========  ========================================
+Broken rule                         Failure     Counterexample, in the bench
+==================================  ==========  ========================================
+Held word kept after a fill to it   Data        Case fill; fault reuse_fill_kept
+Held word dropped a cycle late      Data        Case fill; fault reuse_late_drop
+Second slot of a split pair does    Data        Case split; fault reuse_split_second
+not update the held word
+A read lost to a fill write marks   Data        None yet
+its word held
+Data output changes on a write      Data        Case other (the kit's model keeps the
+                                                output, so no fault is planted)
+Tag output changes on a write       Ownership   None yet (the released stage-1 wait)
+No written-tag overlay              Ownership   Released logic, review finding R8
+Tag read while stage 1 waits        Ownership   Released logic, review finding R8
+Plane start keeps the tag           Ownership   None yet
+registers
+A fill waits for the held word      Progress    None yet (fills have priority in the
+                                                RTL)
+==================================  ==========  ========================================
+
+The model holds one tag bank with one line column per word and one data bank
+with one word per line, two lines and two tags, one tracker entry, two FIFO
+slots and one beat per line. It leaves out the other banks and line columns,
+which behave alike, a sample that needs words of two banks, overlapping
+fills, the two-beat fill buffer and registered ``rd_axi_rready`` (a
+one-beat register stands in), the read priority of a released head and the
+release bound, and live bits one cycle old. Arbitration, the request
+register and the macro access take one cycle, so the held flag is judged at
+the issue decision and the RTL clears it in the cycle that grants the fill
+write. The clears at reset and plane start cannot be observed in the model,
+since every line is filled before it is read; the RTL keeps them.
 
 Internal interfaces
 ===================

@@ -3,7 +3,7 @@
 # run.sh  Build and run the Murphi models of the miss protocol
 # ============================================================================
 #
-# Usage: run.sh [MODEL.m ...]   (default: both models beside this script)
+# Usage: run.sh [MODEL.m ...]   (default: the three models beside this script)
 # Exits nonzero unless every model reports "No error found" in time.
 
 set -u
@@ -13,9 +13,10 @@ root=$(cd "$here/../.." && pwd)
 build=${MURPHI_BUILD:-$root/build/murphi}
 threads=${MURPHI_THREADS:-4}
 limit=${MURPHI_TIMEOUT:-300}
+budget=${MURPHI_BUDGET:-300}
 
 if [ $# -eq 0 ]; then
-    set -- "$here/miss_messages.m" "$here/miss_pipeline.m"
+    set -- "$here/miss_messages.m" "$here/miss_pipeline.m" "$here/word_reuse.m"
 fi
 
 for tool in rumur cc timeout; do
@@ -27,6 +28,7 @@ done
 
 mkdir -p "$build"
 failed=0
+total=0
 
 for model in "$@"; do
     name=$(basename "$model" .m)
@@ -52,6 +54,7 @@ for model in "$@"; do
     timeout "$limit" "$build/$name" > "$log" 2>&1
     status=$?
     seconds=$(( $(date +%s) - start ))
+    total=$(( total + seconds ))
     states=$(sed -n 's/^[[:space:]]*\([0-9]*\) states, .*/\1/p' "$log" | tail -1)
 
     if [ $status -eq 124 ]; then
@@ -68,5 +71,13 @@ for model in "$@"; do
         echo "PASS: $name, $states states in $seconds s on $threads threads"
     fi
 done
+
+# All models together must stay within the budget of make model
+if [ $total -gt "$budget" ]; then
+    echo "FAIL: the models took $total s together, over $budget s"
+    failed=1
+else
+    echo "Models took $total s together, budget $budget s"
+fi
 
 exit $failed
