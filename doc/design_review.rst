@@ -454,7 +454,8 @@ P2    The bench cases fill and other of the           625 reads after a fill dro
       revision's patch, in the edges run              and 555 reuses after a fill to another word
                                                       of the bank; the faults reuse_fill_kept and
                                                       reuse_write_clobber fail the bench
-P3    Late change lp-power-02e on the trial base      193 write pins moved, no instance
-                                                      disturbed, 47.51 mW (88.5%); sign-off of
-                                                      the late revision not yet run
+P3    Sign-off lp-eco-signoff-03 of                   SIGNOFF PASS, 5 spares reconnected and no
+      ``tarqeq_gdc_lp_eco``, the mask comparison      instance added, removed, resized or moved;
+      with ``tarqeq_gdc_lp``, ``make lp-readback``    masks differ on Metal1 to Metal5 and vias
+                                                      only; views read back 73 of 73
 ====  ==============================================  ============================================

@@ -112,29 +112,45 @@ lp-power-03 byte for byte, the base with ``--record`` (lp-signoff-02) and
 the late revision without it (lp-eco-signoff-01) and then with it
 (lp-eco-signoff-02) gave the figures below.
 
-==========================  ==================  ==================
+==========================  ==================  ===================
 Figure                      ``tarqeq_gdc_lp``   ``tarqeq_gdc_lp_eco``
-==========================  ==================  ==================
+==========================  ==================  ===================
+Run                         lp-signoff-02       lp-eco-signoff-03
 Verdict                     SIGNOFF PASS        SIGNOFF PASS
-Setup, func, slow corner    +0.745 ns           +0.584 ns
+Setup, func, slow corner    +0.745 ns           +0.538 ns
 Hold, fast corner           +0.080 ns           +0.080 ns
-Workload power, slow        47.26 mW            47.32 mW
+Workload power, slow        47.26 mW            47.33 mW
 Against the counterpart     88.1% of 53.64 mW   88.1% of 53.70 mW
 IR drop, VDD and VSS        0.472%, 0.466%      0.472%, 0.466%
 Cells after synthesis       33,394              33,394
 Mutants, all and control    26 of 30, 18 of 20  26 of 30, 18 of 20
-==========================  ==================  ==================
+Views read back             72 of 72            73 of 73
+==========================  ==================  ===================
 
-The late change moved the 193 write pins and routed their nets again, with
-no instance added, removed, resized or moved and no spare reconnected, so
-0 instances are disturbed, and the frozen check found no change to the
-ports, logic, clock tree, base layers, pins, pin order or outline. Its
-masks differ from the base's only on Metal1 to Metal5, their vias and the
-Metal4 pins and texts, with every placed cell in the same place. The
+The first late change (lp-eco-signoff-01 and -02) moved the 193 write pins
+and routed their nets again with no instance touched, and signed off, but
+the read-back of its views failed: the Liberty views read the write inputs'
+setup up to 0.025 ns slower than the netlist, past the tolerance of
+0.010 ns, since a view gives a pin one lumped capacitance. As on the
+148.5 MHz grade, each moved input with a pin wire over 350 um now gets a
+spare buffer beside the pin, in metal: 5 spares reconnected, no instance
+added, removed, resized or moved, and the views then read within
+0.003 ns. A first sign-off of that change read a GDS from before it and
+failed LVS with opens and shorts at the five spares; with the GDS rebuilt
+the sign-off passed (lp-eco-signoff-03). The frozen check found no change
+to the ports, logic, clock tree, base layers, pins, pin order or outline.
+Its masks differ from the base's only on Metal1 to Metal5, their vias and
+the Metal4 pins and texts, with every placed cell in the same place. The
 drop-in check found the base's macros and TopMetal layers, vias, pins and
 texts equal to those of ``tarqeq_gdc_irq``, and only standard cells in
 other places. The base's own checks (clock tree, scan flush, four-state
-run, spare cells on the layout and on a bad copy) passed.
+run, spare cells on the layout and on a bad copy) passed, and current
+density at the fast corner stands at 0.411 of the limit.
+
+With trial sign-offs of ``tarqeq_gdc_irq`` and ``tarqeq_gdc_eco_irq`` at the
+slow corner in the same build (both passed every check but record), ``make
+lp-power`` passed: 47.26 mW against 53.64 mW (88.1%) and 47.33 mW against
+53.70 mW (88.1%).
 
 Not done here
 =============

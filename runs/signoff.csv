@@ -129,8 +129,8 @@ tarqeq_gdc_lp_eco,exceptions,8
 tarqeq_gdc_lp_eco,hold_slack_ns,0.080156
 tarqeq_gdc_lp_eco,max_delays_ns,7.407
 tarqeq_gdc_lp_eco,period_ns,7.407
-tarqeq_gdc_lp_eco,power_mw,47.324
-tarqeq_gdc_lp_eco,setup_slack_ns,0.583865
+tarqeq_gdc_lp_eco,power_mw,47.3307
+tarqeq_gdc_lp_eco,setup_slack_ns,0.538292
 tarqeq_gdc_lp_eco,synth_cells,33394
 tarqeq_gdc_lp_eco,timed_endpoints,34592
-tarqeq_gdc_lp_eco,wire_length_um,3.31078e+06
+tarqeq_gdc_lp_eco,wire_length_um,3.31145e+06
