@@ -433,7 +433,7 @@ P2    The SRAM output on write and idle         Medium  The specification states
       released tag wait relies on it                    read) and names the released wait;        with a fill to another word of
                                                         reuse is cancelled only by a fill to      the same bank
                                                         the held word
-P3    The low-power revision had no version     Medium  ``tarqeq_gdc_lp_eco``, the late pin       The sign-off of                   open
+P3    The low-power revision had no version     Medium  ``tarqeq_gdc_lp_eco``, the late pin       The sign-off of                   closed
       for the late floorplan                            change on the low-power base's routed     ``tarqeq_gdc_lp_eco`` and its
                                                         database behind its checksum, the base    mask comparison with
                                                         laid out to the late read budgets         ``tarqeq_gdc_lp``

@@ -774,17 +774,17 @@ Held word kept after a fill to it   Data        Case fill; fault reuse_fill_kept
 Held word dropped a cycle late      Data        Case fill; fault reuse_late_drop
 Second slot of a split pair does    Data        Case split; fault reuse_split_second
 not update the held word
-A read lost to a fill write marks   Data        None yet
+A read lost to a fill write marks   Data        Case lost (no fault patch kept)
 its word held
 Data output changes on a write      Data        Case other (the kit's model keeps the
                                                 output, so no fault is planted)
-Tag output changes on a write       Ownership   None yet (the released stage-1 wait)
+Tag output changes on a write       Ownership   Case tag_wait (no fault patch kept)
 No written-tag overlay              Ownership   Released logic, review finding R8
 Tag read while stage 1 waits        Ownership   Released logic, review finding R8
-Plane start keeps the tag           Ownership   None yet
+Plane start keeps the tag           Ownership   Case tag_planes (no fault patch kept)
 registers
-A fill waits for the held word      Progress    None yet (fills have priority in the
-                                                RTL)
+A fill waits for the held word      Progress    Case idle_fill; a copy whose fill write
+                                                waits stalls and fails the bench
 ==================================  ==========  ========================================
 
 The model holds one tag bank with one line column per word and one data bank
@@ -2291,8 +2291,11 @@ Power settings of the layout
 The clock tree's leaf clusters may span 120 um in place of 60 um. At 60 um
 the tree of core_clk had 1,834 leaf buffers for 6,980 sinks, 3.8 sinks each,
 far below the fanout limit of 8; at 120 um it has 1,156, and 1,488 buffers
-in all in place of 2,288, with the same skew of 0.32 ns. The skew bound of
-0.30 ns stays.
+in all in place of 2,288, with the same skew of 0.32 ns in the tree
+builder's estimate. The skew bound of 0.30 ns stays. On the routed and
+extracted base the project's clock tree check reads 1.936 ns of insertion
+and 0.454 ns of skew at the slow corner, against 1.751 ns and 0.370 ns on
+``tarqeq_gdc_irq``, within the limits of 3.0 ns and 0.6 ns.
 
 Savings
 -------

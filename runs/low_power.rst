@@ -125,6 +125,7 @@ IR drop, VDD and VSS        0.472%, 0.466%      0.472%, 0.466%
 Cells after synthesis       33,394              33,394
 Mutants, all and control    26 of 30, 18 of 20  26 of 30, 18 of 20
 Views read back             72 of 72            73 of 73
+Insertion, skew, slow       1.936, 0.454 ns     same tree
 ==========================  ==================  ===================
 
 The first late change (lp-eco-signoff-01 and -02) moved the 193 write pins
