@@ -152,3 +152,4 @@ lp-signoff-02,commit-a1f43f3,signoff of tarqeq_gdc_lp with --record on the final
 lp-eco-signoff-01,commit-a1f43f3,signoff of tarqeq_gdc_lp_eco (30 passed; record failed: no row yet; 0 instances disturbed),0.584,0.000,0.080,0,0,796692,0.583,low_power.rst
 lp-eco-signoff-02,commit-a1f43f3,signoff of tarqeq_gdc_lp_eco with --record (SIGNOFF PASS; 47.32 mW; 88.1% of the 0x0101 trial),0.584,0.000,0.080,0,0,796692,0.583,low_power.rst
 lp-eco-signoff-03,commit-2333416,signoff of tarqeq_gdc_lp_eco with --record after the pin-wire spares (SIGNOFF PASS; 5 spares reconnected; 47.33 mW; read-back 73 of 73),0.538,0.000,0.080,0,0,796692,0.583,low_power.rst
+rec-1.7-a,commit-c15a7ea,make signoff --record of all nine configurations (nine SIGNOFF PASS; stopped in the own checks; not a run of record),,,,,,,,signoff_11.rst

@@ -9,7 +9,7 @@ tarqeq_gdc,exceptions,8
 tarqeq_gdc,hold_slack_ns,0.089005
 tarqeq_gdc,max_delays_ns,7.407
 tarqeq_gdc,period_ns,7.407
-tarqeq_gdc,power_mw,64.8193
+tarqeq_gdc,power_mw,53.6387
 tarqeq_gdc,setup_slack_ns,0.989906
 tarqeq_gdc,synth_cells,32894
 tarqeq_gdc,timed_endpoints,34216
@@ -24,7 +24,7 @@ tarqeq_gdc_148,exceptions,8
 tarqeq_gdc_148,hold_slack_ns,0.062367
 tarqeq_gdc_148,max_delays_ns,6.734
 tarqeq_gdc_148,period_ns,6.734
-tarqeq_gdc_148,power_mw,71.0412
+tarqeq_gdc_148,power_mw,58.7809
 tarqeq_gdc_148,setup_slack_ns,0.47647
 tarqeq_gdc_148,synth_cells,33001
 tarqeq_gdc_148,timed_endpoints,34216
@@ -39,7 +39,7 @@ tarqeq_gdc_148_eco,exceptions,8
 tarqeq_gdc_148_eco,hold_slack_ns,0.06255
 tarqeq_gdc_148_eco,max_delays_ns,6.734
 tarqeq_gdc_148_eco,period_ns,6.734
-tarqeq_gdc_148_eco,power_mw,71.1216
+tarqeq_gdc_148_eco,power_mw,58.8534
 tarqeq_gdc_148_eco,setup_slack_ns,0.47647
 tarqeq_gdc_148_eco,synth_cells,33001
 tarqeq_gdc_148_eco,timed_endpoints,34216
@@ -54,7 +54,7 @@ tarqeq_gdc_compact,exceptions,8
 tarqeq_gdc_compact,hold_slack_ns,0.101928
 tarqeq_gdc_compact,max_delays_ns,7.407
 tarqeq_gdc_compact,period_ns,7.407
-tarqeq_gdc_compact,power_mw,64.6032
+tarqeq_gdc_compact,power_mw,53.4692
 tarqeq_gdc_compact,setup_slack_ns,0.908929
 tarqeq_gdc_compact,synth_cells,33277
 tarqeq_gdc_compact,timed_endpoints,34216
@@ -69,7 +69,7 @@ tarqeq_gdc_eco,exceptions,8
 tarqeq_gdc_eco,hold_slack_ns,0.089176
 tarqeq_gdc_eco,max_delays_ns,7.407
 tarqeq_gdc_eco,period_ns,7.407
-tarqeq_gdc_eco,power_mw,64.8881
+tarqeq_gdc_eco,power_mw,53.7009
 tarqeq_gdc_eco,setup_slack_ns,0.33462
 tarqeq_gdc_eco,synth_cells,32894
 tarqeq_gdc_eco,timed_endpoints,34216
@@ -84,7 +84,7 @@ tarqeq_gdc_eco_irq,exceptions,8
 tarqeq_gdc_eco_irq,hold_slack_ns,0.089176
 tarqeq_gdc_eco_irq,max_delays_ns,7.407
 tarqeq_gdc_eco_irq,period_ns,7.407
-tarqeq_gdc_eco_irq,power_mw,64.8883
+tarqeq_gdc_eco_irq,power_mw,53.7012
 tarqeq_gdc_eco_irq,setup_slack_ns,0.334628
 tarqeq_gdc_eco_irq,synth_cells,33277
 tarqeq_gdc_eco_irq,timed_endpoints,34216
@@ -99,7 +99,7 @@ tarqeq_gdc_irq,exceptions,8
 tarqeq_gdc_irq,hold_slack_ns,0.089004
 tarqeq_gdc_irq,max_delays_ns,7.407
 tarqeq_gdc_irq,period_ns,7.407
-tarqeq_gdc_irq,power_mw,64.8196
+tarqeq_gdc_irq,power_mw,53.6389
 tarqeq_gdc_irq,setup_slack_ns,0.989906
 tarqeq_gdc_irq,synth_cells,33277
 tarqeq_gdc_irq,timed_endpoints,34216
