@@ -392,7 +392,7 @@ A review of release 1.6 found one fault in its sign-off, listed below.
 ====  ========================================  ======  ========================================  ================================  ======
 No.   Failing case                              Sev.    Fix                                       Covered by                        Status
 ====  ========================================  ======  ========================================  ================================  ======
-W1    Static IR drop was measured with every    High    Each configuration's sign-off feeds       The runs of record of release     open
+W1    Static IR drop was measured with every    High    Each configuration's sign-off feeds       The runs of record of release     closed
       TopMetal2 strap held at the supply along          each rail at both ends of each strap,     1.7 with the new feed points,
       its whole length, where a parent can              at the slow corner. The specification     and the current-density check
       meet a strap only at its ends, and at             derives the straps' width and pitch       on each configuration and on its
@@ -402,12 +402,13 @@ W1    Static IR drop was measured with every    High    Each configuration's sig
       checked nowhere                                   corner
 ====  ========================================  ======  ========================================  ================================  ======
 
-The trial runs feeds-slow-NAME and feeds-fast-NAME on release 1.6's layouts
-gave 0.444% to 0.533% at the slow corner (0.62% to 0.72% with the 125 C
-factor) and a worst current-density ratio of 0.462 at the fast corner, and
-``make script-checks`` fails the current-density check on an over-limit
-and on an unreadable input (run record Feed points and current density).
-The row closes with the runs of record of release 1.7.
+The runs of record of release 1.7 (rec-1.7-b, run record Sign-off runs of
+record, release 1.7) fed every configuration at the strap ends at the slow
+corner and gave 0.444% to 0.533% of drop (0.62% to 0.72% with the 125 C
+factor), and ``make current-density`` in the same run gave a worst ratio of
+0.4615 at the fast corner. ``make script-checks`` fails the current-density
+check on an over-limit and on an unreadable input (run record Feed points
+and current density). The row is closed.
 
 Low-power revision
 ==================
@@ -423,7 +424,7 @@ are listed below.
 ====  ========================================  ======  ========================================  ================================  ======
 No.   Failing case                              Sev.    Fix                                       Covered by                        Status
 ====  ========================================  ======  ========================================  ================================  ======
-P1    The estimate counted savings that the     High    Tag word reuse is named as released       The breakdown of                  open
+P1    The estimate counted savings that the     High    Tag word reuse is named as released       The breakdown of                  closed
       released design already makes: the tag            logic; the target is 90% of the 0x0101    ``tarqeq_gdc_irq`` at the
       unit skips a bank read when the tag               counterpart at the same corner, with      sign-off corner, and the power
       word repeats, and the data banks read             data word reuse as the one RTL lever      comparison of the runs of record
@@ -439,7 +440,7 @@ P3    The low-power revision had no version     Medium  ``tarqeq_gdc_lp_eco``, t
                                                         laid out to the late read budgets         ``tarqeq_gdc_lp``
 ====  ========================================  ======  ========================================  ================================  ======
 
-The runs that cover each row so far are named below (run record Low-power
+The runs that cover each row are named below (run record Low-power
 revision).
 
 ====  ==============================================  ============================================
@@ -447,9 +448,10 @@ No.   Run                                             Result
 ====  ==============================================  ============================================
 P1    Trial feeds-slow-tarqeq_gdc_irq and ``make      53.64 mW at the slow corner: macros 16.06,
       macro-enables``; trials lp-power-00 to          clock network 10.55, sequential 22.61,
-      lp-power-03                                     combinational 4.42 mW; data banks 5.37 mW
-                                                      and request FIFOs 9.27 mW. The revision's
-                                                      trials reach 47.26 mW, 88.1%
+      lp-power-03; runs of record irq-signoff-05,     combinational 4.42 mW; data banks 5.37 mW
+      eco-irq-signoff-05, lp-signoff-03 and           and request FIFOs 9.27 mW. ``make
+      lp-eco-signoff-04 with ``make lp-power``        lp-power`` in rec-1.7-b: 47.26 of 53.64 mW
+                                                      and 47.33 of 53.70 mW, 88.1% each
 P2    The bench cases fill and other of the           625 reads after a fill dropped the held word
       revision's patch, in the edges run              and 555 reuses after a fill to another word
                                                       of the bank; the faults reuse_fill_kept and

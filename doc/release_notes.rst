@@ -842,9 +842,40 @@ Release 1.7
 Sign-off
 --------
 
-Release 1.7 is in progress and has no tag yet. Its runs of record and its
-release run are not made. The trial runs so far are listed below and in the run records Feed points
-and current density and Low-power revision.
+Release 1.7 is tag ``v1.7``. It adds the low-power revision
+``tarqeq_gdc_lp`` and its late pin revision ``tarqeq_gdc_lp_eco`` and hands
+off nine configurations. Its runs of record are signoff-11, eco-signoff-10,
+irq-signoff-05, eco-irq-signoff-05, g148-signoff-03, g148-eco-signoff-03,
+compact-signoff-03, lp-signoff-03 and lp-eco-signoff-04 (together
+rec-1.7-b), made from commit 1cb9d19 by ``make signoff
+SIGNOFF_RECORD=--record SIGNOFF_JOBS=3`` with 4 threads in a fresh clone and
+an empty build folder in 151 minutes (run record Sign-off runs of record,
+release 1.7). Each gave ``SIGNOFF PASS``, and the project's own checks, the
+feed-point and current-density checks and the read-back of all nine
+configurations' views passed after them. The seven released configurations
+rebuilt byte for byte. The release run of the tag is recorded in the run
+record Release run, v1.7, once made.
+
+==================  ========  ========  =========  ========  ===============  =======
+Configuration       Setup,    Setup,    Hold,      Power,    IR drop, VDD     Current
+                    func      shift     fast       slow      and VSS, slow    ratio
+==================  ========  ========  =========  ========  ===============  =======
+tarqeq_gdc          +0.990    +1.944    +0.089     53.64 mW  0.513%, 0.495%   0.461
+tarqeq_gdc_eco      +0.335    +1.944    +0.089     53.70 mW  0.513%, 0.495%   0.462
+tarqeq_gdc_irq      +0.990    +1.941    +0.089     53.64 mW  0.513%, 0.495%   0.461
+tarqeq_gdc_eco_irq  +0.335    +1.941    +0.089     53.70 mW  0.513%, 0.495%   0.462
+tarqeq_gdc_148      +0.476    +1.364    +0.062     58.78 mW  0.533%, 0.519%   0.451
+tarqeq_gdc_148_eco  +0.476    +1.364    +0.063     58.85 mW  0.533%, 0.520%   0.451
+tarqeq_gdc_compact  +0.909    +1.757    +0.102     53.47 mW  0.444%, 0.459%   0.455
+tarqeq_gdc_lp       +0.745    +1.576    +0.080     47.26 mW  0.472%, 0.466%   0.411
+tarqeq_gdc_lp_eco   +0.538    +1.576    +0.080     47.33 mW  0.472%, 0.466%   0.412
+==================  ========  ========  =========  ========  ===============  =======
+
+Slacks are in ns: setup at the slow corner, hold at the fast corner, the
+same in both modes. The current ratio is the worst segment or via against
+the technology LEF's DC limit at the fast corner. The low-power revisions
+draw 88.1% of ``tarqeq_gdc_irq``'s and ``tarqeq_gdc_eco_irq``'s power
+(``make lp-power`` on this run's reports).
 
 Changes
 -------

@@ -153,3 +153,13 @@ lp-eco-signoff-01,commit-a1f43f3,signoff of tarqeq_gdc_lp_eco (30 passed; record
 lp-eco-signoff-02,commit-a1f43f3,signoff of tarqeq_gdc_lp_eco with --record (SIGNOFF PASS; 47.32 mW; 88.1% of the 0x0101 trial),0.584,0.000,0.080,0,0,796692,0.583,low_power.rst
 lp-eco-signoff-03,commit-2333416,signoff of tarqeq_gdc_lp_eco with --record after the pin-wire spares (SIGNOFF PASS; 5 spares reconnected; 47.33 mW; read-back 73 of 73),0.538,0.000,0.080,0,0,796692,0.583,low_power.rst
 rec-1.7-a,commit-c15a7ea,make signoff --record of all nine configurations (nine SIGNOFF PASS; stopped in the own checks; not a run of record),,,,,,,,signoff_11.rst
+signoff-11,commit-1cb9d19,signoff of record of the base revision in rec-1.7-b (SIGNOFF PASS; power 53.64 mW; IR 0.513%; current ratio 0.4612),0.990,0.000,0.089,0,0,788770,0.581,signoff_12.rst
+eco-signoff-10,commit-1cb9d19,signoff of record of the late revision in rec-1.7-b (SIGNOFF PASS; power 53.70 mW; current ratio 0.4615),0.335,0.000,0.089,0,0,788770,0.581,signoff_12.rst
+irq-signoff-05,commit-1cb9d19,signoff of record of the error interrupt revision in rec-1.7-b (SIGNOFF PASS; power 53.64 mW; read-back 74 of 74),0.990,0.000,0.089,0,0,788770,0.581,signoff_12.rst
+eco-irq-signoff-05,commit-1cb9d19,signoff of record of the late error interrupt revision in rec-1.7-b (SIGNOFF PASS; power 53.70 mW; read-back 75 of 75),0.335,0.000,0.089,0,0,788770,0.581,signoff_12.rst
+g148-signoff-03,commit-1cb9d19,signoff of record of tarqeq_gdc_148 in rec-1.7-b (SIGNOFF PASS; power 58.78 mW; IR 0.533%),0.476,0.000,0.062,0,0,792216,0.582,signoff_12.rst
+g148-eco-signoff-03,commit-1cb9d19,signoff of record of tarqeq_gdc_148_eco in rec-1.7-b (SIGNOFF PASS; power 58.85 mW),0.476,0.000,0.063,0,0,792216,0.582,signoff_12.rst
+compact-signoff-03,commit-1cb9d19,signoff of record of tarqeq_gdc_compact in rec-1.7-b (SIGNOFF PASS; power 53.47 mW; read-back 73 of 73),0.909,0.000,0.102,0,0,788215,0.646,signoff_12.rst
+lp-signoff-03,commit-1cb9d19,signoff of record of tarqeq_gdc_lp in rec-1.7-b (SIGNOFF PASS; 47.26 mW; 88.1% of irq-signoff-05; read-back 72 of 72),0.745,0.000,0.080,0,0,796692,0.583,signoff_12.rst
+lp-eco-signoff-04,commit-1cb9d19,signoff of record of tarqeq_gdc_lp_eco in rec-1.7-b (SIGNOFF PASS; 47.33 mW; 88.1% of eco-irq-signoff-05; read-back 73 of 73),0.538,0.000,0.080,0,0,796692,0.583,signoff_12.rst
+rec-1.7-b,commit-1cb9d19,make signoff --record of all nine configurations with own checks and read-back (nine SIGNOFF PASS; 151 min),,,,,,,,signoff_12.rst
