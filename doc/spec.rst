@@ -2216,7 +2216,7 @@ Power of the error interrupt revision
 Sign-off's power of ``tarqeq_gdc_irq`` on the workload at the slow corner
 (1.08 V, 125 C) is 53.64 mW, split by group as below (trial run
 feeds-slow-tarqeq_gdc_irq on the released layout, run record Low-power
-revision).
+revision; the run of record irq-signoff-05 gives the same total).
 
 ==============  ========  ======
 Group           mW        Share
@@ -2317,12 +2317,19 @@ Data word reuse                    13% planned at typical;      -3.50 mW (macros
 Gated capture registers            about 670 flops, 2 to 3 mW   -2.26 mW (sequential -1.71,
                                                                 clock network -0.55)
 Held-word logic                    none                         +0.23 mW (combinational)
+Power recovery off the AXI paths   none; sizing off the         -0.18 mW (47.26 against 47.44):
+                                   critical paths on half of    326 cells down, 54 up
+                                   them
 Clock gates inferred by synthesis  2,950 enable flops on a      not taken: 262 gates, 27 more
                                    free clock, 13.1 mW          flops gated, about 0.2 mW
 =================================  ===========================  ================================
 
-``tarqeq_gdc_lp`` draws 47.44 mW in the trial, 88.4% of ``tarqeq_gdc_irq``,
-and its late change 47.51 mW, 88.5% of ``tarqeq_gdc_eco_irq`` (53.70 mW).
+Before power recovery ``tarqeq_gdc_lp`` drew 47.44 mW in the trial, 88.4%
+of ``tarqeq_gdc_irq``, and its late change 47.51 mW. In the runs of record
+of release 1.7 (lp-signoff-03 and lp-eco-signoff-04, run record Sign-off
+runs of record, release 1.7) ``tarqeq_gdc_lp`` draws 47.26 mW, 88.1% of
+``tarqeq_gdc_irq``'s 53.64 mW (irq-signoff-05), and ``tarqeq_gdc_lp_eco``
+47.33 mW, 88.1% of ``tarqeq_gdc_eco_irq``'s 53.70 mW (eco-irq-signoff-05).
 Synthesis infers few gates because most enables pass through the reset
 synchronizers' scan bypass, which the inference does not take; that lever
 stays open for a later revision.
