@@ -853,8 +853,17 @@ an empty build folder in 151 minutes (run record Sign-off runs of record,
 release 1.7). Each gave ``SIGNOFF PASS``, and the project's own checks, the
 feed-point and current-density checks and the read-back of all nine
 configurations' views passed after them. The seven released configurations
-rebuilt byte for byte. The release run of the tag is recorded in the run
-record Release run, v1.7, once made.
+rebuilt byte for byte. The release run of the tag, ``make signoff SIGNOFF_RELEASE=--release
+SIGNOFF_JOBS=3`` from a clean checkout of commit 741c99e and an empty build
+folder, gave ``SIGNOFF PASS`` under the release bars for all nine
+configurations (release-1.7, release-1.7-eco, release-1.7-irq,
+release-1.7-eco-irq, release-1.7-148, release-1.7-148-eco,
+release-1.7-compact, release-1.7-lp and release-1.7-lp-eco) in 95 minutes,
+with the figures of the runs of record; every own check and the read-back
+of all nine configurations' views passed after it. Its final DEFs,
+netlists and views are byte for byte those of the runs of record, apart
+from the date line of the SPEF views of the derivative and of
+``tarqeq_gdc_lp`` (run record Release run, v1.7).
 
 ==================  ========  ========  =========  ========  ===============  =======
 Configuration       Setup,    Setup,    Hold,      Power,    IR drop, VDD     Current

@@ -163,3 +163,12 @@ compact-signoff-03,commit-1cb9d19,signoff of record of tarqeq_gdc_compact in rec
 lp-signoff-03,commit-1cb9d19,signoff of record of tarqeq_gdc_lp in rec-1.7-b (SIGNOFF PASS; 47.26 mW; 88.1% of irq-signoff-05; read-back 72 of 72),0.745,0.000,0.080,0,0,796692,0.583,signoff_12.rst
 lp-eco-signoff-04,commit-1cb9d19,signoff of record of tarqeq_gdc_lp_eco in rec-1.7-b (SIGNOFF PASS; 47.33 mW; 88.1% of eco-irq-signoff-05; read-back 73 of 73),0.538,0.000,0.080,0,0,796692,0.583,signoff_12.rst
 rec-1.7-b,commit-1cb9d19,make signoff --record of all nine configurations with own checks and read-back (nine SIGNOFF PASS; 151 min),,,,,,,,signoff_12.rst
+release-1.7,commit-741c99e,release signoff of tarqeq_gdc from tag v1.7 (SIGNOFF PASS; 53.64 mW),0.990,0.000,0.089,0,0,788770,0.581,release_1_7.rst
+release-1.7-eco,commit-741c99e,release signoff of tarqeq_gdc_eco from tag v1.7 (SIGNOFF PASS; 53.70 mW),0.335,0.000,0.089,0,0,788770,0.581,release_1_7.rst
+release-1.7-irq,commit-741c99e,release signoff of tarqeq_gdc_irq from tag v1.7 (SIGNOFF PASS; 53.64 mW),0.990,0.000,0.089,0,0,788770,0.581,release_1_7.rst
+release-1.7-eco-irq,commit-741c99e,release signoff of tarqeq_gdc_eco_irq from tag v1.7 (SIGNOFF PASS; 53.70 mW),0.335,0.000,0.089,0,0,788770,0.581,release_1_7.rst
+release-1.7-148,commit-741c99e,release signoff of tarqeq_gdc_148 from tag v1.7 (SIGNOFF PASS; 58.78 mW),0.476,0.000,0.062,0,0,792216,0.582,release_1_7.rst
+release-1.7-148-eco,commit-741c99e,release signoff of tarqeq_gdc_148_eco from tag v1.7 (SIGNOFF PASS; 58.85 mW),0.476,0.000,0.063,0,0,792216,0.582,release_1_7.rst
+release-1.7-compact,commit-741c99e,release signoff of tarqeq_gdc_compact from tag v1.7 (SIGNOFF PASS; 53.47 mW),0.909,0.000,0.102,0,0,788215,0.646,release_1_7.rst
+release-1.7-lp,commit-741c99e,release signoff of tarqeq_gdc_lp from tag v1.7 (SIGNOFF PASS; 47.26 mW),0.745,0.000,0.080,0,0,796692,0.583,release_1_7.rst
+release-1.7-lp-eco,commit-741c99e,release signoff of tarqeq_gdc_lp_eco from tag v1.7 (SIGNOFF PASS; 47.33 mW),0.538,0.000,0.080,0,0,796692,0.583,release_1_7.rst

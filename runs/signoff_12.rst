@@ -26,6 +26,11 @@ verdicts came within 123 minutes::
     SIGNOFF PASS tarqeq_gdc_lp: 30 passed; not applicable: frozen, rebuilt, levels, record
     SIGNOFF PASS tarqeq_gdc_lp_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
+The current-density step runs the sign-off command once more on each
+configuration with ``--only power,ir`` at the fast corner, in folders of its
+own; those runs print ``SIGNOFF PARTIAL``, since they check power and IR
+alone, and are no verdicts.
+
 The runs are signoff-11 (base), eco-signoff-10 (late), irq-signoff-05
 (base, error interrupt), eco-irq-signoff-05 (late, error interrupt),
 g148-signoff-03 (``tarqeq_gdc_148``), g148-eco-signoff-03
