@@ -116,7 +116,8 @@ the time of the run: their ``*DATE`` line alone differs.
 
 ``.ci/run`` with an empty home folder passed on commit 2beec05, which
 differs from the tag only in documents, in 12.0 minutes (721 s) at low
-priority beside this run.
+priority beside this run, and on commit 6255b76, which adds this record,
+in 10.0 minutes (601 s) on an idle machine.
 
 What stays open
 ===============
