@@ -386,7 +386,7 @@ irq-handoff: irq-gds irq-views eco-irq-gds eco-irq-views
 
 CI_STEPS := tools-check lint cases-check script-checks configs-check signoff-fast irq-signoff-fast irq-mutants grade-signoff-fast \
             synth equiv-synth place equiv-place tie-check early fpcheck spare-check grade-classes-check g148-synth \
-            compact-signoff-fast compact-synth compact-fpcheck-cases lp-signoff-fast lp-reuse-reads lp-synth
+            compact-signoff-fast compact-synth compact-fpcheck-cases lp-signoff-fast lp-eco-signoff-fast lp-reuse-reads lp-synth
 
 ci: $(CI_STEPS)
 

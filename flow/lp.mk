@@ -138,5 +138,10 @@ signoff-lp: $(LP_STAGES)
 lp-signoff-fast: lp-src
 	signoff run $(LP_SIGNOFF_CONFIG) --only $(SIGNOFF_FAST_CHECKS) --out $(BUILD)/signoff/lp_fast
 
+# The same fast checks through the late revision's configuration, which
+# reads the same RTL and testbench copy under its own lock and limits
+lp-eco-signoff-fast: lp-src
+	signoff run $(LP_ECO_SIGNOFF_CONFIG) --only $(SIGNOFF_FAST_CHECKS) --out $(BUILD)/signoff/lp_eco_fast
+
 .PHONY: signoff-lp-run signoff-lp-eco-run lp-signoff-links lp-drop-in lp-power lp-checks lp-readback signoff-lp \
-        lp-signoff-fast
+        lp-signoff-fast lp-eco-signoff-fast
