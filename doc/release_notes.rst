@@ -895,11 +895,12 @@ strap, and draws its power at the slow corner (1.08 V, 125 C) in place of
 the typical one. The feed points stand in ``signoff/feeds/NAME.toml``,
 taken from each routed DEF by ``flow/feed_points.tcl``; ``make feed-check``
 holds them to the DEFs. The released layouts, netlists and views do not
-change. Their power and IR figures do, as below for the trials
-feeds-slow-NAME, beside release 1.6's figures at the typical corner.
+change. Their power and IR figures do, as below in the runs of record (equal to
+the trials feeds-slow-NAME), beside release 1.6's figures at the typical
+corner.
 
 ======================  ==================  ==================
-Configuration           1.6, typical        1.7 trial, slow
+Configuration           1.6, typical        1.7, slow         
 ======================  ==================  ==================
 ``tarqeq_gdc``          64.82 mW, 0.176%    53.64 mW, 0.513%
 ``tarqeq_gdc_eco``      64.89 mW, 0.176%    53.70 mW, 0.513%
@@ -926,3 +927,10 @@ to the late read budgets. Its trial on the final settings drew 47.26 mW,
 recovery and a wider search for spare groups are new settings of
 ``flow/config.tcl`` whose defaults leave the released layouts byte for
 byte as they were.
+
+The test command runs the sign-off command's fast checks (lock, design,
+bench, coverage and mutants) and synthesis of the low-power revision. On
+the tag it runs the fast checks through ``tarqeq_gdc_lp``'s configuration
+only; commit e73800b, after the tag, adds the same checks through
+``tarqeq_gdc_lp_eco``'s (``make lp-eco-signoff-fast``), which reads the
+same RTL and testbench copy.
