@@ -676,6 +676,33 @@ def case_seqwrap():
     return case
 
 
+# -----------------------------------------------------------------------------
+# Splithit: split pairs that hit and meet empty request FIFOs
+# -----------------------------------------------------------------------------
+
+def case_splithit():
+    case = Case("splithit")
+
+    # Lane 1 of every output row lies two source rows below lane 0 at the
+    # same x, so every pair is split on its rows. Output rows 33 to 63 walk
+    # back up over source rows that rows 0 to 32 filled, and the plane fits
+    # the cache, so those pairs hit with nothing outstanding.
+    units = 1.0 / 32.0
+    mesh_x = np.full((3, 2), 256 * units)
+    mesh_y = np.array([[0, 2048], [896, 2944], [0, 2048]]) * units
+    case.add_plane(0, plane_descriptor(0x2E00_0000, 64, (64, 32), 0x4E00_0000, 16, (2, 64),
+                                       0x0100_A000, 16), mesh_x, mesh_y)
+    case.finish()
+
+    _, _, ix, iy = plane_positions(case, 0)
+    require((iy[:, 1] != iy[:, 0]).all(), "splithit: a pair is not split on its rows")
+    require((ix >> 6 == 0).all() and (iy + 1 < 32).all(), "splithit: a 2x2 leaves the cached rows")
+    rows_read = [set(np.concatenate([half.ravel(), half.ravel() + 1]).tolist()) for half in (iy[:33], iy[33:])]
+    require(rows_read[1] <= rows_read[0], "splithit: rows 33 to 63 read a source row that rows 0 to 32 did not")
+    require(int(iy[46, 0]) == 15 and int(iy[46, 1]) == 17, "splithit: pair 46 is not at rows 15 and 17")
+    return case
+
+
 def pair_fills(case, plane):
     """Line fills that each pair of a plane allocates, in a direct-mapped cache cleared at plane start."""
     result = case.results[plane]
@@ -698,7 +725,7 @@ def pair_fills(case, plane):
 
 CASE_BUILDERS = (case_small, case_workload, case_edges, case_wide, case_rotate90,
                  case_missheavy, case_gap15, case_hazards, case_evict, case_evictrows, case_limits, case_random,
-                 case_resident, case_seqwrap)
+                 case_resident, case_seqwrap, case_splithit)
 
 
 def write_case(case, directory):
