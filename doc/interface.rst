@@ -483,8 +483,9 @@ Lookup of a line already pending          Hits on the tag written at allocation,
                                           issued
 Tag write and tag read of one word        The write takes the next cycle of the tag bank and
                                           holds the lookups for one cycle. A pair that read
-                                          the word earlier gets the written tag forwarded
-                                          into an overlay of its tag data register
+                                          the word earlier, or reads it in the cycle of the
+                                          allocation, gets the written tag forwarded into an
+                                          overlay of its tag data register
 Mesh beat and fill beats on R             Beats return in request order. A waiting mesh beat
                                           holds the fill beats behind it for at most three
                                           cycles

@@ -309,7 +309,12 @@ takes fewer cycles than the fetch of the next mesh row, the coordinate
 generator waits at each band, and the request FIFOs drain. Every source row
 fits the cache, and each 2x2 at x 15/16 or 47/48 spans word columns 1 and 2.
 A temporary copy of the RTL with the limit set to 7 cycles failed that run on
-its first timed pair, which took 8 cycles.
+its first timed pair, which took 8 cycles. The splithit case, run a second
+time through the gapless run, times both slots of split pairs. Its plane is
+two samples wide with lane 1 two source rows below lane 0 at the same x, so
+every pair is split on its rows, and output rows 33 to 63 walk back over
+source rows of a 64 by 32 source that the cache holds, so they hit with
+nothing outstanding.
 
 Every SRAM output is captured in a register placed beside the macro's pins,
 with no logic in between (section `SRAM outputs`_).
@@ -344,13 +349,27 @@ tag bank equals that of the slot before it skips the read of that bank and
 keeps the tag data register and its overlay, so a run of slots on one pair of
 source rows reads each word once.
 
+The read address and enable come from the coordinate register, and the macro
+output is taken into the tag data register when the slot moves from stage 1
+to stage 2. A read therefore waits for a tag write to its bank, and for a
+stage 1 that is held with that bank's output still to capture. It does not
+wait for a stage 1 that passes its slot on in the same cycle, since the tag
+data register takes the output at the edge at which the read changes it, so
+the second slot of a split pair reads one cycle after the first.
+
 A miss allocates a tracker entry and writes the new tag in the next cycle of
 that tag bank, through the bit mask. The tag and the valid bit count as
 written at allocation. Every tag written after the tag data register was
 loaded is forwarded into an overlay beside that register, which holds one tag
-per line column and takes precedence over the register in the compare. A slot
-that reads a new word starts with an empty overlay. A slot can therefore
-never hit on a replaced tag, including a slot that skipped its read.
+per line column and takes precedence over the register in the compare. A read
+in the cycle of an allocation to its word misses that tag, which is written
+one cycle later, so in its first cycle in stage 1 the slot takes the
+allocation from the tag write register. A slot that reads a new word starts
+with an overlay that holds only that tag, if any. A slot can therefore never
+hit on a replaced tag or miss on a tag already allocated, including a slot
+that skipped its read. A check in the tag unit stops any RTL simulation in
+which a miss allocates a line that holds its tag already; synthesis removes
+it.
 
 The decision in stage 2 compares up to 16 lookups (two tag words of eight
 line columns). A slot allocates at most one miss per cycle and stays in
@@ -679,8 +698,8 @@ Both models pass. The figures below are from ``make model`` on 4 threads.
 ==============  ===========  ========  ==============
 Model           States       Time (s)  Result
 ==============  ===========  ========  ==============
-Message model   2,339,885    46        No error found
-Pipeline model  1,042,745    92        No error found
+Message model   2,339,885    26        No error found
+Pipeline model  1,042,745    66        No error found
 ==============  ===========  ========  ==============
 
 The worst release time reached by the pipeline model is 3 cycles from the last
@@ -751,19 +770,22 @@ Word reuse model
 The word reuse model (``word_reuse.m``), which ``make model`` runs with the
 other two, holds the released tag word reuse and the held data word of the
 low-power revision at cycle level. Stage 0 reads the tag bank unless its
-word equals that of the slot before it, and never while stage 1 waits on the
-macro output or a tag write takes the port. Stage 2 compares against the tag
-data register, its row-valid snapshot and the written-tag overlay. The data
-bank keeps the address and valid flag of the word it read last; a read of
-that word leaves the macro disabled and takes the output as last read, and a
-fill write to the word clears the flag, as do reset and the plane start.
+word equals that of the slot before it, and never while a held stage 1 waits
+on the macro output or a tag write takes the port. A read in the cycle of an
+allocation to its word carries that tag into stage 2, where the slot's
+overlay starts with it. Stage 2 compares against the tag data register, its
+row-valid snapshot and the written-tag overlay, and the fill check fails an
+allocation of a line that holds its tag already. The data bank keeps the
+address and valid flag of the word it read last; a read of that word leaves
+the macro disabled and takes the output as last read, and a fill write to the
+word clears the flag, as do reset and the plane start.
 Both macros change their outputs only on a read (section `SRAM output
 rule`_). The data check compares every word that a sample gets, read or
 reused, with its line as filled, and the ownership, order and progress
-checks of the pipeline model apply as well. It passes with 1,668,783 states
-in 10 s on 4 threads, and the three models take 100 s together.
+checks of the pipeline model apply as well. It passes with 2,300,813 states
+in 14 s on 4 threads, and the three models take 106 s together.
 
-``make model-faults`` runs ten copies of the model with one rule broken,
+``make model-faults`` runs eleven copies of the model with one rule broken,
 kept as ``model/murphi/mutants/*.patch``, and each fails with its expected
 error, as listed below.
 
@@ -778,9 +800,12 @@ A read lost to a fill write marks   Data        Case lost (no fault patch kept)
 its word held
 Data output changes on a write      Data        Case other (the kit's model keeps the
                                                 output, so no fault is planted)
-Tag output changes on a write       Ownership   Case tag_wait (no fault patch kept)
-No written-tag overlay              Ownership   Released logic, review finding R8
-Tag read while stage 1 waits        Ownership   Released logic, review finding R8
+Tag output changes on a write       Fill        Case tag_wait (no fault patch kept)
+No written-tag overlay              Fill        Released logic, review finding R8
+Tag read while a held stage 1       Ownership   Released logic, review finding R8
+waits
+No tag forwarded from the cycle     Ownership   Edges run: an RTL copy without it fails
+of the read                                     the tag unit's fill check
 Plane start keeps the tag           Ownership   Case tag_planes (no fault patch kept)
 registers
 A fill waits for the held word      Progress    Case idle_fill; a copy whose fill write

@@ -220,10 +220,12 @@ module gdc_tag_unit #(
     wire read_need0 = ~last_known | (slot_word0 != last_word0);
     wire read_need1 = ~last_known | (slot_word1 != last_word1);
 
-    // The read is issued before the stage-2 decision is known. It may repeat
-    // harmlessly, but never while stage 1 still waits on that macro output.
-    wire read_free0 = ~(tw_valid & ~tw_bank) & ~(s1_valid & s1_read[0]);
-    wire read_free1 = ~(tw_valid & tw_bank) & ~(s1_valid & s1_read[1]);
+    // The read may repeat harmlessly until the slot advances. It waits for a
+    // tag write of its bank, and while stage 1 is held with that macro
+    // output still to capture. A stage 1 that passes its slot on takes the
+    // output at the same edge at which the read changes it.
+    wire read_free0 = ~(tw_valid & ~tw_bank) & ~(s1_valid & s1_read[0] & ~s2_accept);
+    wire read_free1 = ~(tw_valid & tw_bank) & ~(s1_valid & s1_read[1] & ~s2_accept);
     wire reads_ok   = (~read_need0 | read_free0) & (~read_need1 | read_free1);
     wire tag_read0  = s0_valid & read_need0 & read_free0;
     wire tag_read1  = s0_valid & read_need1 & read_free1;
@@ -366,6 +368,38 @@ module gdc_tag_unit #(
     assign s1_accept = ~s1_valid | s2_accept;
     assign s2_load   = s1_valid & s2_accept;
 
+    // Tag forwarding into stage 1. A read in the cycle of an allocation in
+    // its bank misses that tag, which is written one cycle later. In its
+    // first cycle in stage 1 the slot finds the allocation in the tag write
+    // register and keeps it for the overlay that it starts in stage 2.
+    reg        s1_fresh;
+    reg [7:0]  s1_fwd_mask0;
+    reg [7:0]  s1_fwd_mask1;
+    reg [7:0]  s1_fwd_tag;
+
+    wire [3:0] s1_word0    = s1_row0[4:1];
+    wire [3:0] s1_word1    = s1_row1[4:1];
+    wire       fwd_found0  = s1_read[0] & tw_valid & ~tw_bank & (tw_word == s1_word0);
+    wire       fwd_found1  = s1_read[1] & tw_valid & tw_bank & (tw_word == s1_word1);
+    wire [7:0] fwd_mask0   = s1_fresh ? (fwd_found0 ? tw_column : 8'd0) : s1_fwd_mask0;
+    wire [7:0] fwd_mask1   = s1_fresh ? (fwd_found1 ? tw_column : 8'd0) : s1_fwd_mask1;
+    wire [7:0] fwd_tag     = s1_fresh ? tw_tag : s1_fwd_tag;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            s1_fresh <= 1'b0;
+        else
+            s1_fresh <= s0_advance;
+    end
+
+    always @(posedge clk) begin
+        if (s1_fresh) begin
+            s1_fwd_mask0 <= fwd_mask0;
+            s1_fwd_mask1 <= fwd_mask1;
+            s1_fwd_tag   <= tw_tag;
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             s1_valid <= 1'b0;
@@ -450,8 +484,6 @@ module gdc_tag_unit #(
             s2_valid <= s1_valid;
     end
 
-    wire [3:0] s1_word0 = s1_row0[4:1];
-    wire [3:0] s1_word1 = s1_row1[4:1];
     wire [3:0] s2_word0 = s2_row0[4:1];
     wire [3:0] s2_word1 = s2_row1[4:1];
 
@@ -510,15 +542,15 @@ module gdc_tag_unit #(
             if (s2_load & s1_read[1])
                 row_valid1 <= line_valid1[8 * s1_word1 +: 8];
 
-            // A slot that read a new word starts with an empty overlay. A
-            // tag written in the same cycle belongs to the leaving slot's
-            // word, which then differs.
+            // A slot that read a new word starts its overlay with the tag
+            // forwarded to it, if any. A tag written in the same cycle
+            // belongs to the leaving slot's word, which then differs.
             if (s2_load & s1_read[0])
-                overlay_mask0 <= 8'd0;
+                overlay_mask0 <= fwd_mask0;
             else if (alloc)
                 overlay_mask0 <= overlay_mask0 | sel_hot0;
             if (s2_load & s1_read[1])
-                overlay_mask1 <= 8'd0;
+                overlay_mask1 <= fwd_mask1;
             else if (alloc)
                 overlay_mask1 <= overlay_mask1 | sel_hot1;
         end
@@ -528,9 +560,13 @@ module gdc_tag_unit #(
     generate
         for (tag_column = 0; tag_column < 8; tag_column = tag_column + 1) begin : g_overlay
             always @(posedge clk) begin
-                if (alloc & sel_hot0[tag_column])
+                if (s2_load & s1_read[0] & fwd_mask0[tag_column])
+                    overlay_tag0[8 * tag_column +: 8] <= fwd_tag;
+                else if (alloc & sel_hot0[tag_column])
                     overlay_tag0[8 * tag_column +: 8] <= sel_tag;
-                if (alloc & sel_hot1[tag_column])
+                if (s2_load & s1_read[1] & fwd_mask1[tag_column])
+                    overlay_tag1[8 * tag_column +: 8] <= fwd_tag;
+                else if (alloc & sel_hot1[tag_column])
                     overlay_tag1[8 * tag_column +: 8] <= sel_tag;
             end
         end
@@ -621,6 +657,35 @@ module gdc_tag_unit #(
             tw_word   <= pick_row[4:1];
             tw_column <= sel_bank ? sel_hot1 : sel_hot0;
             tw_tag    <= sel_tag;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Fill check, in simulation
+    // ------------------------------------------------------------------------
+
+    // A miss never allocates a line that is resident with its tag: a slot
+    // sees every tag allocated before its compare. Synthesis skips the
+    // assertion and removes the copy of the tags that only it reads.
+    reg [7:0] check_tag   [0:255];
+    reg       check_valid [0:255];
+    integer   check_line;
+
+    wire [7:0] alloc_index = {pick_line[2:0], pick_row[4:0]};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (check_line = 0; check_line < 256; check_line = check_line + 1)
+                check_valid[check_line] <= 1'b0;
+        end else if (plane_start) begin
+            for (check_line = 0; check_line < 256; check_line = check_line + 1)
+                check_valid[check_line] <= 1'b0;
+        end else if (alloc) begin
+            assert (!(check_valid[alloc_index] & (check_tag[alloc_index] == sel_tag)))
+            else $error("fill check: line %0d allocated again with tag %0d, which it holds",
+                        alloc_index, sel_tag);
+            check_valid[alloc_index] <= 1'b1;
+            check_tag[alloc_index]   <= sel_tag;
         end
     end
 

@@ -45,10 +45,12 @@ type
   end;
 
   lookup_reg : record                  -- stage 1
-    v    : boolean;
-    req  : request;
-    part : part_t;
-    read : boolean;                    -- read the tag bank to enter
+    v       : boolean;
+    req     : request;
+    part    : part_t;
+    read    : boolean;                 -- read the tag bank to enter
+    fwd     : boolean;                 -- a tag allocated in the cycle of the read
+    fwd_tag : tag_t;
   end;
 
   decide_reg : record                  -- stage 2
@@ -200,6 +202,8 @@ var
   need      : boolean;
   port_free : boolean;
   tag_read  : boolean;
+  fwd_now   : boolean;
+  fwd_tag   : tag_t;
   advance   : boolean;
   fair      : boolean;
   busy      : boolean;
@@ -309,8 +313,10 @@ begin
   accept1 := !lookup.v | accept2;
   load2 := lookup.v & accept2;
 
-  -- Tag read of stage 0. It is issued before the decision is known and may
-  -- repeat, but never while stage 1 still waits on the macro output.
+  -- Tag read of stage 0. It may repeat until the slot advances, and waits
+  -- for a tag write and while stage 1 is held with the macro output still
+  -- to capture. A read in the cycle of an allocation to its word misses
+  -- that tag, which the slot takes along as a forwarded tag.
   need := false;
   if coord.v then
     need := true;
@@ -318,23 +324,37 @@ begin
       need := coord.req.line != last_word;
     endif;
   endif;
-  port_free := !tag_wr.v & !(lookup.v & lookup.read);
+  port_free := !tag_wr.v & !(lookup.v & lookup.read & !accept2);
   tag_read := need & port_free;
   advance := coord.v & (!need | port_free) & accept1;
+  fwd_now := false;
+  undefine fwd_tag;
+  if tag_read & alloc then
+    if decide.req.line = coord.req.line then
+      fwd_now := true;
+      fwd_tag := decide.req.tag;
+    endif;
+  endif;
 
   -- Stage-2 tag registers
   if load2 & lookup.read then
     tag_data := tag_out;
     row_valid := valid[lookup.req.line];
-    overlay := false;
-    undefine overlay_tag;
+    overlay := lookup.fwd;
+    if lookup.fwd then
+      overlay_tag := lookup.fwd_tag;
+    else
+      undefine overlay_tag;
+    endif;
   elsif alloc then
     overlay := true;
     overlay_tag := decide.req.tag;
   endif;
 
-  -- Allocation
+  -- Allocation, never of a line that holds the tag already
   if alloc then
+    assert !(valid[decide.req.line] & tag_now(decide.req.line) = decide.req.tag)
+      "fill: allocation of a line that is resident with its tag";
     found := false;
     for e : ent_t do
       if !found & !tracker[e].v then
@@ -394,6 +414,12 @@ begin
     lookup.req := coord.req;
     lookup.part := coord.part;
     lookup.read := need;
+    lookup.fwd := fwd_now;
+    if fwd_now then
+      lookup.fwd_tag := fwd_tag;
+    else
+      undefine lookup.fwd_tag;
+    endif;
     last_known := true;
     last_word := coord.req.line;
     if coord.more then
