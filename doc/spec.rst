@@ -1612,7 +1612,11 @@ flow puts a late change: in the rows within 90 um of the north edge, which
 hold the AXI port flops and the write master's port buffers, and in bins of
 192 um by 113.4 um that hold at least 80 cells of the write master, the
 packer or the crossbar. A point where a run finds no free span within half
-a pitch up or down and a quarter pitch across is dropped. With the figures
+a pitch up or down and a quarter pitch across is dropped. The low-power
+revision and the compact derivative let such a group look half a pitch
+across, and the compact derivative adds a base group at each of three rows
+of spines A and B that its packed spines left beyond the reach
+(``flow/compact.tcl``). With the figures
 of the finish stage, listed below, the spares take 1.39% of the standard-cell
 area.
 

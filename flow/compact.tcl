@@ -65,3 +65,17 @@ set region_modules {
     {^u_(cache_core|coord_gen)\.}                                     {spine_f 1.0}
     {^u_(reg_port|csr|core_reset_sync)\.}                             {west_side 1.0}
 }
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# On the narrower core the grid points of spines A and B fall on macros or
+# find the spine packed within reach: trials left rows at (838.1, 1018.7)
+# um in spine A and at (862.1, 580.2) and (1738.8, 580.2) um in spine B
+# 256 to 277 um from the nearest group, and a pitch of 320 um across did
+# not cure spine B. A base group at each of those rows covers it. As in the
+# low-power revision, a group without room within a quarter pitch may look
+# half a pitch across.
+set spare_extra_points    {{838.1 1018.7} {862.1 580.2} {1738.8 580.2}}
+set spare_fallback_across 0.5

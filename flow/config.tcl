@@ -216,6 +216,9 @@ set spare_reach          250.0
 # A group with no room within a quarter pitch across may look this many
 # pitches across; 0 drops it
 set spare_fallback_across 0
+# Points added after the grid, each {x y} in um, for a base group each; a
+# derivative names them where its packed spines leave rows beyond the reach
+set spare_extra_points   {}
 
 # ----------------------------------------------------------------------------
 # Derivative settings

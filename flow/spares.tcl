@@ -240,6 +240,11 @@ for {set j 0} {$core_ly + ($j + 0.5) * $pitch_y < $core_uy} {incr j} {
     }
 }
 
+foreach point $spare_extra_points {
+    lassign $point x y
+    lappend spare_points [list [expr {round($x * $spare_dbu)}] [expr {round($y * $spare_dbu)}] base]
+}
+
 # ----------------------------------------------------------------------------
 # Sites and cells
 # ----------------------------------------------------------------------------
