@@ -24,12 +24,13 @@ GRADE_BASE_SUM   := grade/base_def.sha256
 MISS_DEPTH_148 ?= 8
 
 # The late change gives each moved write input whose pin wire is longer
-# than this a spare buffer beside the pin. With wires of 476 to 524 um to
+# than this a spare buffer beside the pin. With wires of about 500 um to
 # the port buffers, the late revision's Liberty views read the write inputs'
 # setup up to 0.054 ns slower than its netlist, since a view gives the pin
-# one lumped capacitance; with repeaters 164 to 343 um from the pins they
-# read within 1 ps. The limit lies above the farthest spare chosen.
-GRADE_PIN_WIRE_LIMIT := 350
+# one lumped capacitance; with repeaters at most 360 um from the pins they
+# read within the read-back's tolerance. The limit lies above the farthest
+# spare chosen, 360.0 um for wr_axi_bvalid.
+GRADE_PIN_WIRE_LIMIT := 375
 
 GRADE_SIGNOFF_CONFIG     := signoff/$(GRADE_TOP).toml
 GRADE_ECO_SIGNOFF_CONFIG := signoff/$(GRADE_ECO_TOP).toml

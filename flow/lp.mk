@@ -29,7 +29,9 @@ LP_POWER_MAX := 0.90
 # does. Without it the late revision's Liberty views read the write inputs'
 # setup up to 0.025 ns slower than its netlist, past the read-back's
 # tolerance of 0.010 ns, since a view gives a pin one lumped capacitance.
-LP_PIN_WIRE_LIMIT := 350
+# The limit lies above the farthest spare chosen, 361.2 um for
+# wr_axi_awready.
+LP_PIN_WIRE_LIMIT := 375
 
 # The hand-off SPEF is extracted again by OpenROAD's extractor, as for the
 # compact derivative, so that the views' slack equals sign-off's
