@@ -1,5 +1,3 @@
-# SHA-256 of the base revision's final DEF in release 1.2's run of record:
-# run signoff-06, make signoff SIGNOFF_RECORD=--record with 4 threads from an
-# empty build folder on commit 61129a2 (runs/signoff_06.rst). The same DEF
-# came from the release run of tag v1.2 (runs/release_1_2.rst).
-c8464b0808f05c91e77c727fe6dd237a2a97b3857c023b1b23ce4c97fb432859  build/finish/tarqeq_gdc_final.def
+# Signed-off routed base of tarqeq_gdc, which the error interrupt starts from;
+# build/ stands for the build folder. Written by make irq-base-sum.
+84bc4445fcda751c64ba1867aa082415a3cc998605e4d5e8216357f2533c8ed2  build/finish/tarqeq_gdc_final.def

@@ -670,7 +670,7 @@ set gates [list \
          [list A $version_n_name] $version_name [pin_of $read_mux $data_pin]]]
 
 # The new nets and those rerouted stay on Metal2 and Metal3, so that Metal5
-# and Via4 keep release 1.2's masks. A rerouted net with a Metal4 segment
+# and Via4 keep the signed-off base's masks. A rerouted net with a Metal4 segment
 # keeps its old route and gains a branch (held nets below), so that Metal4
 # and Via3 keep theirs too.
 set eco_signal_layers Metal2-Metal3

@@ -3,7 +3,7 @@
 # =============================================================================
 
 # The change is an RTL and testbench patch on a copy of the frozen sources,
-# and a metal-only ECO on the spare cells of release 1.2's routed databases
+# and a metal-only ECO on the spare cells of the signed-off routed databases
 IRQ_TOP        := $(TOP)_irq
 ECO_IRQ_TOP    := $(TOP)_eco_irq
 IRQ_DIR        := $(BUILD)/irq
@@ -45,9 +45,9 @@ irq-src: $(IRQ_SRC)/patched irq-design-check
 # Start database
 # =============================================================================
 
-# The ECO starts from release 1.2's signed-off base, so the rebuilt final
-# DEF must equal the one of its run of record. GDS files carry time stamps
-# and are compared by mask-diff instead.
+# The ECO starts from the signed-off base, so the rebuilt final DEF must
+# equal the one of its run of record. GDS files carry time stamps and are
+# compared by mask-diff instead.
 IRQ_BASE_SUM := eco/base_def.sha256
 
 # $(1): file of sums, with build/ standing for the build folder
@@ -58,9 +58,17 @@ endef
 
 irq-base-check: finish
 	@$(call SUM_CHECK,$(IRQ_BASE_SUM))
-	@echo "$(FINAL_DEF) equals release 1.2's run of record"
+	@echo "$(FINAL_DEF) equals the base's run of record"
 
-.PHONY: irq-base-check
+# Sum of the signed-off base's DEF, which gates the change; build/ stands for
+# the build folder. Written once the base is signed off.
+irq-base-sum: finish
+	@{ echo "# Signed-off routed base of tarqeq_gdc, which the error interrupt starts from;"; \
+	   echo "# build/ stands for the build folder. Written by make irq-base-sum."; \
+	   sha256sum $(FINAL_DEF) | sed 's| $(BUILD)/| build/|'; } > $(IRQ_BASE_SUM)
+	@cat $(IRQ_BASE_SUM)
+
+.PHONY: irq-base-check irq-base-sum
 
 # =============================================================================
 # Metal-only ECO on the base revision
@@ -92,16 +100,24 @@ irq: irq-base-check
 # Metal-only ECO on the late revision
 # =============================================================================
 
-# The same spare change, by the same stage, on release 1.2's late routed
-# database, which holds the masks that exist on the late floorplan. The
-# rebuilt late DEF must equal the one of its run of record.
+# The same spare change, by the same stage, on the signed-off late routed
+# database, which holds the masks of the late floorplan. The rebuilt late
+# DEF must equal the one of its run of record.
 ECO_IRQ_BASE_SUM := eco/late_def.sha256
 
 irq-late-check: eco
 	@$(call SUM_CHECK,$(ECO_IRQ_BASE_SUM))
-	@echo "$(ECO_DEF) equals release 1.2's run of record"
+	@echo "$(ECO_DEF) equals the late revision's run of record"
 
-.PHONY: irq-late-check
+# Sum of the signed-off late revision's DEF; build/ stands for the build
+# folder. Written once the late revision is signed off.
+irq-late-sum: eco
+	@{ echo "# Signed-off routed late revision tarqeq_gdc_eco, which the error interrupt starts from;"; \
+	   echo "# build/ stands for the build folder. Written by make irq-late-sum."; \
+	   sha256sum $(ECO_DEF) | sed 's| $(BUILD)/| build/|'; } > $(ECO_IRQ_BASE_SUM)
+	@cat $(ECO_IRQ_BASE_SUM)
+
+.PHONY: irq-late-check irq-late-sum
 
 ECO_IRQ_DIR     := $(IRQ_DIR)/late
 ECO_IRQ_ODB     := $(ECO_IRQ_DIR)/$(ECO_IRQ_TOP)_final.odb
@@ -306,11 +322,11 @@ eco-irq-handoff-readback:
 
 IRQ_CHECKS_DIR := $(IRQ_DIR)/checks
 
-# Each changed revision against release 1.2's revision on the same
+# Each changed revision against the signed-off revision on the same
 # floorplan: the placed cells the same instances in the same places, the
 # power grid's layers and Metal4 to Via4 the same, and the layers that
 # differ listed. Then the nets whose wiring differs, none of them in the
-# write group that release 1.2's late revision routed to its moved pins.
+# write group that the late revision routed to its moved pins.
 IRQ_MASK_DIFF_SAME := $(MASK_DIFF_SAME) Via3 Metal4 Via4 Metal5
 IRQ_NET_GROUPS     := --group write='wr_axi_*' --group-max write=0
 
@@ -345,7 +361,7 @@ irq-scan-flush: irq eco-irq
 # Scope of the change
 # =============================================================================
 
-# Release 1.2's base netlist against the patched RTL's synthesis, which
+# The base netlist against the patched RTL's synthesis, which
 # irq-equiv proves equal to the patched RTL, with registers paired by name:
 # exactly the interrupt level and VERSION's read-data bit 0 must differ
 IRQ_SCOPE_REGISTERS := u_csr.interrupt_level u_csr.read_data[0]

@@ -79,7 +79,7 @@ output_pct = [0.0, 40.0]
 # =============================================================================
 
 # The late revision with the error interrupt is the spare change of the
-# base revision with the error interrupt, made on release 1.2's late
+# base revision with the error interrupt, made on the signed-off late
 # revision. Ports, clock tree and gates, the base layers (every cell, fill
 # included, in its place), the pins with their shapes and order on each edge
 # and the outline stay. Logic is left out of the list because the change

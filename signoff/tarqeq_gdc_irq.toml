@@ -66,8 +66,8 @@ output_pct = [0.0, 40.0]
 # Frozen base
 # =============================================================================
 
-# The error interrupt is a metal-only functional change on release 1.2's
-# signed-off routed base revision. Ports, clock tree and gates, the base
+# The error interrupt is a metal-only functional change on the signed-off
+# routed base revision. Ports, clock tree and gates, the base
 # layers (every cell, fill included, in its place), the pins, their order
 # and the outline stay. Logic is left out of the list because the change
 # gives the interrupt level and the VERSION read data a new next state.
