@@ -39,8 +39,8 @@
     "data": ["tests/cases"],
     "seconds": 10,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=stalls", "+test=gapless", "+test=gapless +case=splithit", "+test=errors",
-                 "+test=edges", "+test=wide", "+test=rotate90", "+test=missheavy",
+    "plusargs": ["+test=workload", "+test=stalls", "+test=gapless", "+test=errors",
+                 "+test=edges", "+test=wide", "+test=rotate90 +case=rotate90hits", "+test=missheavy",
                  "+test=registers", "+test=resets", "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/spec.rst",

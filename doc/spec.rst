@@ -309,12 +309,12 @@ takes fewer cycles than the fetch of the next mesh row, the coordinate
 generator waits at each band, and the request FIFOs drain. Every source row
 fits the cache, and each 2x2 at x 15/16 or 47/48 spans word columns 1 and 2.
 A temporary copy of the RTL with the limit set to 7 cycles failed that run on
-its first timed pair, which took 8 cycles. The splithit case, run a second
-time through the gapless run, times both slots of split pairs. Its plane is
-two samples wide with lane 1 two source rows below lane 0 at the same x, so
-every pair is split on its rows, and output rows 33 to 63 walk back over
-source rows of a 64 by 32 source that the cache holds, so they hit with
-nothing outstanding.
+its first timed pair, which took 8 cycles. The rotate90 run plays the
+rotate90hits case, which follows the rotation's plane with a plane that times
+both slots of split pairs. That plane is two samples wide with lane 1 two
+source rows below lane 0 at the same x, so every pair is split on its rows,
+and output rows 33 to 63 walk back over source rows of a 64 by 32 source
+that the cache holds, so they hit with nothing outstanding.
 
 Every SRAM output is captured in a register placed beside the macro's pins,
 with no logic in between (section `SRAM outputs`_).

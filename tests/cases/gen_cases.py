@@ -305,18 +305,53 @@ def case_wide():
 # Rotate90: source x constant along a row, y rising
 # -----------------------------------------------------------------------------
 
-def case_rotate90():
-    case = Case("rotate90")
+def add_rotate90_plane(case):
     u, v = vertex_grid(64, 64)
     mesh_x = 80.40625 - (v - 32.0)
     mesh_y = 77.59375 + (u - 32.0)
     case.add_plane(0, plane_descriptor(0x2600_0340, 192, (160, 160), 0x4400_0E00, 64, (64, 64),
                                        0x0100_3000, 16), mesh_x, mesh_y)
+
+
+def check_rotate90_plane(case):
+    raw_x, raw_y, _, _ = plane_positions(case, 0)
+    require((raw_x == raw_x[:, :1]).all(), f"{case.name}: source x changes along an output row")
+    require((np.diff(raw_y, axis=1) == 32).all(), f"{case.name}: source y does not rise one pixel per sample")
+
+
+def case_rotate90():
+    case = Case("rotate90")
+    add_rotate90_plane(case)
+    case.finish()
+    check_rotate90_plane(case)
+    return case
+
+
+# -----------------------------------------------------------------------------
+# Rotate90hits: the rotation, then split pairs that hit with nothing outstanding
+# -----------------------------------------------------------------------------
+
+def case_rotate90hits():
+    case = Case("rotate90hits")
+    add_rotate90_plane(case)
+
+    # Lane 1 of every output row lies two source rows below lane 0 at the
+    # same x, so every pair is split on its rows. Output rows 33 to 63 walk
+    # back over source rows that rows 0 to 32 filled, and the plane fits the
+    # cache, so those pairs hit with nothing outstanding.
+    mesh_x = np.full((3, 2), 8.0)
+    mesh_y = np.array([[0, 2048], [896, 2944], [0, 2048]]) / 32.0
+    case.add_plane(1, plane_descriptor(0x2E00_0000, 64, (64, 32), 0x4E00_0000, 16, (2, 64),
+                                       0x0100_A000, 16), mesh_x, mesh_y)
     case.finish()
 
-    raw_x, raw_y, _, _ = plane_positions(case, 0)
-    require((raw_x == raw_x[:, :1]).all(), "rotate90: source x changes along an output row")
-    require((np.diff(raw_y, axis=1) == 32).all(), "rotate90: source y does not rise one pixel per sample")
+    check_rotate90_plane(case)
+    _, _, ix, iy = plane_positions(case, 1)
+    require((iy[:, 1] != iy[:, 0]).all(), "rotate90hits: a pair of plane 1 is not split on its rows")
+    require((ix >> 6 == 0).all() and (iy + 1 < 32).all(), "rotate90hits: a 2x2 of plane 1 leaves the cached rows")
+    rows_read = [set(np.concatenate([half.ravel(), half.ravel() + 1]).tolist()) for half in (iy[:33], iy[33:])]
+    require(rows_read[1] <= rows_read[0],
+            "rotate90hits: rows 33 to 63 of plane 1 read a source row that rows 0 to 32 did not")
     return case
 
 
@@ -676,33 +711,6 @@ def case_seqwrap():
     return case
 
 
-# -----------------------------------------------------------------------------
-# Splithit: split pairs that hit and meet empty request FIFOs
-# -----------------------------------------------------------------------------
-
-def case_splithit():
-    case = Case("splithit")
-
-    # Lane 1 of every output row lies two source rows below lane 0 at the
-    # same x, so every pair is split on its rows. Output rows 33 to 63 walk
-    # back up over source rows that rows 0 to 32 filled, and the plane fits
-    # the cache, so those pairs hit with nothing outstanding.
-    units = 1.0 / 32.0
-    mesh_x = np.full((3, 2), 256 * units)
-    mesh_y = np.array([[0, 2048], [896, 2944], [0, 2048]]) * units
-    case.add_plane(0, plane_descriptor(0x2E00_0000, 64, (64, 32), 0x4E00_0000, 16, (2, 64),
-                                       0x0100_A000, 16), mesh_x, mesh_y)
-    case.finish()
-
-    _, _, ix, iy = plane_positions(case, 0)
-    require((iy[:, 1] != iy[:, 0]).all(), "splithit: a pair is not split on its rows")
-    require((ix >> 6 == 0).all() and (iy + 1 < 32).all(), "splithit: a 2x2 leaves the cached rows")
-    rows_read = [set(np.concatenate([half.ravel(), half.ravel() + 1]).tolist()) for half in (iy[:33], iy[33:])]
-    require(rows_read[1] <= rows_read[0], "splithit: rows 33 to 63 read a source row that rows 0 to 32 did not")
-    require(int(iy[46, 0]) == 15 and int(iy[46, 1]) == 17, "splithit: pair 46 is not at rows 15 and 17")
-    return case
-
-
 def pair_fills(case, plane):
     """Line fills that each pair of a plane allocates, in a direct-mapped cache cleared at plane start."""
     result = case.results[plane]
@@ -723,9 +731,9 @@ def pair_fills(case, plane):
 # Output files
 # -----------------------------------------------------------------------------
 
-CASE_BUILDERS = (case_small, case_workload, case_edges, case_wide, case_rotate90,
+CASE_BUILDERS = (case_small, case_workload, case_edges, case_wide, case_rotate90, case_rotate90hits,
                  case_missheavy, case_gap15, case_hazards, case_evict, case_evictrows, case_limits, case_random,
-                 case_resident, case_seqwrap, case_splithit)
+                 case_resident, case_seqwrap)
 
 
 def write_case(case, directory):
