@@ -902,6 +902,149 @@ foreach net [lsort -unique $touched] {
 }
 puts "[llength $used] spares reconnected, [llength [lsort -unique $touched]] nets routed again"
 
+# Frozen neighbours
+# The router may tear up a sound wire of another net to make way and lay it
+# anew, and once added a Metal4 segment and a Via3 that way. Every other net
+# with wire above the ECO layers near the change sits out the route: its
+# wire becomes blockages and its pins are parked until the route is done.
+proc high_boxes {paths top_level} {
+    set tech [ord::get_db_tech]
+    set high {}
+    foreach path $paths {
+        foreach box [lindex $path 1] {
+            if {[layer_level [$tech findLayer [lindex $box 0]]] > $top_level} {
+                lappend high $box
+            }
+        }
+    }
+    return [lsort $high]
+}
+
+set changed_nets [lsort -unique [concat $touched [dict values $new_nets]]]
+set region {}
+foreach net $changed_nets {
+    foreach iterm [$net getITerms] {
+        foreach box [pin_boxes $iterm] {
+            lassign $box name x1 y1 x2 y2
+            if {$region eq ""} {
+                set region [list $x1 $y1 $x2 $y2]
+            } else {
+                lassign $region rx1 ry1 rx2 ry2
+                set region [list [expr {min($rx1, $x1)}] [expr {min($ry1, $y1)}] \
+                                 [expr {max($rx2, $x2)}] [expr {max($ry2, $y2)}]]
+            }
+        }
+    }
+}
+# The pins of the changed nets, grown by the margin
+set eco_freeze_margin 50.0
+set margin [expr {round($eco_freeze_margin * [$block getDefUnits])}]
+lassign $region rx1 ry1 rx2 ry2
+set rx1 [expr {$rx1 - $margin}]
+set ry1 [expr {$ry1 - $margin}]
+set rx2 [expr {$rx2 + $margin}]
+set ry2 [expr {$ry2 + $margin}]
+
+# Wires with non-default rules or junctions are not copied, and stay in
+# the route; the mask comparison of the changed revisions would show a move
+proc wire_copyable {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != 12} {
+        if {$opcode ni {0 4 7 8}} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# A net whose wire crosses a pin of a changed net stays in the route, since
+# the router reaches a pin through a blockage over it
+set access_boxes {}
+set access_margin [expr {round(0.5 * [$block getDefUnits])}]
+foreach net $changed_nets {
+    foreach iterm [$net getITerms] {
+        foreach box [pin_boxes $iterm] {
+            lassign $box name x1 y1 x2 y2
+            lappend access_boxes [list [expr {$x1 - $access_margin}] [expr {$y1 - $access_margin}] \
+                                       [expr {$x2 + $access_margin}] [expr {$y2 + $access_margin}]]
+        }
+    }
+}
+
+set frozen [dict create]
+set skipped_ports {}
+set skipped_pins {}
+set skipped_rules {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || $net in $changed_nets || [dict exists $held [$net getName]]} {
+        continue
+    }
+    if {![wire_copyable [$net getWire]]} {
+        lappend skipped_rules [$net getName]
+        continue
+    }
+    set paths [wire_paths [$net getWire]]
+    if {[llength [high_boxes $paths $eco_top_level]] == 0} {
+        continue
+    }
+    set near 0
+    foreach path $paths {
+        foreach box [lindex $path 1] {
+            lassign $box name x1 y1 x2 y2
+            if {$x1 <= $rx2 && $rx1 <= $x2 && $y1 <= $ry2 && $ry1 <= $y2} {
+                set near 1
+                break
+            }
+        }
+        if {$near} {
+            break
+        }
+    }
+    if {!$near} {
+        continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+        lappend skipped_ports [$net getName]
+        continue
+    }
+    set crossing 0
+    foreach path $paths {
+        foreach box [lindex $path 1] {
+            lassign $box name x1 y1 x2 y2
+            foreach access $access_boxes {
+                lassign $access ax1 ay1 ax2 ay2
+                if {$x1 <= $ax2 && $ax1 <= $x2 && $y1 <= $ay2 && $ay1 <= $y2} {
+                    set crossing 1
+                }
+            }
+        }
+    }
+    if {$crossing} {
+        lappend skipped_pins [$net getName]
+        continue
+    }
+    set pins [$net getITerms]
+    set blockages {}
+    foreach path $paths {
+        foreach box [lindex $path 1] {
+            lassign $box name x1 y1 x2 y2
+            lappend blockages [odb::dbObstruction_create $block [$tech findLayer $name] $x1 $y1 $x2 $y2]
+        }
+    }
+    foreach iterm $pins {
+        move_pin $iterm ""
+    }
+    odb::dbWire_destroy [$net getWire]
+    dict set frozen [$net getName] [list $paths $pins $blockages]
+}
+puts "[dict size $frozen] nets with wire above $eco_top near the change sit out the route"
+if {[llength $skipped_ports] > 0} {
+    puts "nets with a port left in the route: $skipped_ports"
+}
+puts "[llength $skipped_rules] nets with non-default rules or junctions left in the route"
+puts "nets over a changed net's pin left in the route: $skipped_pins"
+
 if {[catch {global_route -end_incremental} message]} {
     eco_fail "global route of the reconnected nets: $message"
 }
@@ -943,6 +1086,35 @@ foreach {name hold} $held {
     set encoder [odb::dbWireEncoder]
     $encoder begin $wire
     foreach path [concat $branch_paths $kept_paths] {
+        foreach op [lindex $path 0] {
+            switch -- [lindex $op 0] {
+                path  { $encoder newPath [$tech findLayer [lindex $op 1]] [lindex $op 2] }
+                point { $encoder addPoint [lindex $op 1] [lindex $op 2] }
+                via   { $encoder addTechVia [$tech findVia [lindex $op 1]] }
+                rect  { $encoder addRect {*}[lrange $op 1 end] }
+            }
+        }
+    }
+    $encoder end
+}
+
+# Frozen neighbours back
+foreach {name hold} $frozen {
+    lassign $hold paths pins blockages
+    set net [$block findNet $name]
+    foreach blockage $blockages {
+        odb::dbObstruction_destroy $blockage
+    }
+    foreach iterm $pins {
+        move_pin $iterm $net
+    }
+    if {[$net getWire] ne "NULL"} {
+        eco_fail "the router laid wire on the frozen net $name"
+    }
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    foreach path $paths {
         foreach op [lindex $path 0] {
             switch -- [lindex $op 0] {
                 path  { $encoder newPath [$tech findLayer [lindex $op 1]] [lindex $op 2] }
