@@ -1,3 +1,3 @@
 # Signed-off routed late revision tarqeq_gdc_eco, which the error interrupt starts from;
 # build/ stands for the build folder. Written by make irq-late-sum.
-daf7da4d98d01c127126233c78b08cc04eed734406e1a2b1c2ce356b843b681f  build/eco/tarqeq_gdc_eco_final.def
+6abd87ad7cdbc9e363f677fbb68ceefc4c23ee13216f73a5495dca0cc88f25d7  build/eco/tarqeq_gdc_eco_final.def

@@ -23,9 +23,12 @@ ECO_SIGNOFF_CONFIG := signoff/$(ECO_TOP).toml
 # Empty for the released late revision, which is built with its base
 ECO_BASE_SUM ?=
 
-# Longest wire from a moved input pin to its first cell, in um; empty for
-# none, as on the released late revision
-ECO_PIN_WIRE_LIMIT ?=
+# Longest wire from a moved input pin to its first cell, in um. A longer
+# one gets the nearest free spare buffer as a repeater, since a Liberty view
+# gives the pin its wire as one lumped capacitance: without repeaters the
+# 135 MHz late revision's views read the write inputs' setup 0.016 ns off
+# its netlist, past the read-back's tolerance of 0.010 ns.
+ECO_PIN_WIRE_LIMIT ?= 375
 
 ECO_ENV = ECO_DIR='$(ECO_DIR)' BASE_ODB='$(FINAL_ODB)' SDC_ECO_FUNC='$(SDC_ECO_FUNC)' ECO_PIN_WIRE_LIMIT='$(ECO_PIN_WIRE_LIMIT)'
 
@@ -78,12 +81,28 @@ ECO_VIEW_FILES := $(foreach corner,slow typ fast,$(ECO_VIEWS_DIR)/$(TOP)_$(corne
 ECO_VIEWS_ENV = FINAL_ODB='$(ECO_ODB)' FINAL_SPEF='$(ECO_SPEF)' VIEWS_DIR='$(ECO_VIEWS_DIR)' \
                 SDC_FUNC='$(SDC_ECO_FUNC)' SDC_SHIFT='$(SDC_ECO_SHIFT)'
 
-eco-views_FILES  = $(ECO_ODB) flow/views.tcl $(BACKEND_SCRIPTS) $(SDC_ECO_FUNC) $(SDC_ECO_SHIFT) \
+# Where VIEW_EXTRACTOR names an open extractor, the late revision's views
+# take its extraction of the late DEF too, as the base revision's do
+ECO_EXTRACTED_SPEF := $(ECO_DIR)/$(ECO_TOP)_extracted.spef
+ECO_VIEW_SPEF      := $(if $(VIEW_EXTRACTOR),$(ECO_EXTRACTED_SPEF),$(ECO_SPEF))
+
+eco-extract_FILES  = $(ECO_DEF) flow/extract.tcl $(FLOW_CONFIG) flow/checks.tcl $(LEF_FILES) $(PLATFORM)/rcx_patterns.rules
+eco-extract_VALUES = $(extract_VALUES)
+
+$(ECO_EXTRACTED_SPEF): $(BUILD)/eco-extract.inputs
+	@echo "eco extract: $(VIEW_EXTRACTOR), log in $(ECO_DIR)/extract.log"
+	@EXTRACT_LEFS='$(LEF_FILES)' EXTRACT_DEF='$(ECO_DEF)' EXTRACT_SPEF='$@.new' THREADS='$(THREADS)' \
+	    $(VIEW_EXTRACTOR) -no_init -no_splash -exit -threads $(THREADS) flow/extract.tcl > $(ECO_DIR)/extract.log 2>&1 \
+	    || { rm -f $@.new; tail -20 $(ECO_DIR)/extract.log; exit 1; }
+	@grep -q '^\*D_NET' $@.new || { echo "$@: no net extracted"; exit 1; }
+	@mv -f $@.new $@
+
+eco-views_FILES  = $(ECO_ODB) $(if $(VIEW_EXTRACTOR),$(ECO_EXTRACTED_SPEF)) flow/views.tcl $(BACKEND_SCRIPTS) $(SDC_ECO_FUNC) $(SDC_ECO_SHIFT) \
                    $(SDC_ECO_PORTS) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON) $(LIBS_SLOW) $(LIBS_TYP) $(LIBS_FAST)
 eco-views_VALUES = THREADS=$(THREADS) $(PNR_VERSION)
 
 $(ECO_VIEWS_DIR)/$(TOP)_%.spef: $(BUILD)/eco-views.inputs
-	$(call SPEF_CORNER_RUN,$(ECO_SPEF),$*)
+	$(call SPEF_CORNER_RUN,$(ECO_VIEW_SPEF),$*)
 
 $(ECO_VIEWS_DIR)/$(TOP)_%.lib: $(ECO_VIEWS_DIR)/$(TOP)_%.spef $(BUILD)/eco-views.inputs
 	$(call BACKEND_RUN,views_$*,flow/views.tcl,$(ECO_VIEWS_DIR),$(ECO_VIEWS_ENV) VIEW=$*)
@@ -99,6 +118,7 @@ $(ECO_VIEWS_DIR)/$(TOP)_spares.txt: $(ECO_DEF) scripts/spare_list.py
 	python3 scripts/spare_list.py $(ECO_DEF) --revision late --output $@
 
 eco-views: eco
+	$(if $(VIEW_EXTRACTOR),@$(MAKE) --no-print-directory $(ECO_EXTRACTED_SPEF))
 	@$(MAKE) --no-print-directory $(ECO_VIEW_FILES)
 	@ls -l $(ECO_VIEWS_DIR)
 
