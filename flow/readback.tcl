@@ -549,17 +549,30 @@ if {[regexp {^spef_(slow|typ|fast)$} $session -> corner]} {
     set report [read $stream]
     close $stream
 
-    # Worst slack over every path group
+    # Worst slack over every path group, output ports left out on both
+    # sides: sign-off's output items are compared one by one below
     foreach {check side} {setup max hold min} {
-        set paths [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
-        set slacks [lmap path $paths {get_property $path slack}]
-        if {[llength $slacks] == 0} {
-            flow_fail "no $check path at the $corner corner"
+        set worst ""
+        foreach path [find_timing_paths -path_delay $side -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+            set endpoint [get_full_name [get_property $path endpoint]]
+            if {[get_ports -quiet -filter "direction == output" $endpoint] ne ""} {
+                continue
+            }
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+        if {$worst eq ""} {
+            flow_fail "no $check path to a register at the $corner corner"
             continue
         }
-        set worst [tcl::mathfunc::min {*}$slacks]
-        record spef $corner "worst $check slack" [format %.4f $worst] \
-            [signoff_figure $report ${check}_slack_func_${tag}_ns] $tolerance
+        if {![regexp "\"name\":\\s*\"$check/func/$tag\",\\s*\"status\":\\s*\"\[a-z/\]+\",\\s*\"text\":\\s*\"(-?\[0-9.\]+) ns" \
+                $report -> reference]} {
+            flow_fail "sign-off report has no item $check/func/$tag"
+            continue
+        }
+        record spef $corner "worst $check slack to a register" [format %.4f $worst] $reference $tolerance
     }
 
     # Mean clock arrival at the registers, which the port budgets count from
