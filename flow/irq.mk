@@ -268,13 +268,13 @@ $(2)/$$(TOP).lef: $(2)/$$(TOP)_typ.spef $$(BUILD)/$(1)-views.inputs
 $(2)/$$(TOP)_shift.sdc: $(2)/$$(TOP)_typ.spef $$(BUILD)/$(1)-views.inputs
 	$$(call BACKEND_RUN,views_shift,flow/views.tcl,$(2),$$($(1)_VIEWS_ENV) VIEW=shift)
 
-$(2)/$$(TOP)_spares.txt: $(7) $(8) scripts/spare_list.py
+$(2)/$$(TOP)_spares.txt: $(7) $(8) $(10) scripts/spare_list.py
 	@mkdir -p $$(@D)
-	python3 scripts/spare_list.py $(7) --revision '$(9)' --functions $(8) --output $$@
+	python3 scripts/spare_list.py $(7) --revision '$(9)' --functions $(8) $(if $(10),--start-repeaters $(10)) --output $$@
 endef
 
 $(eval $(call IRQ_VIEWS_RULE,irq,$(IRQ_VIEWS_DIR),$(IRQ_ODB),$(IRQ_SPEF),$(SDC_FUNC),$(SDC_SHIFT),$(IRQ_DEF),$(IRQ_ECO_DIR)/disturbed.txt,error interrupt))
-$(eval $(call IRQ_VIEWS_RULE,eco-irq,$(ECO_IRQ_VIEWS_DIR),$(ECO_IRQ_ODB),$(ECO_IRQ_SPEF),$(SDC_ECO_FUNC),$(SDC_ECO_SHIFT),$(ECO_IRQ_DEF),$(ECO_IRQ_DIR)/disturbed.txt,late error interrupt))
+$(eval $(call IRQ_VIEWS_RULE,eco-irq,$(ECO_IRQ_VIEWS_DIR),$(ECO_IRQ_ODB),$(ECO_IRQ_SPEF),$(SDC_ECO_FUNC),$(SDC_ECO_SHIFT),$(ECO_IRQ_DEF),$(ECO_IRQ_DIR)/disturbed.txt,late error interrupt,$(ECO_DIR)/disturbed.txt))
 
 irq-views: irq
 	@$(MAKE) --no-print-directory $(irq_VIEW_FILES)

@@ -36,6 +36,8 @@ def main():
     parser.add_argument("--revision", default="base")
     parser.add_argument("--functions", help="list of disturbed instances whose 'reconnected' lines "
                         "name each spare in use and the function it serves")
+    parser.add_argument("--start-repeaters", help="list of disturbed instances of the revision that the "
+                        "change starts from, whose reconnected spares are its late change's repeaters")
     args = parser.parse_args()
 
     functions = {}
@@ -48,6 +50,13 @@ def main():
                 functions[fields[1]] = fields[3].strip()
         if not functions:
             fail(f"{args.functions}: no reconnected spare")
+    if args.start_repeaters:
+        for line in open(args.start_repeaters):
+            if line.startswith("reconnected "):
+                name = line.split()[1]
+                if name in functions:
+                    fail(f"{args.start_repeaters}: {name} is reconnected again by the change")
+                functions[name] = "repeater of the late pin change"
 
     text = open(args.def_file).read()
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
