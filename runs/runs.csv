@@ -172,3 +172,24 @@ release-1.7-148-eco,commit-741c99e,release signoff of tarqeq_gdc_148_eco from ta
 release-1.7-compact,commit-741c99e,release signoff of tarqeq_gdc_compact from tag v1.7 (SIGNOFF PASS; 53.47 mW),0.909,0.000,0.102,0,0,788215,0.646,release_1_7.rst
 release-1.7-lp,commit-741c99e,release signoff of tarqeq_gdc_lp from tag v1.7 (SIGNOFF PASS; 47.26 mW),0.745,0.000,0.080,0,0,796692,0.583,release_1_7.rst
 release-1.7-lp-eco,commit-741c99e,release signoff of tarqeq_gdc_lp_eco from tag v1.7 (SIGNOFF PASS; 47.33 mW),0.538,0.000,0.080,0,0,796692,0.583,release_1_7.rst
+bench-split-a,commit-91d4c7e,gapless run of the splithit case on the released tag unit (fails: hit limit pair 48 at 10 cycles),,,,,,,,split_hit.rst
+bench-split-b,commit-c9be94a,13 bench runs with the read rule alone and no forwarded tag (all pass; edges run 327 fills against 325),,,,,,,,split_hit.rst
+bench-split-c,commit-805c6da,12 bench runs on the mended tag unit with rotate90hits (all pass; released unit fails rotate90hits),,,,,,,,split_hit.rst
+compact-spares-a,commit-e9386d1,compact finish with the mended RTL (fails: spare reach 277.3 um at 838.1 1018.7),1.022,0.000,0.074,0,0,,,split_hit.rst
+compact-spares-b,commit-e9386d1,compact finish with half-pitch fallback and 320 um pitch trials (fail: 256.3 and 277.1 um),,,,,,,,split_hit.rst
+compact-spares-c,commit-13280ab,compact finish with three extra spare groups (farthest row 248.7 um),1.022,0.000,0.074,0,0,,,split_hit.rst
+rec-hit-a,commit-805c6da,make signoff --record of all nine configurations (nine SIGNOFF PASS; own checks stopped at irq-mask-diff: Via3 and Metal4 differ; 124 min),,,,,,,,signoff_13.rst
+signoff-12,commit-805c6da,signoff of record of the base revision in rec-hit-a (SIGNOFF PASS; power 54.86 mW; IR 0.585%; current ratio 0.4127),0.946,0.000,0.078,0,0,794970,0.582,signoff_13.rst
+eco-signoff-11,commit-805c6da,signoff of the late revision without repeaters in rec-hit-a (SIGNOFF PASS; read-back failed on its Liberty view),0.205,0.000,0.079,0,0,794970,0.582,signoff_13.rst
+irq-signoff-06,commit-805c6da,signoff of the error interrupt revision in rec-hit-a (SIGNOFF PASS; mask check failed),0.946,0.000,0.078,0,0,794970,0.582,signoff_13.rst
+eco-irq-signoff-06,commit-805c6da,signoff of the late error interrupt revision in rec-hit-a (SIGNOFF PASS; superseded),0.205,0.000,0.079,0,0,794970,0.582,signoff_13.rst
+g148-signoff-04,commit-805c6da,signoff of record of tarqeq_gdc_148 in rec-hit-a (SIGNOFF PASS; power 59.14 mW; IR 0.607%),0.474,0.000,0.096,0,0,797492,0.583,signoff_13.rst
+g148-eco-signoff-04,commit-805c6da,signoff of record of tarqeq_gdc_148_eco in rec-hit-a (SIGNOFF PASS; power 59.21 mW),0.474,0.000,0.096,0,0,797492,0.583,signoff_13.rst
+compact-signoff-04,commit-805c6da,signoff of record of tarqeq_gdc_compact in rec-hit-a (SIGNOFF PASS; power 54.68 mW; current ratio 0.6196),0.990,0.000,0.080,0,0,794094,0.648,signoff_13.rst
+lp-signoff-04,commit-805c6da,signoff of record of tarqeq_gdc_lp in rec-hit-a (SIGNOFF PASS; 48.18 mW; 87.8% of irq-signoff-07),0.753,0.000,0.048,0,0,799666,0.584,signoff_13.rst
+lp-eco-signoff-05,commit-805c6da,signoff of record of tarqeq_gdc_lp_eco in rec-hit-a (SIGNOFF PASS; 48.24 mW; 87.8% of eco-irq-signoff-07),0.751,0.000,0.048,0,0,799666,0.584,signoff_13.rst
+rec-hit-b,commit-1d95ff9,error interrupt ECO with frozen neighbours and its signoff in the same build (mask check passes),,,,,,,,signoff_13.rst
+irq-signoff-07,commit-1d95ff9,signoff of record of the error interrupt revision in rec-hit-b (SIGNOFF PASS; power 54.86 mW),0.946,0.000,0.078,0,0,794970,0.582,signoff_13.rst
+rec-hit-c,commit-5176d21,late revision with spare repeaters and its error interrupt revision with signoff and all own checks and read-back in the same build,,,,,,,,signoff_13.rst
+eco-signoff-12,commit-5176d21,signoff of record of the late revision with five spare repeaters in rec-hit-c (SIGNOFF PASS; power 54.94 mW; read-back 75 of 75),0.205,0.000,0.079,0,0,794970,0.582,signoff_13.rst
+eco-irq-signoff-07,commit-5176d21,signoff of record of the late error interrupt revision in rec-hit-c (SIGNOFF PASS; power 54.94 mW; read-back 75 of 75),0.205,0.000,0.079,0,0,794970,0.582,signoff_13.rst
