@@ -28,6 +28,14 @@ Release 1.5 adds a speed grade with core_clk at 148.5 MHz, a drop-in
 replacement on the same outline and pins (section
 `Speed grade of 148.5 MHz`_).
 
+After release 1.7 the tag unit's read was mended so that split pairs meet
+the hit path of 12 cycles (Tarqeq-GDC Release Notes, section Changes after
+release 1.7), and every configuration was laid out anew from the mended
+RTL. The new layouts keep release 1.7's outline, ports, pin shapes and
+order, power pins and register map, and the metal-only relations between
+the revisions below hold among them. Their base masks are new on every
+layer, so no mask of release 1.7's layouts can be reused with them.
+
 Clocks
 ======
 
@@ -283,7 +291,7 @@ Revisions and drivers
 ---------------------
 
 The four revisions are listed below. The changed ones keep the ports, pins,
-AXI budgets, outline and cells of the release 1.2 revision on the same
+AXI budgets, outline and cells of the unchanged revision on the same
 floorplan, so the parent's floorplan and constraints do not change. Only the
 interrupt condition and the value of VERSION differ (Tarqeq-GDC Interface
 Specification, section Interrupt).
@@ -323,11 +331,12 @@ Shared masks
 ------------
 
 ``make irq-mask-diff`` compares the GDS of each changed revision with that
-of the release 1.2 revision on the same floorplan. The change is drawn on
+of the unchanged revision on the same floorplan. The change is drawn on
 Metal1 to Metal3, Via1 and Via2 only, and its new and rerouted nets are held to
 Metal2 and Metal3. The two rerouted nets whose routes had Metal4 segments,
-``u_csr.rd_err`` and ``u_csr._0921_``, keep those routes and gain a branch
-below them. Every base layer, Via3 and every layer above it are shared on
+``u_csr._0949_`` and ``u_csr._1723_``, keep those routes and gain a branch
+below them. Other nets with wire above Metal3 near the change sit out its
+route, so that the router cannot move them. Every base layer, Via3 and every layer above it are shared on
 both floorplans, and so are the routes of the late revision's write group.
 Each revision is listed below with its VERSION, its free spares and the
 layers that differ.
@@ -335,36 +344,36 @@ layers that differ.
 ========================  ==================  =======  ===========  ========================  ========================
 Revision                  Compared with       VERSION  Free spares  Layers that differ        Write nets that differ
 ========================  ==================  =======  ===========  ========================  ========================
-``tarqeq_gdc``            (release 1.2)       0x0100   798          none                      none
-``tarqeq_gdc_eco``        (release 1.2)       0x0100   798          none                      none
-``tarqeq_gdc_irq``        ``tarqeq_gdc``      0x0101   794          Metal1 to Metal3,         0 of 193
+``tarqeq_gdc``            (unchanged)         0x0100   808          none                      none
+``tarqeq_gdc_eco``        (unchanged)         0x0100   803          none                      none
+``tarqeq_gdc_irq``        ``tarqeq_gdc``      0x0101   804          Metal1 to Metal3,         0 of 193
                                                                     Via1, Via2
-``tarqeq_gdc_eco_irq``    ``tarqeq_gdc_eco``  0x0101   794          Metal1 to Metal3,         0 of 193
+``tarqeq_gdc_eco_irq``    ``tarqeq_gdc_eco``  0x0101   799          Metal1 to Metal3,         0 of 193
                                                                     Via1, Via2
 ========================  ==================  =======  ===========  ========================  ========================
 
-All 140,256 placed cells are the same instances in the same places in each
-comparison. The two revisions of release 1.2 share every base layer (section
+All 140,824 placed cells are the same instances in the same places in each
+comparison. The base and late revisions share every base layer (section
 `Spare cells and shared masks`_), so with no base layer different in either
 comparison all four revisions are made on one set of base masks.
 
 Spare cells left
 ----------------
 
-The error interrupt takes its gates from the spares of release 1.2, and
+The error interrupt takes its gates from the spares of the base layout, and
 the spare list ``tarqeq_gdc_spares.txt`` of each changed revision marks
 every spare that it reconnected as in use. The spares that stay free of the
 four kinds that the change uses, and of all kinds together, are listed
 below.
 
 ======================  ===========  ====================  ========================
-Spare cell              Release 1.2  ``tarqeq_gdc_irq``    ``tarqeq_gdc_eco_irq``
+Spare cell              Base layout  ``tarqeq_gdc_irq``    ``tarqeq_gdc_eco_irq``
 ======================  ===========  ====================  ========================
-sg13g2_nor2_1           75           74                    74
-sg13g2_mux2_1           75           74                    74
-sg13g2_a21oi_1          75           74                    74
-sg13g2_inv_2            75           74                    74
-All spare gates         798          794                   794
+sg13g2_nor2_1           76           75                    75
+sg13g2_mux2_1           76           75                    75
+sg13g2_a21oi_1          76           75                    75
+sg13g2_inv_2            76           75                    75
+All spare gates         808          804                   799
 ======================  ===========  ====================  ========================
 
 Late change's room
@@ -656,16 +665,15 @@ The SPEF leaves 871 drivers without parasitics, none of which has a load:
 73 data outputs of the two request FIFO macros, whose nets have no load,
 and the 798 open outputs of the spare cells.
 
-In the late revisions the write inputs drive wires of about 0.5 mm from the
-moved pins to their port buffers, which stay where the base revision's pins
-were. A Liberty view gives each pin its wire as a lumped capacitance
-(0.103 pF at ``wr_axi_awready``, slow corner), while the netlist timing sees
-the wire's resistance shield the driver, so the view times a parent's driver
-0.010 ns later and reads the hold slack at the slow corner 0.010 ns off the
-netlist's (-0.981 against -0.991 ns), at the read-back's tolerance. In the
-base revision the same pin's wire is 30 um long and the two agree within
-0.0014 ns (run record Error interrupt on the late revision's database,
-section Read-back).
+In the late revisions the write inputs would drive wires of about 0.5 mm
+from the moved pins to their port buffers, which stay where the base
+revision's pins were. A Liberty view gives each pin its wire as a lumped
+capacitance, while the netlist timing sees the wire's resistance shield the
+driver, so without repeaters the views read the write inputs' setup up to
+0.016 ns off the netlist's. Each late change therefore gives every moved
+input whose wire is longer than 375 um a spare buffer as a repeater, five
+on each late revision, and the views then read within the read-back's
+tolerance (run record Sign-off runs of record, split hits).
 
 The read-back does not route a parent to the pins or straps, and does not read
 the netlist with supply pins or the shift SDC.

@@ -934,3 +934,63 @@ the tag it runs the fast checks through ``tarqeq_gdc_lp``'s configuration
 only; commit e73800b, after the tag, adds the same checks through
 ``tarqeq_gdc_lp_eco``'s (``make lp-eco-signoff-fast``), which reads the
 same RTL and testbench copy.
+
+Changes after release 1.7
+=========================
+
+Tag read
+--------
+
+The tag unit read a tag bank only when no slot in stage 1 held a read of
+that bank, even in a cycle in which stage 1 passed its slot on. The second
+slot of a split pair, and a slot behind one that read the same bank, then
+reached ``pix_valid`` a cycle late, 10 or 11 cycles after its coordinate
+register against 9, so a hit could reach the packer in 13 or 14 cycles
+against the 12 that the requirements allow. The read now waits only for a
+held stage 1, and a tag allocated in the cycle of a read is forwarded into
+the slot's overlay (Tarqeq-GDC Specification, section Tag lookup; run
+record Split hits and the tag read). The rotate90 run plays the
+rotate90hits case, whose second plane times split hits, and a check in the
+tag unit stops any simulation in which a line is allocated twice with the
+same tag. Ports, registers and the function do not change.
+
+Layouts
+-------
+
+Every configuration was laid out anew from the mended RTL, so every base
+mask differs from release 1.7's. The outline, pins, power pins and the
+metal-only relations between the revisions stay. Settings that followed
+the new layouts are listed below.
+
+========================  =====================================================
+Setting                   Change
+========================  =====================================================
+Spare groups              The compact derivative adds a base group at three
+                          rows of spines A and B
+Late pin changes          Every moved input with more than 375 um of wire takes
+                          a spare repeater, now on the 135 MHz late revision too
+Error interrupt ECO       Nets with wire above Metal3 near the change sit out
+                          its route
+Low-power late views      SPEF from the open extractor, as the base's views
+Read-back                 Worst slacks over register endpoints only
+========================  =====================================================
+
+The runs of record are listed below (run record Sign-off runs of record,
+split hits). No tag and no release run have been made of this state.
+
+======================  ====================  ========  ========  ========  =======
+Configuration           Run                   Setup     Hold      Power     IR
+======================  ====================  ========  ========  ========  =======
+``tarqeq_gdc``          signoff-12            +0.946    +0.078    54.86 mW  0.585%
+``tarqeq_gdc_eco``      eco-signoff-12        +0.205    +0.079    54.94 mW  0.585%
+``tarqeq_gdc_irq``      irq-signoff-07        +0.946    +0.078    54.86 mW  0.585%
+``tarqeq_gdc_eco_irq``  eco-irq-signoff-07    +0.205    +0.079    54.94 mW  0.585%
+``tarqeq_gdc_148``      g148-signoff-04       +0.474    +0.096    59.14 mW  0.607%
+``tarqeq_gdc_148_eco``  g148-eco-signoff-04   +0.474    +0.096    59.21 mW  0.609%
+``tarqeq_gdc_compact``  compact-signoff-04    +0.990    +0.080    54.68 mW  0.490%
+``tarqeq_gdc_lp``       lp-signoff-04         +0.753    +0.048    48.18 mW  0.466%
+``tarqeq_gdc_lp_eco``   lp-eco-signoff-05     +0.751    +0.048    48.24 mW  0.466%
+======================  ====================  ========  ========  ========  =======
+
+Setup is at the slow corner and hold at the fast corner, in ns; IR is the
+larger rail's drop at the slow corner.

@@ -54,7 +54,7 @@ Release 1.3 adds an interrupt on AXI error responses and leaves the frozen
 RTL and testbench as they are. The change is a patch,
 ``eco/tarqeq_gdc_irq.patch``, which the build applies to a copy of both in
 the build folder, and the layout takes it in metal on the spare gates of
-release 1.2's signed-off revisions (section `Error interrupt ECO`_).
+the signed-off base and late revisions (section `Error interrupt ECO`_).
 
 Release 1.5 adds a speed grade with core_clk at 148.5 MHz and the function
 of VERSION 0x0101, on the same outline and pins (section
@@ -1616,18 +1616,18 @@ a pitch up or down and a quarter pitch across is dropped. The low-power
 revision and the compact derivative let such a group look half a pitch
 across, and the compact derivative adds a base group at each of three rows
 of spines A and B that its packed spines left beyond the reach
-(``flow/compact.tcl``). With the figures
-of the finish stage, listed below, the spares take 1.39% of the standard-cell
-area.
+(``flow/compact.tcl``). With the base revision's figures of the finish
+stage, listed below, the spares take 1.38% of the 794,971 um2 of standard
+cells.
 
 ============================  ==========================
 Item                          Value
 ============================  ==========================
-Grid points                   97, of which 22 dropped
-Groups, base and dense        51 and 24
-Spare cells                   798, and 225 tie cells
-Area                          10,810 um2
-Farthest row from a group     244.1 um (limit 250 um)
+Grid points                   97, of which 21 dropped
+Groups, base and dense        52 and 24
+Spare cells                   808, and 228 tie cells
+Area                          10,944.5 um2
+Farthest row from a group     235.9 um (limit 250 um)
 ============================  ==========================
 
 In open rows no site is farther from a group centre than a quarter pitch
@@ -1671,7 +1671,8 @@ Step  Change
       again, first globally and then in detail, with antennas cured by metal
       bridges alone; the router may move neighbouring wires to make way
 3     Timing is taken on extracted wires at both corners. A moved port whose
-      worst path has less setup slack than the aim gets the free spare
+      worst path has less setup slack than the aim, or a moved input whose
+      wire to its first cell is longer than 375 um, gets the free spare
       buffer nearest its pin as a repeater, reconnected in metal, in up to
       three rounds
 4     DRC and antennas are checked, and the stage fails if any instance was
@@ -1688,29 +1689,29 @@ the technology LEF's via resistance. The aim is that gap, rounded up to
 0.12 ns, plus 0.10 ns wanted at sign-off.
 
 The port buffers stay beside the old pins, so the longer wire runs on the
-port's own net. On the layout of record the write ports' worst path had
-+0.952 ns on the flow's extraction (``wr_axi_bvalid``), and no repeater was
-needed. The late revision closed at +0.335 ns of setup slack at sign-off
-(run eco-signoff-05), on a read path from ``rd_axi_rvalid``. Sign-off's
-frozen check keeps the base layers and counts 227 nets routed again, the
-193 of the moved pins and 34 that the router moved around them. After that
-run ``make eco-gap`` measured a gap of at most 0.080 ns. The figures are
-given in the run record Spare cells and the metal-only late revision.
+port's own net. A Liberty view gives an input pin its wire as one lumped
+capacitance, and without repeaters the views read the write inputs' setup
+0.016 ns off the routed netlist, past the read-back's tolerance of
+0.010 ns. The five write inputs, with wires of 476 to 523 um, therefore
+take spare buffers at 171 to 360 um from their pins as repeaters, and the
+views then read within 0.001 ns. The figures of sign-off, ``make eco-gap``
+and the read-back are given in the run record Sign-off runs of record,
+split hits.
 
 Error interrupt ECO
 -------------------
 
-Release 1.3 makes the interrupt change of section `Frame sequence`_ in metal
-on the spare gates of release 1.2's signed-off layout. The patched RTL
+The interrupt change of section `Frame sequence`_ is made in metal on the
+spare gates of the signed-off base layout. The patched RTL
 differs from the frozen RTL in two next-state functions only: that of the
 interrupt level register, and that of bit 0 of the core's read-data register,
 which returns ``VERSION`` bit 0 at address 0x002. No register is added,
 because the spares hold no flop (section `ECO readiness`_).
 
-The change is a stage of its own (``flow/eco_irq.tcl``) that runs on
-release 1.2's routed database of each floorplan, after the build has
-compared that floorplan's final DEF with the SHA-256 of its run of record
-(signoff-06 for the base revision, eco-signoff-05 for the late revision).
+The change is a stage of its own (``flow/eco_irq.tcl``) that runs on the
+signed-off routed database of each floorplan, after the build has compared
+that floorplan's final DEF with its SHA-256 (``eco/base_def.sha256`` and
+``eco/late_def.sha256``).
 Every cell stays in its place, fill and antenna diodes included. The stage
 builds the two functions from the free spare gates listed below, takes the
 free spare of each kind nearest the pins that it joins, and routes the
@@ -1718,17 +1719,21 @@ changed nets in metal only. The new and rerouted nets are held to Metal2 and
 Metal3. A rerouted net whose old route climbs above Metal3 keeps that
 route, less the stub to a pin that left it, and gains only a branch on
 Metal2 and Metal3 to its new pin. Metal4 and everything above it then keep
-release 1.2's shapes on both floorplans, and the late revision's write group
-keeps its released routes.
-Apart from the spares' own pins, only the interrupt level's D pin and the
+the signed-off revision's shapes on both floorplans, and the late revision's
+write group keeps its routes.
+The router may move a neighbouring wire to make way and lay it anew, which
+could add shapes above Metal3. Every other net with wire above Metal3
+within 50 um of the changed pins therefore sits out the route, its wire
+standing as blockages, unless its wire crosses a changed pin or carries a
+non-default rule. Apart from the spares' own pins, only the interrupt level's D pin and the
 register-data pin of read-data bit 0's select move to new nets, and every
 base gate keeps its function and its other loads.
 
 =========================  ===============  ==========================================  ========================
 Function                   Spare cell       Connection                                  Instance
 =========================  ===============  ==========================================  ========================
-Error select               sg13g2_nor2_1    RD_ERR nor WR_ERR                           ``spare_g024_05_nor2_1``
-Interrupt level            sg13g2_mux2_1    IRQ_EN while an error bit is set, else the  ``spare_g024_09_mux2_1``
+Error select               sg13g2_nor2_1    RD_ERR nor WR_ERR                           ``spare_g022_05_nor2_1``
+Interrupt level            sg13g2_mux2_1    IRQ_EN while an error bit is set, else the  ``spare_g022_09_mux2_1``
                                             existing gate of IRQ_EN and DONE. Drives
                                             the level's D pin
 VERSION decode             sg13g2_a21oi_1   Address bits 9:4 at 0 and bits 3:0 at 2     ``spare_g024_06_a21oi_1``
@@ -1738,26 +1743,27 @@ Read-data bit 0            sg13g2_inv_2     Restores the polarity and drives the
                                             register-data pin of bit 0's select
 =========================  ===============  ==========================================  ========================
 
-The stage takes the same four spare gates on both floorplans, all of group
-g024 at the west edge beside the control and status unit, and the spare list
-of each changed revision marks them as in use. It fails if any instance is
-added, removed, resized or moved. The level has the four revisions listed below. All four keep release
-1.2's outline, cells and base layers.
+The stage takes the same four spare gates on both floorplans, from groups
+g022 (x 204 um, y 514 um) and g024 (x 16 um, y 631 um) at the west side
+beside the control and status unit, and the spare list of each changed
+revision marks them as in use. It fails if any instance is added, removed,
+resized or moved. The level has the four revisions listed below. All four
+keep the base revision's outline, cells and base layers.
 
 ========================  ==========================================  ==========  =======
 Revision                  Made from                                   AXI budget  VERSION
 ========================  ==========================================  ==========  =======
-``tarqeq_gdc``            Release 1.2's base revision, as released    45%, 35%    0x0100
-``tarqeq_gdc_eco``        Release 1.2's late revision, as released    55%, 45%    0x0100
+``tarqeq_gdc``            The base revision                           45%, 35%    0x0100
+``tarqeq_gdc_eco``        The late revision, metal only on the base   55%, 45%    0x0100
 ``tarqeq_gdc_irq``        The error interrupt ECO on ``tarqeq_gdc``   45%, 35%    0x0101
 ``tarqeq_gdc_eco_irq``    The error interrupt ECO on                  55%, 45%    0x0101
                           ``tarqeq_gdc_eco``
 ========================  ==========================================  ==========  =======
 
-Sign-off compares the changed revisions with the patched RTL. Release 1.2's
-base netlist, compared with the same RTL, must fail on exactly the two
+Sign-off compares the changed revisions with the patched RTL. The base
+netlist, compared with the same RTL, must fail on exactly the two
 functions above, and each changed revision's masks are compared with those
-of the release 1.2 revision on its floorplan (Tarqeq-GDC Design Review,
+of the unchanged revision on its floorplan (Tarqeq-GDC Design Review,
 section Error interrupt ECO).
 
 Speed grade of 148.5 MHz
@@ -2019,14 +2025,14 @@ Late revision of the grade
 --------------------------
 
 The grade's late change moves the write group's pins as in section `Late
-revision`_. Its five write inputs then drive 476 to 524 um of wire to port
+revision`_. Its five write inputs then drive 485 to 528 um of wire to port
 buffers that stay beside the base revision's pins. A Liberty view gives such
 a pin one lumped capacitance, and the late revision's views read the write
 inputs' setup up to 0.054 ns slower than its routed netlist. The late change
 therefore gives each moved input whose wire to its first cell is longer than
-350 um the free spare buffer nearest its pin as a repeater, reconnected in
-metal. Five spares at 164 to 343 um from the pins serve, and the views then
-read back within 1 ps. The change adds, removes, resizes and moves no cell.
+375 um the free spare buffer nearest its pin as a repeater, reconnected in
+metal. Five spares at 142 to 360 um from the pins serve. The change adds,
+removes, resizes and moves no cell.
 
 Compact derivative
 ==================
@@ -2355,10 +2361,13 @@ Clock gates inferred by synthesis  2,950 enable flops on a      not taken: 262 g
 
 Before power recovery ``tarqeq_gdc_lp`` drew 47.44 mW in the trial, 88.4%
 of ``tarqeq_gdc_irq``, and its late change 47.51 mW. In the runs of record
-of release 1.7 (lp-signoff-03 and lp-eco-signoff-04, run record Sign-off
-runs of record, release 1.7) ``tarqeq_gdc_lp`` draws 47.26 mW, 88.1% of
-``tarqeq_gdc_irq``'s 53.64 mW (irq-signoff-05), and ``tarqeq_gdc_lp_eco``
-47.33 mW, 88.1% of ``tarqeq_gdc_eco_irq``'s 53.70 mW (eco-irq-signoff-05).
+of the split hits (lp-signoff-04 and lp-eco-signoff-05, run record Sign-off
+runs of record, split hits) ``tarqeq_gdc_lp`` draws 48.18 mW, 87.8% of
+``tarqeq_gdc_irq``'s 54.86 mW (irq-signoff-07), and ``tarqeq_gdc_lp_eco``
+48.24 mW, 87.8% of ``tarqeq_gdc_eco_irq``'s 54.94 mW (eco-irq-signoff-07).
+Against release 1.7's 53.64 mW of ``tarqeq_gdc_irq`` the revision would
+stand at 89.8%, since the reference's clock network grew with its new
+layout.
 Synthesis infers few gates because most enables pass through the reset
 synchronizers' scan bypass, which the inference does not take; that lever
 stays open for a later revision.
