@@ -682,7 +682,9 @@ Status
 ======
 
 The table below records what has been run for each item, in the runs of
-record signoff-06 and eco-signoff-05 (commit 61129a2).
+record signoff-06 and eco-signoff-05 (commit 61129a2). Those layouts are
+replaced by the layouts of the mended tag read, whose figures are given in
+the run record Sign-off runs of record, split hits, and in the README.
 
 ============================  ==================================  ==========================================
 Item                          Base revision                       Late revision
