@@ -69,7 +69,8 @@ irq               out   1     reg_clk   0      Interrupt, level                 
 scan_en           in    1     -         -      Scan shift enable                    Static
 scan_mode         in    1     -         -      Scan test mode                       Static
 scan_in           in    9     shift     -      Scan chain inputs, chain 8 is the    In 8 ns
-                                               reg_clk chain
+                                               reg_clk chain, ignored while
+                                               scan_en is 0
 scan_out          out   9     shift     any    Scan chain outputs                   Out 8 ns
 ================  ====  ====  ========  =====  ===================================  =============
 
@@ -204,7 +205,9 @@ Offsets 0xD to 0xF of each block and addresses from 0x040 up are unlisted.
 Software must keep each field within its range, ``SRC_STRIDE`` at least
 ``SRC_WIDTH``, ``DST_STRIDE`` at least ``DST_WIDTH`` and ``MESH_STRIDE`` at
 least four times the vertices of a mesh row. Every address that a plane uses
-must lie below 2^32. The output of a plane whose descriptors break these rules
+must lie below 2^32. A plane's destination rows must not overlap its own
+source or mesh rows. A later plane may read what an earlier plane of the
+frame wrote. The output of a plane whose descriptors break these rules
 is not specified.
 
 Register rules
@@ -213,11 +216,14 @@ Register rules
 All registers reset to 0 except CTRL.PLANE_EN and the constants VERSION and
 CONFIG.
 
-A write of 1 to CTRL.START while BUSY is 0 sets BUSY and starts a frame. It
+A write of 1 to CTRL.START while BUSY is 0 sets BUSY and starts a frame. The
+frame processes the planes enabled by the CTRL write that starts it. It
 clears CYCLES and FILLS and leaves DONE, RD_ERR and WR_ERR as they are, so
 software clears those before the start. A frame with no plane enabled sets
 DONE and clears BUSY within two core cycles, so that a register read after
-the START write sees BUSY at 0 and DONE at 1.
+the START write sees BUSY at 0 and DONE at 1. Otherwise DONE is set and BUSY
+is cleared within five core cycles of the handshake of the frame's last write
+response.
 
 While STATUS.BUSY is 1, writes to CTRL.START, CTRL.PLANE_EN and the
 descriptor registers are ignored, so a running frame uses exactly the
@@ -303,7 +309,8 @@ Error responses
 ---------------
 
 An error response is any ``rresp`` or ``bresp`` other than OKAY. A read error
-sets STATUS.RD_ERR and a write error sets STATUS.WR_ERR. Both bits are sticky,
+sets STATUS.RD_ERR and a write error sets STATUS.WR_ERR, within two core
+cycles of the handshake of the error response. Both bits are sticky,
 and a later error response sets a cleared bit again. The data returned with a
 read error is used as is, and the burst counts as complete. The frame
 continues and ends with DONE as usual in both versions.
@@ -410,7 +417,9 @@ From release     The port takes a waiting request as a new one, and
 A request that ``reg_ack`` has not acknowledged by edge 3 is performed after
 the core leaves reset, whether or not the core performed it before the reset.
 A write then takes effect on the reset registers and a read returns their
-reset values. A write acknowledged by edge 3 was performed before the reset
+reset values. A START so performed runs a frame on the reset descriptors,
+which reads 16 bytes at address 0 for each enabled plane, writes nothing and
+sets DONE. A write acknowledged by edge 3 was performed before the reset
 and is cleared by it. ``irq`` falls within three rising edges of reg_clk after
 core_rst_n falls.
 
@@ -477,7 +486,9 @@ Two lanes at one word of a bank           One read serves both lanes
 Two lanes at two words of one bank        The pair is split over two FIFO slots, lane 0 first
 Two lanes at different source rows        The pair is split over two FIFO slots, lane 0 first
 Two lanes at two tags of one line index   The pair is split over two FIFO slots, lane 0 first
-Both lanes miss on different lines        Lane 0's line is allocated first
+Both lanes miss on different lines        Free. A slot's lines are allocated one per cycle,
+                                          and a line whose victim a queued sample still reads
+                                          waits while the others go ahead
 Lookup of a line already pending          Hits on the tag written at allocation, waits on the
                                           newest fill allocated so far, and no burst is
                                           issued

@@ -177,7 +177,13 @@ planes (1.5 samples per luma pixel), need::
     4 * 1280 * 800 * 30 * 1.5 / 135e6 = 1.37 samples per core cycle
 
 The requirement of 1.4 samples per cycle on the 256x128 fisheye workload
-leaves 2.5% over this. The workload run of the testbench measures the rate
+leaves 2.5% over this. The workload's Y view is 256x128, a rectilinear view
+with a focal length of 300 pixels, turned by 40 degrees yaw, -20 degrees pitch
+and 2 degrees roll, of a 1280x800 equidistant fisheye with a field of 190
+degrees centred at (642.3, 398.2). Cb and Cr take the same view at 128x64
+from 640x400 chroma planes. Reads return 36 to 44 core cycles after their
+address, write responses 2 to 6 cycles after a burst's last beat, and every
+channel is always ready. The workload run of the testbench measures the rate
 over a frame of all three planes. At ``MISS_DEPTH`` 8 it gave 1.50 samples
 per cycle (49,152 samples in 32,715 core cycles) in the bench check of the
 sign-off run of the first routed layout.
@@ -375,7 +381,7 @@ The decision in stage 2 compares up to 16 lookups (two tag words of eight
 line columns). A slot allocates at most one miss per cycle and stays in
 stage 2 until all its misses are allocated, holding stages 0 and 1 behind it.
 Stage 2 also holds while the tracker is full, while either request FIFO has
-no room, and while the victim of the slot's next miss is live in the line-use
+no room, and while every miss it has left has a live victim in the line-use
 table.
 
 Miss handling
