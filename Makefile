@@ -257,6 +257,7 @@ include lp/src.mk
 include flow/lp.mk
 include flow/power.mk
 include eco/mutants.mk
+include tests/faults.mk
 
 fpcheck: place
 	$(if $(FPCHECK),,$(error flow/layout.mk gives no FPCHECK command))
@@ -371,7 +372,7 @@ signoff: $(SIGNOFF_STAGES)
 	    irq-backend-checks eco-irq-gap irq-handoff grade-checks compact-checks lp-checks
 	$(MAKE) --no-print-directory -k handoff-readback eco-handoff-readback irq-handoff-readback eco-irq-handoff-readback \
 	    grade-readback compact-readback lp-readback
-	$(MAKE) --no-print-directory feed-check current-density
+	$(MAKE) --no-print-directory feed-check current-density reset-bench fault-checks
 
 # GDS and views of every revision for chip integration
 handoff: gds views eco-gds eco-views
@@ -384,7 +385,7 @@ irq-handoff: irq-gds irq-views eco-irq-gds eco-irq-views
 # Continuous integration
 # =============================================================================
 
-CI_STEPS := tools-check lint cases-check script-checks configs-check signoff-fast irq-signoff-fast irq-mutants grade-signoff-fast \
+CI_STEPS := tools-check lint cases-check reset-bench fault-checks script-checks configs-check signoff-fast irq-signoff-fast irq-mutants grade-signoff-fast \
             synth equiv-synth place equiv-place tie-check early fpcheck spare-check grade-classes-check g148-synth \
             compact-signoff-fast compact-synth compact-fpcheck-cases lp-signoff-fast lp-eco-signoff-fast lp-reuse-reads lp-synth
 
